@@ -14,7 +14,7 @@ include flow/flow.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 
-.PHONY: gds own-checks ci bench function cases-check model-test depths early equiv check-floorplan signoff handoff handoff-bad clean
+.PHONY: gds own-checks libraries libraries-bad ci bench function cases-check model-test depths early equiv check-floorplan signoff handoff handoff-bad clean
 
 # ------------------------------------------------------------------------------
 # Sealed, filled layout and its picture
@@ -24,8 +24,18 @@ gds: flow-gds flow-routed-picture
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci: cases-check model-test function depths flow-place check-floorplan equiv early
+ci: libraries libraries-bad cases-check model-test function depths flow-place check-floorplan equiv early
 	@echo "ci: all steps passed"
+
+# ------------------------------------------------------------------------------
+# Standard-cell library revision
+# ------------------------------------------------------------------------------
+libraries:
+	$(PYTHON) scripts/check_libraries.py $(CONFIG)
+
+# The slow corner pointed at the flow platform's older copy must fail
+libraries-bad:
+	$(PYTHON) scripts/check_libraries.py $(CONFIG) --bad-input
 
 # ------------------------------------------------------------------------------
 # Function
@@ -65,7 +75,7 @@ early: flow-place
 # layout, with their output in OWN_LOG, and the target fails if either fails.
 OWN_LOG ?= build/own_checks.log
 
-signoff: flow-gds
+signoff: libraries flow-gds
 	$(PYTHON) scripts/scan_offsets.py $(FLOW_DIR)/scan_chains.txt signoff/jfe_chip.scan.toml
 	status=0; \
 	$(MAKE) own-checks > $(OWN_LOG) 2>&1 & own=$$!; \

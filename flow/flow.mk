@@ -15,7 +15,15 @@ CONSTRAINTS        = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
 KIT         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS      = RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-SLOW_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+
+# Standard-cell Liberty of the installed kit at every step: synthesis, layout,
+# sign-off, the own checks and the hand-off views. scripts/check_libraries.py
+# holds the files and the sign-off's corners to this revision.
+STDCELL_LIB_REVISION = 0.1.4
+STDCELL_LIB_DIR      = $(KIT)/sg13g2_stdcell/lib
+STDCELL_LIBS         = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(STDCELL_LIB_DIR)/sg13g2_stdcell_$(corner).lib)
+
+SLOW_LIBS   = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
               $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 TECH_LEF    = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -23,6 +31,7 @@ CELL_LEFS   = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/
               $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 
 export DESIGN_TOP STACK_CACHE_DEPTH FLOW_DIR RTL_FILES SLOW_LIBS TECH_LEF CELL_LEFS FLOW_THREADS
+export STDCELL_LIB_REVISION STDCELL_LIB_DIR
 export SYNTH_DIR = $(FLOW_DIR)/synth
 PYTHON ?= python3
 export SYNTH_SDC = constraints/func.sdc
@@ -47,25 +56,25 @@ endef
 FORCE:
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(DESIGN_TOP) $(STACK_CACHE_DEPTH))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(STDCELL_LIBS),$(DESIGN_TOP) $(STACK_CACHE_DEPTH))
 
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/setup.tcl flow/checks.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(CONSTRAINTS),)
+	$(call stamp,$< flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/2_floorplan.def flow/setup.tcl flow/checks.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/2_floorplan.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/3_place.def flow/setup.tcl flow/checks.tcl flow/cts.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/3_place.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/cts.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/4_cts.def flow/setup.tcl flow/checks.tcl flow/route.tcl flow/antenna.tcl flow/report.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/4_cts.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/route.tcl flow/antenna.tcl flow/report.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_1_grt.def flow/setup.tcl flow/route.tcl flow/report.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/5_1_grt.def flow/setup.tcl $(STDCELL_LIBS) flow/route.tcl flow/report.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_2_route.def flow/setup.tcl flow/eco.tcl flow/port_hold.tcl flow/report.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/5_2_route.def flow/setup.tcl $(STDCELL_LIBS) flow/eco.tcl flow/port_hold.tcl flow/report.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(FLOW_DIR)/5_3_eco.def scripts/finish_gds.py,)
@@ -146,7 +155,7 @@ HANDOFF_CHECK = $(GDS_PYTHON) scripts/handoff_check.py --def $(FLOW_DIR)/5_3_eco
                 --sta $(HANDOFF_STA) --openroad $(OPENROAD)
 
 # Abstract, netlist and constraints by mode
-$(HANDOFF_VIEWS) &: $(FLOW_DIR)/5_3_eco.odb flow/handoff.tcl flow/setup.tcl $(CONSTRAINTS)
+$(HANDOFF_VIEWS) &: $(FLOW_DIR)/5_3_eco.odb flow/handoff.tcl flow/setup.tcl $(STDCELL_LIBS) $(CONSTRAINTS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_STEP=views FLOW_CORNERS=slow $(LAYOUT) -log $(HANDOFF_WORK)/views.log flow/handoff.tcl
 

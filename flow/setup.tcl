@@ -38,7 +38,7 @@ set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS)
 proc corner_libraries {corner} {
     global kit corner_views macro_names
     lassign [dict get $corner_views $corner] cells pads macros
-    set files [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_$cells.lib $kit/libs.ref/sg13g2_io/lib/sg13g2_$pads.lib]
+    set files [list $::env(STDCELL_LIB_DIR)/sg13g2_$cells.lib $kit/libs.ref/sg13g2_io/lib/sg13g2_$pads.lib]
     foreach macro $macro_names {
         lappend files $kit/libs.ref/sg13g2_sram/lib/${macro}_$macros.lib
     }

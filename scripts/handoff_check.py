@@ -65,7 +65,7 @@ def run_tool(command, script_text, work, name, timeout):
 def kit_libraries(corner):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     cells, pads, macros = KIT_VIEWS[corner]
-    files = [f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{cells}.lib", f"{kit}/sg13g2_io/lib/sg13g2_io_{pads}.lib"]
+    files = [os.path.join(os.environ["STDCELL_LIB_DIR"], f"sg13g2_stdcell_{cells}.lib"), f"{kit}/sg13g2_io/lib/sg13g2_io_{pads}.lib"]
     files += [f"{kit}/sg13g2_sram/lib/{macro}_{macros}.lib" for macro in MACROS]
     for path in files:
         if not os.path.isfile(path):

@@ -36,7 +36,7 @@ MARGIN = 1.25
 # The sign-off's power corner, with the libraries that the flow reads for it
 CORNER = "slow_1p08V_125C"
 SUPPLY_V = 1.08
-LIBERTY = [os.path.join(sim.KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"),
+LIBERTY = [os.path.join(os.environ["STDCELL_LIB_DIR"], "sg13g2_stdcell_slow_1p08V_125C.lib"),
            os.path.join(sim.KIT, "sg13g2_io", "lib", "sg13g2_io_slow_1p08V_3p0V_125C.lib")] + \
           [os.path.join(sim.KIT, "sg13g2_sram", "lib", f"{macro}_slow_1p08V_125C.lib") for macro in (
               "RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",

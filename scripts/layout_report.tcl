@@ -24,7 +24,7 @@ foreach {corner cells pads srams} {
     slow stdcell_slow_1p08V_125C io_slow_1p08V_3p0V_125C slow_1p08V_125C
     fast stdcell_fast_1p32V_m40C io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
 } {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_$cells.lib
+    read_liberty -corner $corner $::env(STDCELL_LIB_DIR)/sg13g2_$cells.lib
     read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_$pads.lib
     foreach macro $macros {
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$srams.lib

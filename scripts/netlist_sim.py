@@ -14,7 +14,7 @@ import time
 # ------------------------------------------------------------------------------
 STAGES = ["6_final", "5_3_eco", "5_2_route", "5_route", "4_cts", "3_place"]
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-CELL_LIBERTY = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+CELL_LIBERTY = os.path.join(os.environ["STDCELL_LIB_DIR"], "sg13g2_stdcell_typ_1p20V_25C.lib")
 PAD_LIBERTY = os.path.join(KIT, "sg13g2_io", "lib", "sg13g2_io_typ_1p2V_3p3V_25C.lib")
 CELL_MODELS = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
 PAD_MODELS = os.path.join(KIT, "sg13g2_io", "verilog", "sg13g2_io.v")

@@ -30,18 +30,25 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # ------------------------------------------------------------------------------
-# Pad views by corner
+# Cell and pad views by corner
 # ------------------------------------------------------------------------------
+# Each corner times the standard cells with the kit's own Liberty, the files
+# that the flow, the own checks and the hand-off views use (revision named by
+# STDCELL_LIB_REVISION in flow/flow.mk; scripts/check_libraries.py holds this
+# file to it), and the pads with the kit's I/O Liberty.
 [[corner]]
 name      = "slow_1p08V_125C"
+lib       = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
+lib       = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
+lib       = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------------------
