@@ -1039,6 +1039,27 @@ ring node along the north. The trim fuse keep-out is a 300 x 300 um hard
 blockage in the northeast corner of the core, with no cells and no signal
 routing on Metal1 to Metal5.
 
+14.4 SRAM port cells
+--------------------
+
+The external SRAM port leaves about 1.5 ns between a launching register and
+its output pad at the slow corner, and the read path leaves about 0.7 ns
+(section 16.3). Global placement pulls the port's registers toward the logic
+that feeds them, up to 3 mm of wire from their pads. The placement therefore
+moves every output and enable register of the port, the gates between such a
+register and its pad that serve that pad alone, and every ``sram_dq`` capture
+register to the row point nearest the pad's core-side pin, ahead of the scan
+stitch. The scan-out multiplexer of each chain stands beside its
+``sram_addr`` pad for the same reason. A register's other loads then take the
+long wire, inside a full clock cycle.
+
+Most ``sram_dq`` pads face a macro column, so their registers stand in the
+nearest rows, 80 to 400 um of wire from the pad. The gate into each pad's
+output enable is given drive 2 at placement, and the enable register's scan
+load gets a buffer of its own beside the register, since the chain order can
+put the next scan flip-flop far away. Timing repair may size the gate down
+again where the path meets timing with margin.
+
 15 Power grid
 =============
 
@@ -1138,7 +1159,8 @@ insertion delay into the launch column and leave the path short. At 10 pF the
 0.2 ns at a tree insertion of 1.4 ns. The board load on ``sram_clk`` is
 therefore limited to 5 pF (section 16.5).
 
-The write and address outputs come from registers beside their pads. Their
+The write and address outputs come from registers beside their pads
+(section 14.4). Their
 pad delays appear on both sides of the check against the 4.5 ns output delay,
 so the setup margin is about 2 ns, reduced by the 0.9 ns by which a pad into
 10 pF is slower than the ``sram_clk`` pad into 5 pF. The same difference

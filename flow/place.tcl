@@ -24,6 +24,7 @@ report_stage_time global_place $start
 # Shift groups and chains
 # ------------------------------------------------------------------------------
 set step [stage_clock]
+source flow/port_registers.tcl
 scan_assign_groups
 scan_stitch $flow_dir/scan_chains.txt
 report_stage_time stitch $step
@@ -34,6 +35,9 @@ report_stage_time stitch $step
 set step [stage_clock]
 detailed_placement
 report_stage_time detail_place $step
+
+source flow/pad_drive.tcl
+detailed_placement
 
 set step [stage_clock]
 estimate_parasitics -placement

@@ -35,6 +35,23 @@ proc net_driver_inst {net} {
     return NULL
 }
 
+# Closest point of any row to x y, in database units
+proc nearest_row_point {x y} {
+    set best {}
+    set best_distance inf
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set px [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+        set py [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $px $py]
+        }
+    }
+    return $best
+}
+
 # Core-side net of an input pad, or the pad itself, found from the port
 proc port_pad_inst {port} {
     set bterm [[scan_block] findBTerm $port]
@@ -285,7 +302,8 @@ proc flop_group {inst roots} {
 # Each group is ordered as a snake over strips of 60 um and cut into two chains
 # of equal length. A lockup latch, open while the launching clock is low,
 # stands wherever a chain passes from one clock net to another. Chain k takes
-# scan-in from the sram_dq[k] pad and ends on the sram_addr[k] output mux.
+# scan-in from the sram_dq[k] pad and ends on the sram_addr[k] output mux,
+# which stands beside that pad, since the address path has less to spare.
 proc snake_order {entries strip} {
     set rows {}
     foreach entry $entries {
@@ -403,6 +421,8 @@ proc scan_stitch {description} {
         set c2p [$pad findITerm c2p]
         set functional [$c2p getNet]
         set mux [new_inst $output_mux scan_out_mux_$chain [lindex $order end]]
+        lassign [$c2p getAvgXY] found pin_x pin_y
+        $mux setLocation {*}[nearest_row_point $pin_x $pin_y]
         [$mux findITerm A0] connect $functional
         [$mux findITerm A1] connect $source
         [$mux findITerm S] connect $test_mode
