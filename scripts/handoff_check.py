@@ -250,7 +250,9 @@ def timing_script(libraries, netlist, spef, sdc):
               "report_parasitic_annotation",
               "report_worst_slack -max", "report_worst_slack -min", "report_tns",
               "check_setup -unconstrained_endpoints",
-              "report_checks -path_delay min_max -format end -group_path_count 1 -endpoint_path_count 1"]
+              "report_checks -path_delay min_max -format end -group_path_count 1 -endpoint_path_count 1",
+              "report_checks -path_delay max -group_path_count 10 -sort_by_slack -format summary",
+              "report_checks -path_delay min -group_path_count 10 -sort_by_slack -format summary"]
     return "\n".join(lines) + "\n"
 
 
