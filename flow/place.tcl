@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# place.tcl : placement, scan stitch and repair
+# place.tcl : placement, scan stitch, reset trees and repair
 # ------------------------------------------------------------------------------
 source flow/setup.tcl
 set start [stage_clock]
@@ -38,6 +38,10 @@ report_stage_time detail_place $step
 
 source flow/pad_drive.tcl
 detailed_placement
+
+set step [stage_clock]
+source flow/reset_tree.tcl
+report_stage_time reset_tree $step
 
 set step [stage_clock]
 estimate_parasitics -placement
