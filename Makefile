@@ -73,15 +73,20 @@ early: flow-place
 # The layout is rebuilt from the sources up to the sealed, filled GDS first.
 # The project's own checks run beside the sign-off command on the same
 # layout, with their output in OWN_LOG, and the target fails if either fails.
+# The strict antenna check takes about as long as the sign-off, so it runs
+# as a job of its own, with its output in ANTENNA_LOG.
 OWN_LOG ?= build/own_checks.log
+ANTENNA_LOG ?= build/antenna_strict.log
 
 signoff: libraries flow-gds
 	$(PYTHON) scripts/scan_offsets.py $(FLOW_DIR)/scan_chains.txt signoff/jfe_chip.scan.toml
 	status=0; \
 	$(MAKE) own-checks > $(OWN_LOG) 2>&1 & own=$$!; \
+	$(MAKE) antenna-strict > $(ANTENNA_LOG) 2>&1 & antenna=$$!; \
 	signoff run $(CONFIG) -j 11 --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { echo "own checks failed, see $(OWN_LOG)"; status=1; }; \
-	grep -E 'PASS|FAIL' $(OWN_LOG) | tail -30; \
+	wait $$antenna || { echo "strict antenna check failed, see $(ANTENNA_LOG)"; status=1; }; \
+	grep -E 'PASS|FAIL' $(OWN_LOG) $(ANTENNA_LOG) | tail -40; \
 	exit $$status
 
 own-checks: scan-sim scan-sim-bad xcheck xcheck-bad bist-netlist layout-report ir-shift ir-shift-bad

@@ -13,7 +13,7 @@ STAGE    ?=
 STAGE_ARG = $(if $(STAGE),--stage $(STAGE))
 
 .PHONY: scan-sim scan-sim-bad shift-activity workload-activity xcheck xcheck-bad bist-netlist layout-report \
-        ir-shift ir-shift-bad
+        ir-shift ir-shift-bad antenna-strict antenna-strict-bad
 
 scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/scan_sim --threads $(THREADS)
@@ -54,3 +54,17 @@ ir-shift: shift-activity workload-activity
 # A source moved onto an input pad must fail
 ir-shift-bad:
 	$(PYTHON) scripts/ir_shift.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/ir_shift --bad-input
+
+# The kit's antenna deck made stricter at run time: a layer counts until a
+# driver or diode joins the net. It takes about an hour on one core, so
+# make signoff runs it as a job of its own rather than in own-checks.
+ANTENNA_THREADS ?= 1
+
+antenna-strict:
+	$(GDS_PYTHON) scripts/antenna_strict.py $(FLOW_DIR)/$(DESIGN_TOP).gds --top $(DESIGN_TOP) \
+	    --def $(FLOW_DIR)/5_3_eco.def --work $(CHECKS)/antenna_strict --threads $(ANTENNA_THREADS)
+
+# A copy without the antenna diodes must fail
+antenna-strict-bad:
+	$(GDS_PYTHON) scripts/antenna_strict.py $(FLOW_DIR)/$(DESIGN_TOP).gds --top $(DESIGN_TOP) \
+	    --def $(FLOW_DIR)/5_3_eco.def --work $(CHECKS)/antenna_strict --threads $(ANTENNA_THREADS) --bad-input

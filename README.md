@@ -114,6 +114,7 @@ DEF. It takes 10 to 15 minutes on 15 cores.
 | `make signoff` | Rebuilds the chip from RTL to the sealed, filled GDS and runs the full sign-off and, beside it, the project's own checks |
 | `make handoff` | Writes the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC, scan description) and reads each one back |
 | `make own-checks` | The project's own checks on the routed layout (scan shift, X check, BIST, layout report, IR drop of both modes) |
+| `make antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (about an hour on one core; `make signoff` runs it beside the sign-off) |
 | `make model` | Model-checks the stack cache protocol in Murphi (outside CI) |
 | `make depths` | Runs the stack cases at depths 8, 13, 16 and 24 |
 
