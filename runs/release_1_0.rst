@@ -10,9 +10,15 @@ Release 1.0 of jfe_chip
 1 Result
 ========
 
-Release 1.0 is commit ``228a860`` (tag ``v1.0``). A clean clone of that
-commit, with an empty build folder, ran ``make signoff
-SIGNOFF_ARGS=--record`` and then ``make handoff`` on 15 cores. The first
+Release 1.0 is commit ``a3a3839``, the commit that carries the record of
+its layout in ``runs/signoff.csv``. The run was made on its parent,
+``228a860``, whose design files, scripts and configuration are the same; a
+clean ``make signoff`` of ``a3a3839`` itself was not run. ``228a860`` is no
+release: its ``runs/signoff.csv`` still holds the frozen-RTL run's figures
+(25.573 mW, 2,863,310 um of wire), so the ``record`` check of its own clean
+``make signoff`` fails. No tag marks the release. A clean clone of ``228a860``, with an empty build folder, ran
+``make signoff SIGNOFF_ARGS=--record`` and then ``make handoff`` on 15
+cores. The first
 target rebuilt the chip from the RTL to the sealed, filled GDS and ran the
 full sign-off and the project's own checks side by side on that layout. It
 took 60.0 minutes, most of them the DRC deck (56 minutes). ``make handoff``
