@@ -538,14 +538,12 @@ Scan description          Parsed as TOML and cross-checked against the netlist. 
 The summary in ``build/handoff/readback.txt`` holds one block a view and can
 be excerpted into a release record. The slacks that it lists are for
 information. They come from OpenSTA with its default settings, which can
-differ from the sign-off's on the same parasitics. The read-back links the
-kit's standard-cell Liberty (revision 0.1.4), while the sign-off times the
-cells with the earlier revision (0.1.3) that the layout tools' platform
-carries, whose delays are shorter. On the layout before the placement was
-spread, the read-back put the functional setup slack at the slow corner at
--0.110 ns where the sign-off gave +0.258 ns. On the release layout it gives
-+0.380 ns where the sign-off gives +0.406 ns (``runs/release_1_0.rst``).
-Sign-off
+differ from the sign-off's on the same parasitics. The chip is timed and
+signed off with the kit's standard-cell Liberty, revision 0.1.4, the same
+files that the read-back links (``STDCELL_LIB_REVISION`` in
+``flow/flow.mk``). Each mode's ten worst setup paths at the slow corner and
+ten worst hold paths at the fast corner are listed in the read-back's timing
+logs (``build/handoff/readback/timing_MODE_CORNER.log``). Sign-off
 judges timing, and its figures stand in the README and ``runs/``.
 
 ``make handoff-bad`` shows that the read-back fails. It reads one
@@ -596,11 +594,6 @@ The chip is not signed off. The open items stand in ``signoff/pending`` with
 their figures and causes, and the README lists them with the last sign-off
 run. The items that concern integration are the following.
 
-- Liberty revision. The sign-off times the standard cells with revision
-  0.1.3 of their Liberty, and the kit holds revision 0.1.4, which is slower.
-  The hand-off read-back times the chip with the kit's revision (section
-  8.2), and its functional setup slack is the figure to compare with a
-  timer of integration.
 - Top layer. The sign-off's routing check counts each port's bond pad on
   TopMetal2 as a signal above Metal5. No signal wire runs above Metal5.
 - Mutants. Four mutants survive the testbench, within the limit. None

@@ -751,6 +751,23 @@ assertion these inputs change only after a clock edge and are timed like any
 other path. Only the ``sram_dq`` output enables are forced off asynchronously,
 by the raw ``rst_n`` pin, so the chip stops driving the data bus at once.
 
+Each synchronizer's output reaches the reset pins of its domain through a
+balanced buffer tree, built at placement from the flip-flops' locations and
+left as built by later repair. Every buffer drives at most eight loads, the
+fanout limit of the cell library. The core reset reaches its 3,921
+flip-flops through four levels of buffers and the ring reset its 238
+flip-flops through three. At the slow corner the core reset takes 2.13 ns
+from the synchronizer's output to the flip-flop with the least recovery
+slack. The recovery and removal slack of the reset release, with extracted
+parasitics and 5% OCV, is given in the following table.
+
+==============  ================  ================  ================  ================
+Reset           Recovery at slow  Recovery at fast  Removal at slow   Removal at fast
+==============  ================  ================  ================  ================
+``rst_n``       +6.39 ns          +8.12 ns          +1.77 ns          +0.68 ns
+``ring_rst_n``  +97.79 ns         +98.95 ns         +1.44 ns          +0.52 ns
+==============  ================  ================  ================  ================
+
 10.2 Reset of one domain alone
 ------------------------------
 

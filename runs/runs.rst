@@ -37,4 +37,7 @@ CI flow at depth 15 (``ff3133c``)    Placement     0.366   0.000  -1.670  --    
 ``fill_density.rst``, before         Routed, ECO   0.080   0.000  0.104   5         0    1,531,262
 ``fill_density.rst``, after          Routed, ECO   0.331   0.000  0.093   0         0    1,541,719
 ``release_1_0.rst``, release 1.0     Sign-off      0.406   --     0.114   0         0    --
+``release_1_1.rst``, 1.0 on 0.1.4    Sign-off      0.383   --     0.090   --        --   --
+``release_1_1.rst``, routed          Routed, ECO   0.045   0.000  0.103   0         0    1,547,541
+``release_1_1.rst``, release 1.1     Sign-off      0.205   --     0.105   0         0    --
 ===================================  ============  ======  =====  ======  ========  ===  ==========

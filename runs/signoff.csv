@@ -6,16 +6,16 @@ jfe_chip,bench_uops_per_cycle,1
 jfe_chip,bench_uops_per_cycle_seven_byte_groups,0.5926
 jfe_chip,bench_workload_end_ns,1.04345e+06
 jfe_chip,bench_workload_start_ns,995000
-jfe_chip,cell_area_um2,588016
+jfe_chip,cell_area_um2,598598
 jfe_chip,core_area_um2,3.07287e+06
 jfe_chip,die_area_um2,5.9049e+06
 jfe_chip,excepted_endpoints,17095
 jfe_chip,exceptions,27
-jfe_chip,hold_slack_ns,0.113933
+jfe_chip,hold_slack_ns,0.104783
 jfe_chip,max_delays_ns,130
 jfe_chip,period_ns,10
-jfe_chip,power_mw,29.7948
-jfe_chip,setup_slack_ns,0.40644
+jfe_chip,power_mw,30.6584
+jfe_chip,setup_slack_ns,0.204726
 jfe_chip,synth_cells,32577
 jfe_chip,timed_endpoints,27691
-jfe_chip,wire_length_um,3.22785e+06
+jfe_chip,wire_length_um,3.36619e+06

@@ -11,48 +11,53 @@ memory BIST, eight scan chains in four staggered shift groups and 72 pads.
 This repository is the block owner's implementation, from the specification
 to a sealed, filled GDS.
 
-![Routed jfe_chip, release 1.0](runs/jfe_chip.png)
+![Routed jfe_chip, release 1.1](runs/jfe_chip.png)
 
 ## Status
 
-Release 1.0 is commit `228a860`, tagged `v1.0`. Its figures come from one
-run in a clean clone of that commit with an empty build folder: `make
-signoff SIGNOFF_ARGS=--record`, which rebuilt the chip from the RTL to the
-sealed, filled GDS and ran the sign-off command and the project's own checks
-on that layout (60 minutes), then `make handoff` (record
-`runs/release_1_0.rst`).
+The chip is **not signed off**. Its releases are given in the following
+table. A release is the commit that carries the record of its own layout
+(`runs/signoff.csv`). No release is tagged.
 
-The chip is **not signed off**. The sign-off command ends in SIGNOFF OPEN:
-27 checks pass, DRC, LVS, timing in all four modes, IR drop and mutants
-among them, and one item stays open in `signoff/pending`:
+| Release | Commit | Standard-cell Liberty | Verdict of `make signoff` | Open rows of `signoff/pending` | Record |
+|---|---|---|---|---|---|
+| 1.0 | `a3a3839` | platform copy, rev 0.1.3 | SIGNOFF OPEN, 27 checks pass | `routing:top_layer` | `runs/release_1_0.rst` |
+| 1.1 | the commit that adds `runs/release_1_1.rst` | kit, rev 0.1.4 | SIGNOFF OPEN, 28 checks pass | `routing:top_layer` | `runs/release_1_1.rst` |
 
-- `routing:top_layer`, a fault of the check (the row's reason starts with
-  `tool:`). It counts each port's bond pad on TopMetal2 as a signal above
-  Metal5. No signal wire runs above Metal5, which `scripts/layout_report.py`
-  checks instead in `make signoff`.
+The figures of release 1.1 come from one run in a clean clone of
+`48dad81`, whose design files, scripts and configuration are those of the
+release commit (the commits after it change only `runs/`, `doc/`, this README
+and `signoff/jfe_chip.scan.toml`, which `make signoff` regenerates from the
+layout before the sign-off): `make signoff SIGNOFF_ARGS=--record` with an
+empty build folder, which
+rebuilt the chip from the RTL to the sealed, filled GDS and ran the sign-off
+command, the project's own checks and the strict antenna check side by side
+on that layout (60 minutes), then `make handoff`.
 
-Closed since the frozen-RTL run (`runs/signoff_final.rst`): fill density
-(placement spread over the rows, fill along the routing tracks, decap cells
-in the rows; `runs/fill_density.rst`), mutants (26 of 30 with two new
-directed checks; specification section 18.4), the core supply feed (each
-supply pad strapped to the ring, the analysis fed at the pads;
-`runs/supply_pads.rst`), shift-mode power measured from simulation instead
-of a vectorless estimate, and global-route overflow (none, and the flow
-stops on any).
+The chip is timed and signed off with the installed kit's standard-cell
+Liberty, revision 0.1.4, the files that synthesis, layout, the own checks and
+the hand-off views read. The revision is named once, as
+`STDCELL_LIB_REVISION` in `flow/flow.mk`, and `make libraries` (in CI and
+ahead of `make signoff`) fails if a sign-off corner reads any other file.
+
+The one open item of `signoff/pending` is `routing:top_layer`, a fault of the
+check (its reason starts with `tool:`). It counts each port's bond pad on
+TopMetal2 as a signal above Metal5. No signal wire runs above Metal5, which
+`scripts/layout_report.py` checks instead in `make signoff`.
 
 Known weaknesses:
 
-- The sign-off times the standard cells with revision 0.1.3 of their
-  Liberty, the kit and the hand-off views with revision 0.1.4, which is
-  slower. The hand-off read-back gives +0.380 ns of functional setup slack
-  at the slow corner against the sign-off's +0.406 ns on the release layout,
-  but gave -0.110 ns against +0.258 ns on the earlier, denser placement.
 - The equivalence proof covers the functional mode; the test-mode clock and
   scan-out multiplexers are checked by the scan shift simulation.
 - Four mutants survive, none visible at the pins (specification section
   18.4).
 - A ring stop in Java mode leaves the Java stack as the flushed groups left
   it (specification section 5.2).
+- The router reports one TopMetal1 spacing marker beside the north VSS pad
+  strap, which it does not count. It comes from the flow platform's I/O
+  filler abstract, whose obstruction is 80 um wide on a 20 um cell; the GDS is
+  legal there (`runs/antenna_strict.rst`, section 4).
+- The strict antenna check takes about an hour, as long as the sign-off.
 
 The RTL is frozen at commit `85f52f8`. The chip is one flat level, so flat
 timing across a hierarchy does not apply. The cell count of the locked
@@ -66,26 +71,28 @@ the locked limits hold the die to 5,905,000 um2 at most.
 ## Targets and results
 
 The targets of the specification against the measured results are given in
-the following table. "Release" is the sign-off command of release 1.0,
-"Own" the project's checks in the same run, "Hand-off" the read-back of
-`make handoff` after it (all in `runs/release_1_0.rst`, commit `228a860`),
-and "CI" the placed design of `make ci` in `runs/runs.rst`.
+the following table. "Release" is the sign-off command of release 1.1, "Own"
+the project's checks in the same run, "Hand-off" the read-back of `make
+handoff` after it (all in `runs/release_1_1.rst`), and "CI" the placed design
+of `make ci` in `runs/runs.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.406 ns (func and bist) | Release |
-| Core clock, hold at fast and slow, 0.05 ns uncertainty | slack >= 0 | +0.143 ns fast, +0.424 ns slow | Release |
-| Test clock 25 MHz in shift, setup and hold, 1.2 / 0.05 ns | slack >= 0 | setup +8.466 ns, hold +0.132 ns fast, +0.381 ns slow | Release |
-| Capture mode, setup and hold | slack >= 0 | setup +14.144 ns, hold +0.114 ns fast, +0.352 ns slow | Release |
+| Core clock, setup at slow with 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.205 ns (func and bist) | Release |
+| Core clock, hold at fast and slow, 0.05 ns uncertainty | slack >= 0 | +0.134 ns fast, +0.408 ns slow | Release |
+| Test clock 25 MHz in shift, setup and hold, 1.2 / 0.05 ns | slack >= 0 | setup +8.776 ns, hold +0.118 ns fast, +0.378 ns slow | Release |
+| Capture mode, setup and hold | slack >= 0 | setup +13.641 ns, hold +0.105 ns fast, +0.329 ns slow | Release |
 | Ring clock 10 MHz, 40 ns input and output delay | constrained, met | sdc, constrained and slack pass | Release |
-| External SRAM port, 4.5 ns out, 5.0 ns in against sram_clk | met | included in func slack | Release |
+| External SRAM port, 4.5 ns out, 5.0 ns in against sram_clk | met | worst port path +0.546 ns (enable of `sram_dq[0]`) | Release |
+| Reset release, recovery and removal | slack >= 0 | core recovery +6.39 ns slow, removal +0.68 ns fast | Release |
 | Eight chains within 5%, one group each, lockup at crossings | 8 chains | 524 to 525 flops, 2 chains a group, 1 lockup latch; shift simulation passes | Own |
-| Hold buffers | < 8% of cell area | 1.23% (972 cells, 7,261 um2) | Own |
-| Utilization, core less keep-out | 52% +/- 1 | 51.53% | Own |
+| Hold buffers | < 8% of cell area | 1.62% (1,286 cells, 9,673 um2) | Own |
+| Utilization, core less keep-out | 52% +/- 1 | 51.88% | Own |
 | Core aspect ratio, keep-out | near-square, 300 x 300 um NE | 0.999; keep-out empty, no fill | Own |
-| Static IR drop, functional workload, fed at the eight supply pads | <= 1.6% at measured power | 0.317% VDD, 0.30% VSS at 29.79 mW | Release |
-| Static IR drop, both modes from simulated activity, per rail | <= 2% at 1.25 x the higher | workload higher (26.80 mW on the grid): 0.356% VDD, 0.304% VSS; shift 0.142% VDD, 0.117% VSS at 10.20 mW | Own |
-| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | 0 um on TopMetal1 and TopMetal2 | Own |
+| Static IR drop, functional workload, fed at the eight supply pads | <= 1.6% at measured power | 0.326% (3.52 mV) VDD, 0.30% VSS at 30.66 mW | Release |
+| Static IR drop, both modes from simulated activity, per rail | <= 2% at 1.25 x the higher | workload higher (27.40 mW on the grid): 0.356% VDD, 0.304% VSS; shift 0.133% VDD, 0.116% VSS at 10.50 mW | Own |
+| Signal layers Metal1 to Metal5 | no signal wire above Metal5 | signal wiring on Metal1 to Metal5 only | Own |
+| Antenna ratio, kit's deck made stricter | <= 220 (200 x 1.1) | no marker | Own |
 | Micro-ops per cycle, 4-byte groups | >= 1.0 | 1.0 | Release (bench) |
 | Stall cycles per stack entry | <= 1.0 | 0.5 | Release (bench) |
 | Trap to handler's first instruction in ID | <= 7 cycles | 5 | Release (bench) |
@@ -96,22 +103,25 @@ and "CI" the placed design of `make ci` in `runs/runs.rst`.
 | Mutants | >= 26 of 30 | 26 of 30, control 19 of 20 | Release |
 | Coverage, lines and branches | >= 90% | 98.8%, 98.2% | Release |
 | Hand-off views read back | every view | GDS, LEF, netlist, SPEF and SDC at three corners, Liberty at three corners, scan description | Hand-off |
-| Placed setup at slow, ideal clocks | >= -0.5 ns | +0.366 ns | CI |
+| Placed setup at slow, ideal clocks | >= -0.5 ns | +0.411 ns | CI |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It checks the generated test cases against the reference model, runs
+needs. It holds the sign-off's corners to the flow's standard-cell Liberty
+revision, checks the generated test cases against the reference model, runs
 the model's unit tests, runs `signoff run --only lock,design,bench,coverage,mutants`,
 repeats the stack cases at depths 8, 13, 16 and 24, runs the flow through
 placement, holds the placed design to the floorplan and scan targets, proves
 the placed netlist equal to the RTL and runs the early sign-off on the placed
-DEF. It takes 10 to 15 minutes on 15 cores.
+DEF. It takes 10 to 15 minutes on 15 cores (12 minutes on a clean clone of
+`c84759e`).
 
 | Command | What it does |
 |---|---|
 | `make ci` | The continuous-integration checks above |
-| `make signoff` | Rebuilds the chip from RTL to the sealed, filled GDS and runs the full sign-off and, beside it, the project's own checks |
+| `make signoff` | Rebuilds the chip from RTL to the sealed, filled GDS and runs the full sign-off and, beside it, the project's own checks and the strict antenna check |
+| `make libraries` | Checks that every sign-off corner reads the kit's standard-cell Liberty of the flow's revision |
 | `make handoff` | Writes the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC, scan description) and reads each one back |
 | `make own-checks` | The project's own checks on the routed layout (scan shift, X check, BIST, layout report, IR drop of both modes) |
 | `make antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (about an hour on one core; `make signoff` runs it beside the sign-off) |
