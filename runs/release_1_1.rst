@@ -10,15 +10,20 @@ Release 1.1 of jfe_chip
 1 Result
 ========
 
-Release 1.1 is the commit that adds this record. Its figures come from one
+Release 1.1 is commit ``d21a547``, which adds this record. Its figures come from one
 run in a clean clone of commit ``48dad81`` with an empty build folder and
 the locked limits beside the clone: ``make signoff SIGNOFF_ARGS=--record``
 and then ``make handoff`` on 15 cores. The commits between ``48dad81`` and
 the release change only records and documents (``runs/``, ``doc/``, the
 README) and the two files that this run wrote: ``runs/signoff.csv`` and
 ``signoff/jfe_chip.scan.toml``, whose chain-end offsets ``make signoff``
-regenerates from the layout before the sign-off starts. A clean ``make
-signoff`` of the release commit itself was not run at the time of writing.
+regenerates from the layout before the sign-off starts. A second clean
+``make signoff`` (without ``--record``) of ``d21a547`` itself, with the
+locked limits beside the clone, followed. It rebuilt a routed DEF identical
+to the first run's (same SHA-256), left every file of the checkout
+unchanged, and gave SIGNOFF OPEN with 29 checks passing, ``record`` (22 of
+22 figures) among them, ``routing`` open on ``top_layer`` alone, and every
+own check and the strict antenna check passing (3,697 s).
 
 ``make signoff`` took 3,619 s (60.3 minutes) and ended with exit status 0.
 It rebuilt the chip from the RTL to the sealed, filled GDS, then ran the
@@ -270,6 +275,4 @@ the hand-off read-back of the same path gives +2.04 ns. Sign-off passes it.
   the port's paths meet with +0.546 ns.
 - The slow Liberty view reads -0.240 ns at the board on a scan-in path that
   the functional mode makes false (section 7).
-- A clean ``make signoff`` of the release commit itself had not been run
-  when this record was written; the run above is of ``48dad81``.
 - ``make model`` was not run (the RTL is unchanged since the freeze).

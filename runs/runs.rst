@@ -40,4 +40,5 @@ CI flow at depth 15 (``ff3133c``)    Placement     0.366   0.000  -1.670  --    
 ``release_1_1.rst``, 1.0 on 0.1.4    Sign-off      0.383   --     0.090   --        --   --
 ``release_1_1.rst``, routed          Routed, ECO   0.045   0.000  0.103   0         0    1,547,541
 ``release_1_1.rst``, release 1.1     Sign-off      0.205   --     0.105   0         0    --
+``release_1_1.rst``, own commit      Sign-off      0.205   --     0.105   0         0    --
 ===================================  ============  ======  =====  ======  ========  ===  ==========

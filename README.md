@@ -22,7 +22,7 @@ table. A release is the commit that carries the record of its own layout
 | Release | Commit | Standard-cell Liberty | Verdict of `make signoff` | Open rows of `signoff/pending` | Record |
 |---|---|---|---|---|---|
 | 1.0 | `a3a3839` | platform copy, rev 0.1.3 | SIGNOFF OPEN, 27 checks pass | `routing:top_layer` | `runs/release_1_0.rst` |
-| 1.1 | the commit that adds `runs/release_1_1.rst` | kit, rev 0.1.4 | SIGNOFF OPEN, 28 checks pass | `routing:top_layer` | `runs/release_1_1.rst` |
+| 1.1 | `d21a547` | kit, rev 0.1.4 | SIGNOFF OPEN, 29 checks pass (`record` included) | `routing:top_layer` | `runs/release_1_1.rst` |
 
 The figures of release 1.1 come from one run in a clean clone of
 `48dad81`, whose design files, scripts and configuration are those of the
@@ -32,7 +32,11 @@ layout before the sign-off): `make signoff SIGNOFF_ARGS=--record` with an
 empty build folder, which
 rebuilt the chip from the RTL to the sealed, filled GDS and ran the sign-off
 command, the project's own checks and the strict antenna check side by side
-on that layout (60 minutes), then `make handoff`.
+on that layout (60 minutes), then `make handoff`. A second clean `make
+signoff` of `d21a547` itself rebuilt the same layout (the routed DEF is
+identical), left every file of the checkout unchanged and gave the same
+verdict, with its `record` check passing against `runs/signoff.csv` (62
+minutes).
 
 The chip is timed and signed off with the installed kit's standard-cell
 Liberty, revision 0.1.4, the files that synthesis, layout, the own checks and
