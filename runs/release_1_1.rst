@@ -257,8 +257,9 @@ ns on the input ``sram_dq[7]``, whose setup arc in the view is 0.72 ns. Flat
 timing of the same layout gives +1.33 ns from that pin to its capture
 register ``dq_in_q[7]``. ``sram_dq[7]`` is also the scan input of chain 7,
 and the views lack the functional mode's false paths to the scan data pins
-(integration notes, section 8.3), so the view is tighter than the chip.
-Release 1.0's view read +0.250 ns there.
+(integration notes, section 8.3), so the arc is most likely that scan-in
+path, whose first flip-flop lies across the core; this was not traced in the
+view. Release 1.0's view read +0.250 ns there.
 
 The flow's own report of the routed layout (``build/flow/reports/eco_timing.txt``,
 the ``release_1_1.rst`` row of ``runs/runs.rst``) gives +0.045 ns at the slow
@@ -273,6 +274,7 @@ the hand-off read-back of the same path gives +2.04 ns. Sign-off passes it.
   off.
 - The enable gates of the data pads end at drive 1, as repair sized them;
   the port's paths meet with +0.546 ns.
-- The slow Liberty view reads -0.240 ns at the board on a scan-in path that
-  the functional mode makes false (section 7).
+- The slow Liberty view reads -0.240 ns at the board on ``sram_dq[7]``,
+  most likely on a scan-in path that the functional mode makes false
+  (section 7); the arc was not traced.
 - ``make model`` was not run (the RTL is unchanged since the freeze).
