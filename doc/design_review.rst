@@ -156,3 +156,71 @@ M-4    A fill of local 0 has read the stack memory.  High      The models reserv
        window.                                                 three-cycle fill has landed, and one issued
                                                                earlier blocks the fill.
 =====  ============================================  ========  =============================================  ==============================================
+
+4 Stop and resume review
+========================
+
+Release 1.2 changes the ring stop, so the change was reviewed as the plan
+was, before its RTL was written, from the requirements and the changed
+sections alone (``doc/plan.rst`` sections 5.2 and 5.3, ``doc/interface.rst``
+section 5 and ``doc/integration.rst`` section 6.4). The first five rows were
+found in the statement of the change and are avoided by its design. The
+other rows were found in the draft specification. The runs named in the last
+column are runs of the stop testbench (``tb/jfe_stop_tb.sv`` in the ECO's
+patch, specification section 18.1), which the ECO's sign-off runs, and
+``make eco-stop-sweep``, which sweeps every cycle of each window outside
+sign-off.
+
+=====  ============================================  ========  =============================================  ==============================================
+ID     Failing case                                  Severity  Fix                                            Covered by
+=====  ============================================  ========  =============================================  ==============================================
+S-1    A stop inside a stack bytecode's expansion,   High      A started stack bytecode is one unit: FD       ``stop_java`` run (stops at every step of
+       resumed, runs the bytecode again:                       issues its remaining pass micro-ops before     each stack bytecode in case ``stop_java``),
+       ``dup_x1`` stopped after step 2 ends with               the stop takes effect (section 5.3.1).         ``make eco-stop-sweep``
+       ``JSP`` one too high.
+S-2    An ECO base taken from another commit         High      The release 1.1 RTL, testbench, model,         CI (``make eco-bench`` applies the patches to
+       cannot be rebuilt from a checkout without               constraints and flow stay in the checkout;     a clean checkout and runs the testbench on
+       history.                                                the change is a set of patches in ``eco/``     the patched copy), ``make signoff``
+                                                               that make applies to a copy.
+S-3    A chip laid out again cannot pass             High      The ECO is a scripted stage on the routed      ``frozen`` check of
+       ``frozen``.                                             release 1.1 database (``eco/eco_layout.tcl``)  ``signoff/jfe_chip_eco.toml``
+                                                               with every unchanged cell locked. A target
+                                                               that three attempts miss is listed open.
+S-4    A trap lookup abandoned by a stop has         High      A raised trap completes its entry, and the     ``stop_java`` run (a stop at each cycle of the
+       already loaded ``TRAP_PC``, ``TRAP_BYTES``,             stop point is the handler's first              trap path), ``make eco-stop-sweep``
+       ``TRAP_NEXT_PC`` and ``CNT_TRAPS``.                     instruction, in native mode.
+S-5    A resume or a second ring stop is assumed     Medium    The ring's frame spacing keeps the next        Section 5.3.5 (derivation and margin),
+       to reach the core while a stop drains.                  access out for at least 3,340 ns, against      ``stop_native`` and ``stop_java`` runs (the
+                                                               a drain of at most 2 x depth + 15 cycles       program's own stop during a drain)
+                                                               (section 5.3.5).
+R-1    An ``iinc`` right behind a Java stop: fills   High      An ``iinc`` runs in hardware only when its     ``stop_java`` run (``iinc`` behind a stop with
+       during the drain and while stopped bring its            local lies within depth - 4 slots below        its local filled during the drain), cases
+       local into the window, so after the resume              ``JSP``, waiting for the fill if needed, and   ``spill_fill`` and ``random`` (the rule
+       it runs in hardware where the run without a             traps otherwise, so the choice depends on      without a stop)
+       stop traps, and the handler's registers,                ``JSP``, ``JLV`` and the index alone
+       trap registers and counters differ.                     (section 3.2).
+R-2    The same window difference changes the        Medium    ``CNT_UOPS`` is listed with the counters       Section 5.3.7, ``stop_random`` run (counters
+       grouping, so ``CNT_UOPS`` differs.                      that may differ, with the reason.              compared with the model's list)
+R-3    In the cycle after the stop takes effect,     High      FD issues and traps only while RUN is set      ``stop_java`` run (the group behind the stop
+       Java mode is still on and FD could issue or             and no stop is requested.                      point issues once)
+       trap.
+R-4    The Java drain bound was short by two         Low       Three ``UOP_LOAD`` micro-ops give 28           Section 5.3.4
+       cycles.                                                 cycles; the bound of 2 x depth + 15 holds.
+R-5    A stop right after a native branch could      Medium    In native mode the stop waits for an           ``stop_native`` run (stops behind taken
+       take as stop point the fetch address, past              instruction in ID, and its address is the      branches and jumps)
+       a target still being read.                              stop point.
+R-6    A ring reset while the agent holds the stop   Low       One outcome is specified: a write that the     ``stop_resets`` run
+       write was described three ways.                         agent has taken is done and the core stops;
+                                                               a write lost before that leaves the core
+                                                               running.
+R-7    A ``JPC`` write while stopped was said to     Low       A Java resume enters at ``STOP_PC``; a         ``stop_java`` run (``JPC`` written while
+       move the resume point in one place and not              ``JPC`` write does not move it.                stopped)
+       in another.
+R-8    The start of ``TRAP_CYCLES`` was ambiguous,   Low       It counts from the cycle FD raises the trap.   ``workload`` run (``TRAP_CYCLES`` 5)
+       so a resume in front of a trap could read
+       more than 7.
+R-9    BIST while stopped: the background fill       Low       The window holds undefined data after BIST,    ``stop_resets`` run (BIST while stopped, then
+       loads undefined words into the window.                  and the host writes ``JSP`` before a start.    a ``JSP`` write and a start)
+R-10   "Same memory contents" did not say whether    Low       Only slots below ``JSP`` are compared.         Section 5.3.7
+       stack words at or above ``JSP`` count.
+=====  ============================================  ========  =============================================  ==============================================

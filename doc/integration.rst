@@ -356,7 +356,49 @@ stopped, because the order between a ring access and the core's own accesses
 is free while the core runs. It then writes the start address to ``BOOT_PC``
 (0xF000_0008) and 1 to bit 0 of ``CORE_CTRL`` (0xF000_0000), which starts
 the core in native mode. ``CORE_STATUS`` shows running, Java mode, halted
-and ``ebreak``. A write of 0 to ``CORE_CTRL`` over the ring stops the core.
+and ``ebreak``.
+
+6.4 Stopping and resuming the core
+----------------------------------
+
+A stop over the ring is precise. The core finishes every instruction and
+every bytecode before the stop point and nothing after it, so a stopped
+applet or native program can be resumed where it stopped. A stop and resume
+follow the steps below.
+
+1. Write 0 to ``CORE_CTRL`` (0xF000_0000). The write is posted, and the
+   core drains for at most 2 x ``STACK_CACHE_DEPTH`` + 15 core cycles (45 at
+   the default depth, 450 ns). ``CORE_STATUS`` bit 4
+   (``stopping``) is set meanwhile.
+2. Read ``CORE_STATUS`` (0xF000_0004) until bit 0 (``running``) is 0. Bit 5
+   (``stop_valid``) is then 1 and bit 4 is 0. The READ may follow the write
+   after the usual 4 ring cycles, and the stop has taken effect before any
+   further access reaches the core.
+3. Read ``STOP_PC`` (0xF000_0048) for the stop point and ``CORE_STATUS`` bit
+   6 for its mode: 1 for a Java PC (also in ``JPC``), 0 for a native PC. Bit
+   2 is set after every stop, and bit 3 after ``ebreak``.
+4. Write 3 to ``CORE_CTRL`` (RUN and RESUME). The core restarts at the stop
+   point in the recorded mode, and bits 2, 3 and 5 clear.
+
+A program's own stop (a native store of 0 to RUN, or ``ebreak``) also
+records a stop point, the instruction after it, so step 4 continues the
+program. A resume while bit 5 is 0 has no effect: after a core reset, after
+BIST, after a start and after a resume there is no stop point, and only a
+start (write 1, as in section 6.3) runs the core. A run that is stopped and
+resumed gives the same memory contents, registers, Java state and external
+SRAM traffic as a run without a stop, as long as the host only reads while
+the core is stopped and reads neither ``STACK_POP`` nor the external SRAM.
+Writes while the core is stopped to ``JSP``, ``JLV`` or any memory take
+effect and change what the resumed run does. A write to ``JPC`` does not
+move the resume point, because a resume in Java mode loads ``JPC`` from
+``STOP_PC``. The cycle counter, the micro-op counter and the Java issue and
+stack counters may differ (``doc/interface.rst``, section 5.6). After BIST
+the host writes ``JSP`` before it starts the core, because the stack cache
+then holds undefined data.
+
+In release 1.1 a write of 0 to ``CORE_CTRL`` stopped the core when it left
+the memory stage and flushed the work in flight, so a stopped applet could
+not be resumed, and there was no ``STOP_PC`` and no resume.
 
 7 Test
 ======
@@ -601,8 +643,9 @@ run. The items that concern integration are the following.
 
 The specification adds the following limitations.
 
-- A ring stop in Java mode leaves the Java stack as the flushed groups left
-  it, so a stopped applet cannot be resumed (``doc/plan.rst``, section 5.2).
+- A resume continues a run exactly only if the host writes nothing while
+  the core is stopped. After BIST or a core reset there is no stop point
+  (``doc/plan.rst``, section 5.3).
 - The order between a ring access and the core's own accesses is free while
   the core runs, so code and applets are loaded with the core stopped.
 - The board loads lie above the output pads' Liberty capacitance limits.

@@ -318,8 +318,10 @@ The outcome of a ring reset (``ring_rst_n``) in each phase is given in the
 following table. The ring reset clears the node on a rising edge of
 ``ring_clk``, and ``ring_tx_data`` and ``ring_tx_sync`` are 0 from then on.
 The node's ``req`` and ``alive`` fall together. The agent sees both through
-synchronizers, and it abandons an access that it has taken when it sees the
-ring's ``alive`` fall before the access is done.
+synchronizers. An access that the agent has taken is always done completely
+in the memory stage. When the agent sees the ring's ``alive`` fall before
+that access is done, it does not raise ``ack`` and reports the access as
+dropped in ``RING_STATUS`` bit 1 instead.
 
 =====  ========================================  ========================================
 Phase  Load (WRITE, WRITE_NEXT)                  Read-back (READ)
@@ -525,7 +527,7 @@ ignore writes. Every register takes its reset value when the core is reset.
 ======  ======================  ======  ===========  ==================================
 Offset  Name                    Access  Reset        Function
 ======  ======================  ======  ===========  ==================================
-0x000   ``CORE_CTRL``           RW      0x0000_0000  Run and stop
+0x000   ``CORE_CTRL``           RW      0x0000_0000  Run, stop and resume
 0x004   ``CORE_STATUS``         RO      0x0000_0000  Core state
 0x008   ``BOOT_PC``             RW      0x0000_0000  Native start address
 0x00C   ``RING_STATUS``         R/W1C   0x0000_0000  Ring events
@@ -541,6 +543,7 @@ Offset  Name                    Access  Reset        Function
 0x034   ``TRAP_NEXT_PC``        RO      0x0000_0000  Address after the trapped bytecode
 0x040   ``BIST_CTRL``           RW      0x0000_0000  BIST start
 0x044   ``BIST_STATUS``         RO      0x0000_0000  BIST result
+0x048   ``STOP_PC``             RO      0x0000_0000  Stop point
 0x080   ``CNT_CYCLES``          RO      0x0000_0000  Core cycles while running
 0x084   ``CNT_UOPS``            RO      0x0000_0000  Micro-ops issued
 0x088   ``CNT_ISSUE_CYCLES``    RO      0x0000_0000  Java issue cycles
@@ -556,45 +559,114 @@ Offset  Name                    Access  Reset        Function
 5.2 Core control and status
 ---------------------------
 
+Every stop of the core is precise. It takes effect between two native
+instructions or, in Java mode, between two bytecodes. Every instruction and
+micro-op group before that boundary completes, and nothing after it leaves an
+effect. The first instruction or bytecode after the boundary is the stop
+point, which ``STOP_PC`` and ``CORE_STATUS`` record and from which a resume
+restarts the core. The cycle-by-cycle definition in every pipeline state is
+given in section 5.3 of the specification (``doc/plan.rst``).
+
 The fields of ``CORE_CTRL`` (0x000) are given in the following table.
 
 =====  ======  ======  ================================================================
 Bit    Name    Reset   Function
 =====  ======  ======  ================================================================
-0      RUN     0       Reads 1 while the core runs. A ring write of 1 while the core is
-                       stopped starts it in native mode at ``BOOT_PC``. A write of 0
-                       while it runs, by the ring or by a native store, stops it when
-                       that store leaves MEM, flushes the younger instructions, leaves
-                       Java mode and sets ``CORE_STATUS`` bit 2. A native write of 1 has
-                       no effect.
-31:1           0       Read 0, writes ignored
+0      RUN     0       Reads 1 while the core runs, including while a stop drains. A
+                       ring write with RUN = 1 and RESUME = 0 while the core is stopped
+                       starts it in native mode at ``BOOT_PC``. A ring write of 0 while
+                       it runs requests a stop (see below). A native store of 0 stops
+                       the core when it leaves MEM and flushes the younger
+                       instructions. A native write of 1 has no effect.
+1      RESUME  0       A ring write with RUN = 1 and RESUME = 1 while the core is
+                       stopped and ``CORE_STATUS`` bit 5 is set restarts the core at the
+                       stop point, in the recorded mode. With bit 5 clear the write has
+                       no effect. Reads 0. Ignored in every other write.
+31:2           0       Read 0, writes ignored
 =====  ======  ======  ================================================================
 
-In Java mode only the ring can stop the core. The stop then also drops the
-fetch queue's bytes and the micro-op waiting in FD, and abandons a trap
-lookup in progress. ``JSP`` and the stack cache keep the effect of every
-group that FD has issued, including the micro-ops that the stop flushed, so
-a slot that a flushed micro-op would have written holds a stale value, and
-the applet cannot be resumed. ``JPC`` then reads the value of the last
-``JAVA_ENTER``, trap or write.
+A ring write of 0 to RUN does not flush. When it leaves MEM it sets the stop
+request (``CORE_STATUS`` bit 4), and the write is acknowledged at once like
+any other. While the request is set, FD issues no new group and raises no
+trap, though it completes a stack bytecode that it has started, and a native
+instruction in ID is held out of EX. Everything older drains through EX, MEM
+and WB, a trap entry in progress included. The stop takes effect at most
+2 x ``STACK_CACHE_DEPTH`` + 15 core cycles after the write leaves MEM (45 at
+the default depth of 15). RUN and bit 4 then clear, bits 2 and 5 are set,
+and ``STOP_PC`` and bit 6 hold the stop point. Java mode ends one cycle
+later, and FD issues nothing in that cycle because it issues only while RUN
+is set.
 
-The fields of ``CORE_STATUS`` (0x004) are given in the following table. A
-start clears bits 2 and 3.
+A native store of 0 to RUN and ``ebreak`` are the program's own stop. The
+stop point is the instruction after the store or ``ebreak``, in native
+mode, so a resume continues after it. When the program's stop completes
+while a ring stop drains, it ends the drain and its own stop point holds. A
+ring write of 0 to RUN that finds the core stopped has no effect.
+
+A resume in native mode starts native fetch at ``STOP_PC``, and the first
+instruction is in ID in the second cycle after the write leaves MEM. A
+resume in Java mode enters Java mode in the next cycle as a ``JAVA_ENTER``
+of ``STOP_PC`` does, and ``JPC`` takes ``STOP_PC``. A start or a resume
+clears bits 2, 3 and 5, so a second resume without a stop in between has no
+effect.
+
+A run that the ring stops and resumes any number of times, at any cycles,
+ends with the same memory contents, register file, Java state and external
+SRAM traffic, in the same order, as the run without a stop, provided the
+host only reads between a stop and its resume and does not read
+``STACK_POP`` or the external SRAM. Only ``CNT_CYCLES``, ``CNT_UOPS``,
+``CNT_ISSUE_CYCLES``, ``CNT_STACK_ENTRIES`` and ``CNT_STACK_STALLS`` may
+then differ (section 5.6).
+
+The fields of ``CORE_STATUS`` (0x004) are given in the following table.
 
 =====  ============  ======  ============================================================
 Bit    Name          Reset   Function
 =====  ============  ======  ============================================================
-0      running       0       The core is running
+0      running       0       The core is running, including while a stop drains
 1      java_mode     0       The core is in Java mode
-2      halted        0       The core has stopped after a run, by a program or the ring
-3      ebreak        0       The core stopped on ``ebreak``
-31:4                 0       Read 0
+2      halted        0       The core has stopped after a run, by a program or the ring.
+                             Cleared by a start or a resume.
+3      ebreak        0       The core stopped on ``ebreak``. Cleared by a start or a
+                             resume.
+4      stopping      0       A ring stop is requested and has not yet taken effect
+5      stop_valid    0       ``STOP_PC`` and bit 6 hold a stop point that a resume can
+                             use. Set by every stop, cleared by a start, a resume, a
+                             BIST start and the core reset.
+6      stop_java     0       The stop point is a Java PC (1) or a native PC (0). Valid
+                             while bit 5 is set, unchanged by a start or a resume.
+31:7                 0       Read 0
 =====  ============  ======  ============================================================
+
+``STOP_PC`` (0x048) is read only and resets to 0. The ring stop and the
+program's stop load it as the following table gives, and nothing else
+changes it.
+
+=========================================  ===================================================
+Stop                                       ``STOP_PC``
+=========================================  ===================================================
+Ring stop in Java mode                     Address of the first bytecode not executed (bits
+                                           12:0, bits 31:13 read 0)
+Ring stop in native mode                   Address of the first native instruction not
+                                           executed (32 bits, as the PC holds it)
+Ring stop during a trap entry              Address of the handler's first instruction, native
+Native store of 0 to RUN, ``ebreak``       Address of the store or ``ebreak`` plus 4, native
+=========================================  ===================================================
+
+The host checks that a stop has taken effect by reading ``CORE_STATUS``
+until bit 0 is 0. Bit 5 is then 1 after every stop, and bit 4 is 0.
 
 ``BOOT_PC`` (0x008) is a 32-bit register that resets to 0 and holds the native
 start address. Native code addresses wrap at 8 KB. ``ecall`` and ``fence``
-execute as no-operations, and ``ebreak`` stops the core as a write of 0 to RUN
-does and also sets bit 3.
+execute as no-operations, and ``ebreak`` stops the core as a native store of
+0 to RUN does and also sets bit 3.
+
+Release 1.1 differs in this section as follows. A ring write of 0 to RUN
+stopped the core when it left MEM and flushed the younger instructions and
+micro-ops, so ``JSP`` and the stack cache kept the effect of flushed groups
+and a stopped applet could not be resumed. It had no stop request, no
+``STOP_PC`` and no RESUME bit. ``CORE_STATUS`` bits 4 to 6 and offset 0x048
+read 0, and a start always entered native mode at ``BOOT_PC``.
 
 5.3 Ring status
 ---------------
@@ -625,14 +697,19 @@ without effect, and such a read returns 0. A ring read of ``JSP``, ``JLV`` or
 ``JPC`` returns the current value at once. Native code never runs in Java
 mode, so only the ring can make these accesses then. A read of
 ``STACK_PUSH`` and a write to ``STACK_POP`` have no effect in either mode.
+While the core is stopped these registers act as in native mode. A write to
+``JPC`` then leaves ``STOP_PC`` unchanged, and a write to ``JSP`` or ``JLV``
+leaves the stop point valid, so a resume continues with the written state.
 
 ==================  ======  ==========================================================
 Register            Bits    Function
 ==================  ======  ==========================================================
 ``JPC``             12:0    Java PC. A read in Java mode returns the bytecode address
-                            at the head of FD. In native mode it returns the value
-                            last set by ``JAVA_ENTER``, by a trap (the trapped
-                            bytecode's address) or by a write.
+                            at the head of FD. In native mode and while the core is
+                            stopped it returns the value last set by ``JAVA_ENTER``,
+                            by a trap (the trapped bytecode's address), by a write, by
+                            a stop in Java mode (the stop point, equal to
+                            ``STOP_PC``) or by a resume in Java mode.
 ``JSP``             9:0     Java stack pointer, the number of slots in use (0 to 512).
                             Slot ``JSP`` - 1 is the top of stack. A write spills the
                             whole cached window, then sets ``JSP`` and the window's
@@ -671,7 +748,8 @@ the following table.
 Register         Bits   Name          Function
 ===============  =====  ============  ==============================================
 ``BIST_CTRL``    0      start         A write of 1 starts BIST, only while the core
-                                      is stopped. Reads 0.
+                                      is stopped, and clears ``CORE_STATUS`` bit 5.
+                                      Reads 0.
 ``BIST_STATUS``  0      busy          BIST is running
 ``BIST_STATUS``  1      done          BIST has finished, until the next start
 ``BIST_STATUS``  2      fail          At least one macro failed
@@ -683,8 +761,10 @@ The macros are numbered in the following order: 0 ``u_applet0``,
 1 ``u_applet1``, 2 ``u_native0``, 3 ``u_native1``, 4 ``u_data0``,
 5 ``u_data1``, 6 ``u_stack``, 7 ``u_handler``. BIST overwrites every macro,
 a functional write to a macro while BIST is busy has no effect, and a read
-returns undefined data. The host
-polls ``BIST_STATUS`` until bit 1 is set and starts the core only after that.
+returns undefined data. The host polls ``BIST_STATUS`` until bit 1 is set and
+starts the core only after that. The stack cache's background fill goes on
+during BIST and loads undefined data into the cached window, so the host
+also writes ``JSP``, which empties the window, before it starts the core.
 
 5.6 Counters
 ------------
@@ -697,16 +777,19 @@ after it happens. The counters are given in the following table.
 ========================  ====================================================
 Counter                   Counts
 ========================  ====================================================
-``CNT_CYCLES``            Core cycles while the core is running
+``CNT_CYCLES``            Core cycles while the core is running, the drain of
+                          a stop included
 ``CNT_UOPS``              Micro-ops issued by FD: each folded group, each pass
                           micro-op of a stack bytecode, the micro-ops of
                           ``nop``, ``pop`` and ``pop2``, and ``UOP_LOAD``
                           micro-ops
 ``CNT_ISSUE_CYCLES``      Java-mode cycles, except those in which FD waits for
                           the queue after a redirect (``JAVA_ENTER``, which
-                          also ends a trap handler, or a taken branch) before
-                          the first group behind it issues, and those in which
-                          a bytecode that traps is at the head of FD
+                          also ends a trap handler, a taken branch or a
+                          resume in Java mode) before the first group behind
+                          it issues, and those in which a bytecode that traps
+                          is at the head of FD. The Java-mode cycles of a
+                          stop's drain are counted.
 ``CNT_BYTECODES``         Bytecodes carried by the micro-ops, each once.
                           Trapped bytecodes are not counted.
 ``CNT_STACK_ENTRIES``     Entries spilled plus entries filled, on demand or in
@@ -714,21 +797,49 @@ Counter                   Counts
                           for writes to ``JSP``
 ``CNT_STACK_STALLS``      Cycles in which FD waits for a spill or a fill
 ``CNT_TRAPS``             Traps taken
-``TRAP_CYCLES``           Cycles of the last trap, from the cycle the complex
-                          bytecode is in FD (counted as 1) to the cycle its
+``TRAP_CYCLES``           Cycles of the last trap, from the cycle in which FD
+                          raises the trap (counted as 1) to the cycle its
                           handler's first instruction is in ID, inclusive.
-                          16 bits. A trap cut short by a stop is not
-                          recorded.
+                          Cycles in which the bytecode waits at the head of
+                          FD for a full window or a branch are not counted.
+                          16 bits. A stop never cuts a trap short. A trap cut
+                          short by a core reset is not recorded.
 ``CNT_INSTRET``           Native instructions retired, the store that stops
                           the core, the ``JAVA_ENTER`` store and ``ebreak``
-                          included. Instructions flushed behind a stop or a
-                          ``JAVA_ENTER`` store and ring accesses are not
+                          included. Instructions flushed behind the program's
+                          stop or a ``JAVA_ENTER`` store, instructions held
+                          in ID by a ring stop and ring accesses are not
                           counted.
 ========================  ====================================================
 
 Since the background fill also runs while the core is stopped, a host that
 reads ``CNT_STACK_ENTRIES`` right after a stop can see it still grow for a few
 cycles.
+
+A ring stop and its resume neither repeat nor drop an event, so
+``CNT_BYTECODES``, ``CNT_TRAPS``, ``TRAP_CYCLES`` and ``CNT_INSTRET`` end a
+stopped and resumed run with the values of the run without a stop. The
+counters in the following table may differ.
+
+========================  ====================================================
+Counter                   Reason
+========================  ====================================================
+``CNT_CYCLES``            The drain and the refill after a resume in Java
+                          mode are counted, the cycles stopped are not
+``CNT_UOPS``              A local outside the cached window is loaded or
+                          stored by a micro-op of its own, and the window
+                          holds other slots after a resume
+``CNT_ISSUE_CYCLES``      The Java-mode cycles of the drain are counted, the
+                          refill after a resume in Java mode is not, and the
+                          count follows ``CNT_UOPS``
+``CNT_STACK_ENTRIES``     The background fill runs while the core is stopped
+``CNT_STACK_STALLS``      The window holds a different number of slots when
+                          FD issues again
+========================  ====================================================
+
+In release 1.1 a ring stop flushed the micro-ops in ID and EX, which were
+counted in ``CNT_UOPS`` and ``CNT_BYTECODES`` but never completed, and a
+trap cut short by a stop was not recorded in ``TRAP_CYCLES``.
 
 6 Shared resources
 ==================
@@ -811,3 +922,12 @@ BIST                 Stopped                                     Keeps running
 No port accepts a transfer while the logic behind it is in reset. The ring
 node refuses a transfer while the core is not seen ready, and the agent
 ignores requests while the ring is not seen alive.
+
+A core reset clears the stop request and the stop point (``CORE_STATUS``
+bits 4 and 5, ``STOP_PC``), so after it only a start at ``BOOT_PC`` runs the
+core. A ring reset does not cancel a stop write that the ring agent has
+taken (phase P4 of section 2.4), because the agent completes that access.
+The drain goes on and the stop takes effect with a valid stop point, which
+the host reads once the ring is out of reset. A stop write that the agent
+has not taken is lost, and the core keeps running. The host then reads RUN
+= 1 and repeats the stop.

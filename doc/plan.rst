@@ -23,6 +23,10 @@ timing across a hierarchy of hardened blocks. Every pin and every
 software-visible register is specified in the interface specification
 (``doc/interface.rst``).
 
+This specification describes release 1.2, which makes every stop of the core
+precise and adds a resume over the ring (section 5.3). Release 1.1 differs
+only in the stop, as section 5.3.10 states.
+
 The RTL units are listed in the following table, one module per file under
 ``rtl/``.
 
@@ -259,8 +263,15 @@ The folding rules are as follows.
   through the memory stage and the stack unit. A store outside it is issued
   alone as a pass micro-op with the local's slot as its destination, and its
   write-back goes to the stack memory by the write-back rule (section 4.2).
-  ``UOP_STORE`` is defined in the micro-op format but not issued. An ``iinc``
-  inside the window is one ALU micro-op, and an ``iinc`` outside it traps.
+  ``UOP_STORE`` is defined in the micro-op format but not issued.
+- An ``iinc`` whose local slot s = ``JLV`` + index lies in
+  ``[JSP - (STACK_CACHE_DEPTH - 4), JSP)`` is one ALU micro-op. These are the
+  slots that the background fill always brings into the window (section 4.4).
+  When s is below ``bottom``, FD waits and asks for the fill on demand, as for
+  a group's operands, and the cycles count in ``CNT_STACK_STALLS``. Every
+  other ``iinc`` traps, also one whose local happens to be cached. Whether an
+  ``iinc`` traps therefore depends on ``JSP``, ``JLV`` and the index alone,
+  never on the window.
 - ``pop`` and ``pop2`` issue a ``UOP_NOP`` micro-op that moves the top of
   stack. The other stack bytecodes expand into pass micro-ops, one a cycle,
   which move one slot each. ``dup`` takes 1, ``dup2`` 2, ``dup_x1`` and
@@ -310,7 +321,8 @@ The following bytecodes are executed in hardware: ``nop``, ``aconst_null``,
 ``iconst_m1`` to ``iconst_5``, ``bipush``, ``sipush``, ``iload``, ``aload``,
 ``istore``, ``astore`` with their ``_0`` to ``_3`` forms, ``iadd``,
 ``isub``, ``iand``, ``ior``, ``ixor``, ``ishl``, ``ishr``, ``iushr``,
-``ineg``, ``iinc``, ``pop``, ``pop2``, ``dup``, ``dup_x1``, ``dup_x2``,
+``ineg``, ``iinc`` (within ``STACK_CACHE_DEPTH`` - 4 slots below the top,
+section 3.2), ``pop``, ``pop2``, ``dup``, ``dup_x1``, ``dup_x2``,
 ``dup2``, ``dup2_x1``, ``dup2_x2``, ``swap``, ``ifeq`` to ``ifle``,
 ``if_icmpeq`` to ``if_icmple``, ``if_acmpeq``, ``if_acmpne``, ``ifnull``,
 ``ifnonnull`` and ``goto``.
@@ -544,6 +556,12 @@ lands, so the fill against a store in flight rests on the argument of section
 models. Every counterexample of the models is a testbench case, listed in
 section 18.3.
 
+The stop of section 5.3 neither reads nor writes ``JSP``, the slot tags, the
+write-back flags or the spill and fill engine. It withholds FD's issue, which
+the pipeline model already allows in any cycle, so the models are not
+changed for it. They leave out the stop request, the native instruction held
+in ID and the resume (section 5.3.8).
+
 5 Traps
 =======
 
@@ -570,10 +588,10 @@ cycle by cycle.
 =====  ======================================================================
 Cycle  Action
 =====  ======================================================================
-1      The complex bytecode is at the head of FD. FD stops issuing and Java
-       mode ends. The opcode goes to the handler table as its address, and
-       the trap has priority at the table's port. ``TRAP_PC``, ``TRAP_BYTES``
-       and ``TRAP_NEXT_PC`` are set.
+1      FD raises the trap for the complex bytecode at its head, stops
+       issuing and Java mode ends. The opcode goes to the handler table as
+       its address, and the trap has priority at the table's port.
+       ``TRAP_PC``, ``TRAP_BYTES`` and ``TRAP_NEXT_PC`` are set.
 2      Handler table read
 3      The entry, registered beside the macro, redirects native fetch. The
        entry goes to the native code banks as their address.
@@ -584,18 +602,589 @@ Cycle  Action
 A micro-op still in the FD/ID register when the trap is raised goes to ID
 ahead of the handler, and every micro-op issued before the trap drains
 through EX, MEM and WB ahead of the handler's first instruction.
-``TRAP_CYCLES`` holds the count of the last trap. The fetch queue drops its
-bytes when Java mode ends. The handler returns by a store to ``JAVA_ENTER``,
+``TRAP_CYCLES`` holds the count of the last trap, from cycle 1 to cycle 5
+inclusive. Cycles in which the bytecode waits at the head of FD for a full
+window or for a branch to resolve come before cycle 1 and are not counted.
+The fetch queue drops its bytes when Java mode ends. The handler returns by a store to ``JAVA_ENTER``,
 usually of ``TRAP_NEXT_PC``. Java mode resumes when that store leaves MEM,
 and the younger instructions behind it are flushed.
 
-A stop also ends Java mode. In Java mode only the ring can stop the core, by
-a write of 0 to ``CORE_CTRL``. When that write leaves MEM, the younger
-micro-ops in ID and EX are flushed, the micro-op waiting in the FD/ID
-register and the fetch queue's bytes are dropped, and a trap lookup in
-progress is abandoned. ``JSP`` and the slot tags keep the effect of every
-group that FD has issued, including the flushed ones, so a stopped applet
-cannot be resumed.
+A stop also ends Java mode. In Java mode only the ring can stop the core.
+FD raises a trap only while RUN is set and no stop is pending, and a trap that FD has already
+raised completes its entry before the stop takes effect, so a stop never cuts
+the trap path short. The stop and the resume are specified in section 5.3.
+
+5.3 Stop and resume
+-------------------
+
+5.3.1 Stop point
+~~~~~~~~~~~~~~~~
+
+Every stop of the core is precise. It takes effect at a boundary, between
+two native instructions or, in Java mode, between two bytecodes. Every native
+instruction and every micro-op group older than the boundary completes, and
+nothing younger leaves an effect on the register file, the stack cache,
+``JSP``, ``JLV``, the slot tags, the stack memory, the data memory, the
+external SRAM, the control registers or the counters (``CNT_CYCLES`` and the
+counters of section 5.3.7 excepted). The first instruction or bytecode behind
+the boundary is the stop point. ``STOP_PC`` holds its native PC or Java PC,
+``CORE_STATUS`` holds its mode, and a resume over the ring restarts the core
+there.
+
+A stack bytecode that expands into pass micro-ops (``dup``, ``dup2``,
+``dup_x1``, ``dup_x2``, ``dup2_x1``, ``dup2_x2`` and ``swap``, section 3.2)
+is one unit. Once FD has issued its first pass micro-op, it issues the rest
+before the stop takes effect. A trap that FD has raised completes its entry,
+and the stop point is then the handler's first instruction, in native mode.
+
+5.3.2 Ring stop
+~~~~~~~~~~~~~~~
+
+A ring write of 0 to RUN while the core runs does not flush. When the write
+leaves MEM it sets the stop request (``CORE_STATUS`` bit 4) and goes on to WB
+and its acknowledge like any other control register write. In the following,
+edge S is the clock edge at which the write leaves MEM, so cycle S + 1 is the
+first cycle with the request set. While the request is set, the pipeline
+works as follows.
+
+- FD issues no new group and raises no trap. Inside a stack bytecode it goes
+  on issuing the remaining pass micro-ops. FD issues and raises a trap only
+  while RUN is set and, outside a stack bytecode, no stop is requested.
+- A native instruction in ID is held there and does not enter EX. A micro-op
+  in ID goes on into EX.
+- Everything in EX, MEM and WB completes. Its redirects (branch, jump, trap
+  entry and ``JAVA_ENTER``) act as usual, and so do the trap lookup and the
+  handler fetch.
+- Native fetch and the fetch queue go on reading, which has no effect. The
+  background fill and the stack memory port work as usual.
+
+The stop takes effect at the end of the first cycle, from S + 1 on, in which
+every condition in the following table holds. That cycle is called cycle E,
+and the drain takes D = E - S cycles, at least 1. Each condition is read from
+a register, so the decision needs no signal from the datapath.
+
+==================================================  ==========================================
+Condition                                           Register
+==================================================  ==========================================
+No micro-op in ID                                   FD/ID register valid bit
+EX is empty                                         ID/EX register valid bit
+MEM is empty                                        EX/MEM register valid bit
+FD is not inside a stack bytecode                   FD step counter
+No handler lookup is in progress                    Trap unit state
+In native mode, an instruction is in ID             Java mode register, native fetch's fetch
+                                                    and hold valid bits
+==================================================  ==========================================
+
+WB need not be empty, because its write is made at the end of cycle E as in
+any other cycle. At the end of cycle E, RUN clears, ``CORE_STATUS`` bit 2
+(halted) is set, the stop request clears, the stop point is recorded and
+marked valid (bit 5) and native fetch stops, dropping the instruction held in
+ID. Java mode ends one cycle later, and the fetch queue drops its bytes. In
+that cycle FD neither issues nor raises a trap, because RUN is already clear.
+
+In native mode the stop waits until an instruction is in ID, also after a
+start, a trap redirect or a branch or jump redirect, so the stop point is
+never an address whose read is still in flight. The stop point is taken as
+given in the following table.
+
+=================================  =====================================  =========================
+Mode in cycle E                    ``STOP_PC``                            ``CORE_STATUS`` bit 6
+=================================  =====================================  =========================
+Java                               The bytecode address at the head of    1
+                                   FD (the fetch queue's head address),
+                                   which ``JPC`` also takes one cycle
+                                   later
+Native                             The address of the instruction in ID   0
+                                   (native fetch's fetch or hold
+                                   register)
+=================================  =====================================  =========================
+
+The following table shows a stop in Java mode with groups G1 to G5 issued
+back to back. The ring write W entered MEM ahead of G2 and spends cycles
+S - 1 and S there, so ID and EX hold in cycle S - 1 and move on at edge S.
+
+=====  ============  ====  ====  =====  =====  =======  ===
+Cycle  FD            ID    EX    MEM    WB     Request  RUN
+=====  ============  ====  ====  =====  =====  =======  ===
+S      G4 issued     G3    G2    W             0        1
+S + 1  G5 not        G4    G3    G2     W      1        1
+       issued
+S + 2                      G4    G3     G2     1        1
+S + 3                            G4     G3     1        1
+S + 4                                   G4     1        1
+S + 5                                                   0
+=====  ============  ====  ====  =====  =====  =======  ===
+
+Cycle S + 4 is cycle E. ``STOP_PC`` holds the address of G5's first bytecode,
+and the resume issues G5 as the next group.
+
+5.3.3 Stop in each state
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following table gives cycle E for the youngest work that is older than
+the boundary, by the stage it holds in cycle S + 1. The figures assume that
+every access spends one cycle in MEM and, in native mode, that an instruction
+is in ID by then. A slow access adds its further cycles in MEM (section
+5.3.4).
+
+=================================  ===================================  =======  ==============================
+State in cycle S + 1               Outcome                              Cycle E  Stop point
+=================================  ===================================  =======  ==============================
+Nothing in ID, EX or MEM (the      Completes in WB                      S + 1    Next bytecode or native
+youngest group in WB, or none)                                                   instruction
+Youngest group or instruction in   Leaves MEM at the end of S + 1       S + 2    As above
+MEM
+Youngest in EX                     MEM in S + 2                         S + 3    As above
+Youngest micro-op in ID            EX in S + 2, MEM in S + 3            S + 4    As above
+Group formed in FD, not yet        Not issued                           As for   The group's first bytecode
+issued                                                                  older
+                                                                        work
+Native instruction in ID           Held, never enters EX                As for   That instruction
+                                                                        older
+                                                                        work
+=================================  ===================================  =======  ==============================
+
+A stack bytecode of n pass micro-ops whose k-th micro-op FD issued in
+cycle S issues the others in cycles S + 1 to S + n - k, when ID takes one a
+cycle, and the last of them reaches MEM in cycle S + n - k + 3. Cycle E is
+therefore S + n - k + 4. The following table gives D = E - S. Where k = n
+the bytecode is complete, and the stop is that of a micro-op in ID. The stop
+point is the bytecode after the stack bytecode, which is counted in
+``CNT_BYTECODES`` with its last micro-op.
+
+=====================  ========  ==================  ==========  ===========  ===========
+Pass micro-ops issued  ``dup2``  ``dup_x1``,         ``dup_x2``  ``dup2_x1``  ``dup2_x2``
+by cycle S (k)         (n = 2)   ``swap`` (n = 3)    (n = 4)     (n = 5)      (n = 6)
+=====================  ========  ==================  ==========  ===========  ===========
+1                      5         6                   7           8            9
+2                      4         5                   6           7            8
+3                                4                   5           6            7
+4                                                    4           5            6
+5                                                                4            5
+=====================  ========  ==================  ==========  ===========  ===========
+
+``dup`` has a single pass micro-op, and ``pop`` and ``pop2`` a single
+``UOP_NOP``, so they are never cut. The pass micro-ops need no spill or fill
+after the first, so FD issues them whenever ID takes them.
+
+The trap path of section 5.2 meets the stop as the following table states,
+by the trap cycle that is cycle S + 1. The older micro-ops drain meanwhile,
+and a slow one among them delays cycle E until it has left MEM.
+
+=========================  ================================================  =========  =============================
+Cycle S + 1                Outcome                                           Cycle E    Stop point
+=========================  ================================================  =========  =============================
+Trap cycle 1               FD raises no trap. ``TRAP_PC``, ``TRAP_BYTES``,   As for     The complex bytecode, in
+                           ``TRAP_NEXT_PC`` and ``CNT_TRAPS`` are            older      Java mode
+                           unchanged.                                        work
+Trap cycle 2, 3, 4 or 5    The entry completes. The handler's first          Trap       The handler's first
+                           instruction reaches ID in cycle 5 and is held     cycle 5    instruction, in native mode
+                           there. ``TRAP_CYCLES`` records 5.
+The cycle after trap       The handler's first instruction entered EX at     As for     The handler's next
+cycle 5                    the end of cycle 5 and completes                  older      instruction
+                                                                             work
+=========================  ================================================  =========  =============================
+
+The following table shows the trap path when cycle S + 1 is trap cycle 2.
+
+=====  ===================================  ===============================  ===================  =======  ===
+Cycle  FD and trap unit                     Native fetch                     ID                   Request  RUN
+=====  ===================================  ===============================  ===================  =======  ===
+1      Trap raised, Java mode ends,         Idle                             Older micro-ops      0        1
+       table addressed
+2      Handler table read                   Idle                             Older micro-ops      1        1
+3      Entry registered, redirect           Handler address to the banks                          1        1
+4      Idle                                 Code bank read                                        1        1
+5      Idle                                 Instruction registered           Handler's first,     1        1
+                                                                             held
+6                                           Stopped                                               0        0
+=====  ===================================  ===============================  ===================  =======  ===
+
+Cycle 5 is cycle E, and the trap takes its five cycles as without the stop.
+The other states of the pipeline meet the stop as the following table gives.
+
+============================================  =============================================================
+State in cycle S + 1                          Outcome
+============================================  =============================================================
+FD waiting for a Java branch or ``goto``      The branch resolves in EX. A taken branch redirects the fetch
+in ID or EX                                   queue, which then holds the target at its head. Cycle E is
+                                              S + 4 (branch in ID) or S + 3 (in EX), without waiting for
+                                              the refill. The stop point is the target or the bytecode after
+                                              the branch.
+Native branch or jump in EX                   It redirects native fetch and kills the instruction in ID.
+                                              The target, or the next instruction when the branch is not
+                                              taken, is in ID in S + 3. Cycle E is S + 3, and that
+                                              instruction is the stop point.
+Spill on demand for a group in FD             FD stops asking for room. The spills made stay made, and the
+                                              group is not issued. The stop point is the group's first
+                                              bytecode.
+Fill on demand for a group in FD              FD stops asking for the fill. Fills in flight land three
+                                              cycles after their start, before or after cycle E. The stop
+                                              point is the group's first bytecode.
+Background fill or write-back below the       Goes on as usual and does not delay the stop
+window
+Stack unit access in MEM or EX (native load   Completes with every spill and fill that it needs, before
+or store to the Java stack, ``STACK_PUSH``,   cycle E (section 5.3.4)
+``STACK_POP``, ``STACK_TOP``, ``JSP`` write,
+``UOP_LOAD``)
+Native load or store to the external SRAM,    Completes with every transfer at the pins. Cycle E follows
+the stack memory or a control register        its last cycle in MEM and that of the instruction in EX
+waiting in MEM                                (section 5.3.4).
+Trap handler instructions in EX, MEM or WB    They complete. The instruction in ID is the stop point.
+``JAVA_ENTER`` store in MEM                   It leaves MEM at the end of S + 2, flushes the younger
+                                              instruction in EX as always and enters Java mode. Cycle E is
+                                              S + 3, in Java mode, and the stop point is the entered
+                                              address. In EX the store gives cycle E = S + 4. In ID it is
+                                              held, and the stop point is the store itself.
+============================================  =============================================================
+
+The program's own stop (a native store of 0 to RUN, or ``ebreak``) takes
+effect when it leaves MEM, as in release 1.1, flushes the younger
+instructions and records as stop point the address of the store or
+``ebreak`` plus 4, in native mode. A resume therefore continues after it.
+Where it meets a ring stop, the outcome is as the following table gives.
+The ring write reaches the memory stage in the cycle in which the agent
+offers it.
+
+============================================  =============================================================
+Case                                          Outcome
+============================================  =============================================================
+The program's stop waits in MEM when the      The ring write goes after it (section 6.2 of the interface
+ring write reaches the memory stage           specification). The program's stop takes effect first, and
+                                              the ring's write of 0 then finds the core stopped and has
+                                              no effect.
+The program's stop is in EX when the ring     The ring write goes first and sets the request. The store
+write reaches the memory stage                or ``ebreak`` enters MEM at edge S, is older than the
+                                              boundary and takes effect at the end of S + 2, so D = 2.
+The program's stop completes while a ring     The program's stop takes effect and ends the drain. The
+stop drains                                   request clears.
+Resume after any of these                     Continues at the address of the store or ``ebreak`` plus 4,
+                                              in native mode. ``CORE_STATUS`` bit 3 clears.
+============================================  =============================================================
+
+In every case the stop point is the instruction after the program's stop,
+as in a run without the ring's write.
+
+While the core is stopped, the ring's writes act as the following table
+states. After any such write a resumed run is no longer the run without a
+stop.
+
+====================================  =====================================================================
+Ring write while stopped              Effect
+====================================  =====================================================================
+``BIST_CTRL`` with 1                  BIST starts, overwrites every macro and clears ``CORE_STATUS`` bit 5,
+                                      so no resume is possible until the next stop
+``JPC``                               ``JPC`` takes the data. ``STOP_PC`` is unchanged, and a resume in Java
+                                      mode loads ``JPC`` with ``STOP_PC`` again.
+``JSP``                               Spills the whole window and sets ``JSP`` and the window's bottom
+                                      (section 4.5). The stop point stays valid, and a resume continues with
+                                      the written stack.
+``JLV``, ``STACK_PUSH``,              Act as in native mode. The stop point stays valid.
+``STACK_TOP``, ``STACK_POP`` (read)
+``BOOT_PC``                           Takes the data. A start uses it, a resume does not.
+``CORE_CTRL`` with RUN = 0            No effect
+Any memory region                     Written. A resume runs what is there.
+====================================  =====================================================================
+
+A reset of one domain during the drain acts as the following table gives.
+
+==================  ===============================================================================
+Reset               Outcome
+==================  ===============================================================================
+``rst_n`` alone     The core is reset (section 10.2). The request and the stop point are cleared,
+                    so the core is stopped without a valid stop point, and only a start at
+                    ``BOOT_PC`` runs it again. The ring write that set the request is reported as
+                    done or dropped as the interface specification's section 2.4 gives for a core
+                    reset in phases P5 and P6.
+``ring_rst_n``      The drain goes on and the stop takes effect with a valid stop point, which the
+alone               host reads once the ring is out of reset. A ring reset in phase P1 or P2 of the
+                    stop write (interface specification, section 2.4) loses the write, so the core
+                    keeps running, and the host reads RUN = 1 once the ring is out of reset and
+                    repeats the stop. In phase P3 the write is lost only if the agent sees ``req``
+                    fall before it takes the request. A write that the agent has taken (phase P4)
+                    is done completely, sets the request and stops the core, and it is reported
+                    as dropped in ``RING_STATUS`` bit 1 instead of acknowledged.
+==================  ===============================================================================
+
+5.3.4 Drain bound
+~~~~~~~~~~~~~~~~~
+
+In cycle S + 1 at most two native instructions older than the boundary are
+in EX and MEM, because a native instruction in ID is held. In Java mode a
+micro-op in ID and the rest of a stack bytecode follow them. Each access stays in MEM for
+the cycles in the following table, where DEPTH is ``STACK_CACHE_DEPTH``.
+The stack unit figures include up to three fills in flight when the access
+arrives, which it waits for.
+
+=================================================  ====================================
+Access in MEM                                      Cycles in MEM
+=================================================  ====================================
+ALU, branch, jump, data memory, native code,       1
+applet store
+Control register of the memory stage (offsets      2
+0x000 to 0x00C, 0x040 to 0x07C), ``ebreak``
+Handler table load                                 3, or 4 when a trap takes the port
+External SRAM store                                3
+External SRAM byte or half-word load               5
+External SRAM word load                            6
+Stack unit, slot in the window or a stack unit     5 to 7
+control register
+Stack unit read below the window (also             7 to 9
+``UOP_LOAD``)
+``STACK_PUSH`` with a full window                  6 to 8
+``STACK_POP`` or ``STACK_TOP`` with an empty       11 at most
+window
+``JSP`` write                                      DEPTH + 7 at most (DEPTH spills after
+                                                   three fills land)
+=================================================  ====================================
+
+The bound on D in each case is derived in the following table.
+
+=====================================  ==========================================================  ===================
+Case                                   Arithmetic                                                  D at most
+=====================================  ==========================================================  ===================
+Native                                 Access in MEM, then the one in EX, then one cycle:          2 x DEPTH + 15
+                                       (DEPTH + 7) + (DEPTH + 7) + 1
+Java                                   Three ``UOP_LOAD`` micro-ops in MEM, EX and ID, each        28
+                                       issued alone (9 + 9 + 9), then one cycle (1). A stack
+                                       bytecode in ID instead gives two loads (9 + 9), the
+                                       micro-op in ID and five pass micro-ops (6), a load-use
+                                       stall (1) and one cycle (1), which is 26
+Trap entry                             4 cycles, or the Java case when the older micro-ops are     28
+                                       slower
+Program's stop during the drain        Ends the drain earlier                                      Below the above
+=====================================  ==========================================================  ===================
+
+A stop therefore completes within 2 x ``STACK_CACHE_DEPTH`` + 15 cycles of
+edge S: 31 cycles at depth 8, 45 at the default depth of 15 and 63 at
+depth 24. Two full-window ``JSP`` writes cannot in fact follow each other,
+since the first empties the window, so the bound is not reached. It is an
+upper bound for the testbench, not a measured figure.
+
+No state waits on the ring access that the stop serves. The write leaves MEM
+at edge S in its second cycle there, as every write to a memory-stage
+control register does, and is acknowledged from WB in cycle S + 1. The
+conditions of the stop read only pipeline registers, and every access older
+than the boundary completes without FD, since none of them waits for an
+issue. FD's remaining pass micro-ops need only ID to take them, which it does
+once the accesses ahead have left MEM.
+
+5.3.5 Ring spacing against the drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No second ring access reaches the core while a stop drains. The next frame
+may start 4 ring cycles after a write's last bit at the earliest (interface
+specification, section 2.2), and an earlier frame is ignored as an overrun.
+A STATUS frame is answered by the ring node, and the node's event reports
+set ``RING_STATUS`` in the agent without entering the memory stage, so the
+shortest frame that reaches the core is a READ or a WRITE_NEXT of 40 bits. The
+timing of section 7 then gives the following figures, counted from the ring
+edge that samples the stop write's last bit, at 10 MHz on ``ring_clk`` and
+100 MHz on ``clk``.
+
+=====================================================  =====================================================  ===============
+Event                                                  Arithmetic                                             Time (ns)
+=====================================================  =====================================================  ===============
+Stop write's ``req`` rises                             1 ring cycle                                           100
+Stop write in MEM, MEM free                            4 edges of ``clk`` after ``req``, at most              140
+Wait behind a pipeline access in MEM                   (DEPTH + 6) cycles at most, a ``JSP`` write            300 (depth 24)
+Edge S                                                 2 cycles in MEM                                        460 (depth 24)
+Stop takes effect                                      (2 x DEPTH + 15) cycles after S                        1,090 (depth 24)
+Next frame's first bit                                 4 ring cycles                                          400
+Next frame's last bit                                  40 bits                                                4,300
+Next access's ``req`` rises                            1 ring cycle                                           4,400
+Next access in MEM                                     More than 3 edges of ``clk`` after ``req``             4,430
+Margin                                                 4,430 - 1,090                                          3,340 (depth 24)
+=====================================================  =====================================================  ===============
+
+The margin is 3,340 ns (334 core cycles) at depth 24 and 3,610 ns at the
+default depth of 15. In core cycles the stop needs at most 3 x DEPTH + 27
+cycles from the write's ``req`` to cycle E, 99 at depth 24, while the next
+access's ``req`` rises more than 43 ring cycles after the write's and the
+access needs more than 3 further core cycles to reach MEM. The argument
+therefore holds while ``clk`` runs at least 2.3 times as fast as
+``ring_clk``. If a faster
+ring nevertheless brought an access during the drain, the agent would insert
+it into the memory stage as usual, the drain would grow by its cycles in MEM,
+and nothing would wait for it. A write to ``CORE_CTRL`` or ``BIST_CTRL``
+during the drain finds the core running, so a start, a resume and a BIST
+start are ignored then.
+
+5.3.6 Resume
+~~~~~~~~~~~~
+
+A ring write of ``CORE_CTRL`` with RUN = 1 and RESUME = 1 while the core is
+stopped and ``CORE_STATUS`` bit 5 is set restarts the core at the stop
+point, in the recorded mode. At the edge at which the write leaves MEM, RUN
+is set and ``CORE_STATUS`` bits 2, 3 and 5 clear. The resume then proceeds as
+the following table gives.
+
+=====================  =================================================================================
+Mode of the stop       Resume
+=====================  =================================================================================
+Native (bit 6 = 0)     Native fetch starts at ``STOP_PC`` as a start does at ``BOOT_PC``. The first
+                       instruction is in ID in the second cycle after the write leaves MEM.
+Java (bit 6 = 1)       Java mode is on from the next cycle, as after a ``JAVA_ENTER`` of ``STOP_PC``.
+                       ``JPC`` takes ``STOP_PC``, the fetch queue refills from it, and the first group
+                       issues as after a taken branch (section 2.2).
+=====================  =================================================================================
+
+No instruction or micro-op runs between the stop and the resume, because the
+pipeline is empty while the core is stopped and the resume starts at the stop
+point. A resume with bit 5 clear (after a core reset, after BIST, after a
+start or after a resume) has no effect, and the core stays stopped. A write
+with RUN = 1 and RESUME = 0 is a start at ``BOOT_PC`` in native mode, as in
+release 1.1, and clears bit 5. A native store to ``CORE_CTRL`` never starts
+or resumes the core.
+
+5.3.7 Equivalence
+~~~~~~~~~~~~~~~~~
+
+A run stopped by the ring and resumed any number of times, at any cycles,
+ends with the same memory contents, register file, Java state (``JPC``,
+``JSP``, ``JLV``, the stack contents and the trap registers) and external
+SRAM traffic, in the same order, as the run without a stop. This holds when
+the host does nothing else between a stop and its resume than reads, other
+than reads of ``STACK_POP`` and of the external SRAM, which change the
+stack or add traffic at the pins. In the Java stack region the compared
+contents are the slots below ``JSP``, as a read returns them from their one
+valid copy (section 4.5). The stack memory words of slots at or above
+``JSP``, and the word behind a cached slot, are stale copies whose values
+depend on the spill and fill timing, so they may differ.
+
+A stop changes the timing of the spills and fills, and the background fill
+goes on while the core is stopped, so after a resume FD finds the window
+holding other slots than it would have without the stop. No FD decision that
+changes architectural state depends on the window, as the following table
+shows. A decision that reads the window changes only how the work is cut
+into micro-ops and stall cycles.
+
+================================  ============================================================
+Decision                          What the window changes
+================================  ============================================================
+Fold of a local load or store     A local outside the window is loaded by a ``UOP_LOAD``
+                                  micro-op or stored by a pass micro-op to the stack memory,
+                                  with the same result. Only the micro-op count differs.
+``iinc`` in hardware or trapped   Nothing. The choice reads ``JSP``, ``JLV`` and the index
+                                  (section 3.2). A local below ``bottom`` only makes FD wait
+                                  for its fill.
+Trap of any other bytecode        Nothing. It follows the opcode.
+Spill and fill on demand          Stall cycles and entries moved. Every slot keeps exactly
+                                  one valid copy (section 4.5).
+Write-back flag of a local store  Nothing. It compares the slot with ``JSP``.
+================================  ============================================================
+
+The counters that may differ are given in the following table. The others
+(``CNT_BYTECODES``, ``CNT_TRAPS``, ``TRAP_CYCLES`` and ``CNT_INSTRET``)
+count events that the stop neither repeats nor drops, and they are equal.
+``TRAP_CYCLES`` is equal because it counts from the cycle in which FD raises
+the trap (section 5.2), not from the cycle in which the bytecode reaches the
+head of FD, which the refill after a Java resume delays.
+
+========================  ======================================================================
+Counter                   Reason it may differ
+========================  ======================================================================
+``CNT_CYCLES``            Counts the drain and the refill after a Java resume, and not the
+                          cycles stopped
+``CNT_UOPS``              A local load or store outside the window is issued alone, and the
+                          same bytecodes fold into one group when the local is cached. Which
+                          locals are cached after a resume depends on the fills made while
+                          the core was stopped.
+``CNT_ISSUE_CYCLES``      Counts the Java-mode cycles of the drain, in which FD issues nothing,
+                          and leaves out the refill after a Java resume, which the run without
+                          a stop may have counted. It also follows ``CNT_UOPS``.
+``CNT_STACK_ENTRIES``     The background fill goes on while the core is stopped, so entries
+                          filled then may later be popped without a fill in the other run
+``CNT_STACK_STALLS``      A group or an ``iinc`` after the resume finds the window fuller or
+                          emptier than it would have been, and stalls for fewer or more
+                          entries
+========================  ======================================================================
+
+5.3.8 Protocol state
+~~~~~~~~~~~~~~~~~~~~
+
+The stop neither reads nor writes ``JSP``, the slot tags, the write-back
+flags of section 4.2 or the spill and fill engine. It only withholds FD's
+issue, which the pipeline model of section 4.6 already allows in any cycle
+(its queue may deliver no group), while the background fill runs, and it
+holds a native instruction in ID, which the model leaves out with native mode.
+The resume in Java mode is a Java entry with an empty pipeline, and its
+restart of the write-back flags is safe because no Java write-back is in
+flight then. The models are therefore not changed. They leave out the stop
+request, the held native instruction and the resume, as they leave out
+``JAVA_ENTER``.
+
+5.3.9 Implementation
+~~~~~~~~~~~~~~~~~~~~
+
+The stop and resume add the flip-flops in the following table, all in the
+core clock domain with the core reset.
+
+===================  ====  ==========================================================
+Register             Bits  Content
+===================  ====  ==========================================================
+Stop request         1     Set by the ring's write of 0 to RUN, cleared at cycle E,
+                           by the program's stop and by the core reset
+``STOP_PC``          32    Stop point, native PC or Java PC in bits 12:0
+Stop mode            1     Java mode in cycle E (``CORE_STATUS`` bit 6)
+Stop point valid     1     ``CORE_STATUS`` bit 5, cleared by a start, a resume and
+                           a BIST start
+Total                35
+===================  ====  ==========================================================
+
+A native store and ``ebreak`` carry their own address plus 4 into MEM in the
+result field, which neither uses otherwise, and ``STOP_PC`` takes it at the
+program's stop. The hold in ID masks native fetch's valid bit on its way to
+ID, which acts on the ID/EX valid bit and on the take signal of native fetch,
+not on the operand multiplexers, so the worst path of release 1.1
+(``hold_valid`` to ``ex_op2``) is not lengthened. FD's issue and trap request
+are gated by RUN as in release 1.1, and they gain one input each from the
+stop request register, which FD's issue ignores while its step counter is
+inside a stack bytecode. The stop condition is a gate over registers, and
+no further flip-flop is needed for the stop point, because ``JPC`` takes the
+fetch queue's head address in the cycle after cycle E, while Java mode is
+still on and RUN is already clear.
+
+The resume selects ``STOP_PC`` instead of ``BOOT_PC`` for native fetch, or
+enters Java mode through the path of a ``JAVA_ENTER`` store with ``STOP_PC``
+as the address. That entry is made in the cycle in which the write leaves
+MEM, while RUN is still clear, so the Java entry takes priority over the
+clear of Java mode that RUN = 0 otherwise makes.
+
+The ``iinc`` rule of section 3.2 adds a compare of the index byte at the head
+of FD against ``JSP`` - ``JLV`` - (``STACK_CACHE_DEPTH`` - 4), which FD forms
+from the stack cache's registers as it forms the window's own bounds, and
+its wait for the fill uses FD's existing fill request. It adds no flip-flop.
+
+Release 1.2 is made as a functional ECO on the routed layout of release 1.1.
+The RTL change is a patch in ``eco/``, and the 35 flip-flops are scan
+flip-flops stitched into the existing chains of 524 and 525 flip-flops. A
+chain may take at most 25 of them to keep every chain within 5% of the
+shortest (550 against 524). All 35 in the two chains of one shift group,
+18 and 17, give 543, 3.6% above the shortest.
+
+5.3.10 Release 1.1
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 differs from this specification in the following points.
+
+- A ring write of 0 to RUN stopped the core when it left MEM. It flushed the
+  micro-ops in ID and EX and the native instructions in ID and EX, dropped
+  the micro-op waiting for ID and abandoned a trap lookup. ``JSP`` and the
+  slot tags kept the effect of every issued group, so a stopped applet could
+  not be resumed, and a native stop kept no address to continue from.
+- There was no stop request, ``STOP_PC`` or RESUME bit. ``CORE_STATUS`` bits
+  4 to 6 and offset 0x048 read 0, and a start always entered native mode at
+  ``BOOT_PC``.
+- ``JPC`` read after a stop returned the value of the last ``JAVA_ENTER``,
+  trap or write.
+- A trap cut short by a stop was not recorded in ``TRAP_CYCLES``.
+- An ``iinc`` whose local lay in the window was one ALU micro-op and every
+  other ``iinc`` trapped, so whether it trapped depended on the spill and
+  fill timing. An ``iinc`` of a cached local more than
+  ``STACK_CACHE_DEPTH`` - 4 slots below the top now traps, and one of a local
+  below the window but within those slots now waits for its fill instead of
+  trapping.
 
 6 Memories and address map
 ==========================
@@ -639,8 +1228,9 @@ field by field in the interface specification.
 ===========  ==================  ===========================================
 Offset       Name                Function
 ===========  ==================  ===========================================
-0x000        ``CORE_CTRL``       Run and stop
-0x004        ``CORE_STATUS``     Running, Java mode, halted, ``ebreak``
+0x000        ``CORE_CTRL``       Run, stop and resume
+0x004        ``CORE_STATUS``     Running, Java mode, halted, ``ebreak``,
+                                 stop request, stop point valid and mode
 0x008        ``BOOT_PC``         Native start address
 0x00C        ``RING_STATUS``     Ring overrun, dropped transfer, bad command
 0x010        ``JPC``             Java PC
@@ -655,6 +1245,7 @@ Offset       Name                Function
 0x034        ``TRAP_NEXT_PC``    Address after the trapped bytecode
 0x040        ``BIST_CTRL``       BIST start
 0x044        ``BIST_STATUS``     BIST busy, done, fail and failing macros
+0x048        ``STOP_PC``         Stop point, section 5.3
 0x080        ``CNT_CYCLES``      Counters, section 17
 to 0x0A0     to ``CNT_INSTRET``
 0x0FC        ``CNT_CLEAR``       Clears every counter
@@ -727,7 +1318,15 @@ failing macros in ``BIST_STATUS``. The BIST ports drive the macros from one
 cycle after the start until a few cycles after the last operation, with
 every macro idle at both ends. A functional write to a macro in that time
 has no effect, and a read returns undefined data. The test overwrites every
-macro, so the host loads code and applets after it.
+macro, so the host loads code and applets after it, and a BIST start clears
+the stop point of section 5.3.
+
+The background fill of section 4.4 goes on while the core is stopped, also
+during BIST, so fills that read the stack memory then load undefined data
+into the stack cache's registers and move ``bottom``. After BIST the cached
+window therefore holds undefined values. Before it starts the core at
+``BOOT_PC``, the host writes ``JSP`` once BIST is done, which spills the
+window and leaves it empty, or resets the core.
 
 10 Resets
 =========
@@ -788,6 +1387,10 @@ Ring node           Keeps running, reports the core not    Reset, ``ring_tx`` id
 Ring agent          Reset                                  Completes an access in progress,
                                                            reports it as dropped in
                                                            ``RING_STATUS``
+Stop request and    Cleared, no valid stop point           A stop write that the agent has
+stop point                                                 taken is done, drains and takes
+                                                           effect. One not yet taken is
+                                                           lost, and the core keeps running.
 BIST                Stopped                                Keeps running
 ==================  =====================================  ====================================
 
@@ -1251,10 +1854,10 @@ Figure                        Definition                                  Bound 
 ``cycles_per_stack_entry``    ``CNT_STACK_STALLS`` /                      <= 1.0  0.50
                               ``CNT_STACK_ENTRIES`` over a push and pop
                               sequence that forces spills and fills
-``trap_cycles``               ``TRAP_CYCLES``, from the cycle the         <= 7    5
-                              complex bytecode is in FD (counted as 1)
-                              to the cycle its handler's first
-                              instruction is in ID
+``trap_cycles``               ``TRAP_CYCLES``, from the cycle in which    <= 7    5
+                              FD raises the trap (counted as 1) to the
+                              cycle its handler's first instruction is
+                              in ID
 ============================  ==========================================  ======  ========
 
 The run counts 256 micro-ops in 256 issue cycles over the four-byte groups
@@ -1263,9 +1866,11 @@ its 7-byte groups issue within 5% of 4/7 of a micro-op per cycle (section
 2.3).
 
 ``CNT_ISSUE_CYCLES`` counts Java-mode cycles, except those in which FD waits
-for the queue after a redirect (``JAVA_ENTER``, a taken branch or a trap
-return) before the first group behind it issues, and those in which a
-bytecode that traps is at the head of FD, which ``TRAP_CYCLES`` covers. Over
+for the queue after a redirect (``JAVA_ENTER``, a taken branch, a trap
+return or a resume in Java mode) before the first group behind it issues,
+and those in which a bytecode that traps is at the head of FD, which
+``TRAP_CYCLES`` covers. The Java-mode cycles of a stop's drain are counted
+(section 5.3.7). Over
 groups longer than four bytes the figure falls to 4 divided by the average
 group length. The counters from ``CNT_CYCLES`` to ``CNT_TRAPS`` register
 each event first, so they show it one cycle after it happens.
