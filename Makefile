@@ -13,8 +13,9 @@ EARLY_DIR ?= build/signoff_early
 include flow/flow.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
-.PHONY: gds own-checks libraries libraries-bad ci bench function cases-check model-test depths early equiv check-floorplan signoff handoff handoff-bad clean
+.PHONY: gds own-checks libraries libraries-bad ci bench function eco-bench eco-function cases-check model-test depths early equiv check-floorplan signoff signoff-release-1.1 signoff-eco handoff handoff-release-1.1 handoff-bad clean
 
 # ------------------------------------------------------------------------------
 # Sealed, filled layout and its picture
@@ -24,7 +25,7 @@ gds: flow-gds flow-routed-picture
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci: libraries libraries-bad cases-check model-test function depths flow-place check-floorplan equiv early
+ci: libraries libraries-bad cases-check model-test function eco-bench depths flow-place check-floorplan equiv early
 	@echo "ci: all steps passed"
 
 # ------------------------------------------------------------------------------
@@ -52,6 +53,14 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff_function
 
+# The release 1.2 ECO's patched copy: its patches applied to a clean checkout,
+# and the testbench, the stop testbench among it, on its RTL
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff_eco_bench
+
+eco-function: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff_eco_function
+
 depths:
 	bash scripts/run_depths.sh 8 13 16 24
 
@@ -70,23 +79,51 @@ early: flow-place
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# The layout is rebuilt from the sources up to the sealed, filled GDS first.
-# The project's own checks run beside the sign-off command on the same
-# layout, with their output in OWN_LOG, and the target fails if either fails.
-# The strict antenna check takes about as long as the sign-off, so it runs
-# as a job of its own, with its output in ANTENNA_LOG.
-OWN_LOG ?= build/own_checks.log
-ANTENNA_LOG ?= build/antenna_strict.log
+# Both configurations are rebuilt from the sources: the release 1.1 layout up
+# to its sealed, filled GDS, then, side by side, its sign-off and the release
+# 1.2 ECO on its routed database with the ECO's sign-off. Each sign-off runs
+# beside the project's own checks on its layout and the strict antenna check,
+# which takes about as long. Each half writes its log (SIGNOFF_LOG and
+# ECO_SIGNOFF_LOG), and the target fails if either fails.
+OWN_LOG         ?= build/own_checks.log
+ANTENNA_LOG     ?= build/antenna_strict.log
+SIGNOFF_LOG     ?= build/signoff_release_1_1.log
+ECO_CONFIG       = signoff/jfe_chip_eco.toml
+ECO_OWN_LOG     ?= build/own_checks_eco.log
+ECO_ANTENNA_LOG ?= build/antenna_strict_eco.log
+ECO_SIGNOFF_LOG ?= build/signoff_eco.log
+SIGNOFF_JOBS    ?= 6
 
 signoff: libraries flow-gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release-1.1 > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
+	wait $$release || { echo "release 1.1 sign-off failed, see $(SIGNOFF_LOG)"; status=1; }; \
+	wait $$eco || { echo "ECO sign-off failed, see $(ECO_SIGNOFF_LOG)"; status=1; }; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|: (PASS|FAIL)' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) | tail -80; \
+	exit $$status
+
+signoff-release-1.1: libraries flow-gds
 	$(PYTHON) scripts/scan_offsets.py $(FLOW_DIR)/scan_chains.txt signoff/jfe_chip.scan.toml
 	status=0; \
 	$(MAKE) own-checks > $(OWN_LOG) 2>&1 & own=$$!; \
 	$(MAKE) antenna-strict > $(ANTENNA_LOG) 2>&1 & antenna=$$!; \
-	signoff run $(CONFIG) -j 11 --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || { echo "own checks failed, see $(OWN_LOG)"; status=1; }; \
 	wait $$antenna || { echo "strict antenna check failed, see $(ANTENNA_LOG)"; status=1; }; \
 	grep -E 'PASS|FAIL' $(OWN_LOG) $(ANTENNA_LOG) | tail -40; \
+	exit $$status
+
+signoff-eco: libraries eco-gds
+	$(PYTHON) scripts/scan_offsets.py $(ECO_FLOW_DIR)/scan_chains.txt signoff/jfe_chip_eco.scan.toml
+	$(PYTHON) eco/frozen_table.py $(FLOW_DIR)/5_3_eco.def $(ECO_FLOW_DIR)/5_3_eco.def signoff/jfe_chip_eco.frozen.toml
+	status=0; \
+	BENCH_ROOT=$(ECO_SRC) $(MAKE) own-checks FLOW_DIR=$(ECO_FLOW_DIR) > $(ECO_OWN_LOG) 2>&1 & own=$$!; \
+	$(MAKE) antenna-strict FLOW_DIR=$(ECO_FLOW_DIR) > $(ECO_ANTENNA_LOG) 2>&1 & antenna=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_eco $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || { echo "own checks of the ECO failed, see $(ECO_OWN_LOG)"; status=1; }; \
+	wait $$antenna || { echo "strict antenna check of the ECO failed, see $(ECO_ANTENNA_LOG)"; status=1; }; \
+	grep -E 'PASS|FAIL' $(ECO_OWN_LOG) $(ECO_ANTENNA_LOG) | tail -40; \
 	exit $$status
 
 own-checks: scan-sim scan-sim-bad xcheck xcheck-bad bist-netlist layout-report ir-shift ir-shift-bad
@@ -94,11 +131,15 @@ own-checks: scan-sim scan-sim-bad xcheck xcheck-bad bist-netlist layout-report i
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Every view from the routed layout that the sign-off reads, each read back
-handoff: flow-handoff-check
+# Every view of the release 1.2 layout (the ECO's) that the sign-off reads,
+# each read back, in build/eco/handoff. The release 1.1 views stay buildable
+# in build/handoff.
+handoff: eco-handoff
+
+handoff-release-1.1: flow-handoff-check
 
 # The read-back seen to fail on bad views
-handoff-bad: flow-handoff-bad
+handoff-bad: eco-handoff-bad
 
 clean:
-	rm -rf build/flow build/handoff build/handoff_bad build/signoff_* build/depths
+	rm -rf build/flow build/eco build/handoff build/handoff_bad build/signoff_* build/depths

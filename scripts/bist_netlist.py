@@ -17,7 +17,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_sim as sim  # noqa: E402
 
 TOOL = "bist_netlist"
-BENCH = ["rtl/jfe_pkg.sv", "tb/jfe_tb.sv"]
+# BENCH_ROOT names a patched copy of the sources, such as the ECO's, whose
+# bench reads its cases from there
+BENCH_ROOT = os.environ.get("BENCH_ROOT", ".")
+BENCH = [os.path.join(BENCH_ROOT, path) for path in ("rtl/jfe_pkg.sv", "tb/jfe_tb.sv")]
 
 
 def main():
@@ -45,7 +48,8 @@ def main():
         binary, build_seconds = sim.verilator_build(args.build, "jfe_tb", sources, args.threads, ["FUNCTIONAL"])
         sim.banner(TOOL, f"built in {build_seconds:.0f} s")
         code, log, run_seconds = sim.run_binary(
-            binary, ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed}", "+test=bist", "+period_ns=10"],
+            binary, ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed}", "+test=bist", "+period_ns=10",
+                     f"+case_dir={BENCH_ROOT}/tests/cases/"],
             os.path.join(args.build, "sim.log"), args.timeout)
         sim.banner(TOOL, f"simulated in {run_seconds:.0f} s, log {args.build}/sim.log")
     except sim.SimulationError as error:

@@ -43,8 +43,11 @@ LIBERTY = [os.path.join(os.environ["STDCELL_LIB_DIR"], "sg13g2_stdcell_slow_1p08
               "RM_IHPSG13_1P_256x16_c2_bm_bist")]
 
 # Functional workload: the chip testbench's workload run at the core clock
-WORKLOAD_BENCH = ["rtl/jfe_pkg.sv", "tb/jfe_tb.sv"]
-WORKLOAD_ARGS = ["+test=workload", "+period_ns=10"]
+# BENCH_ROOT names a patched copy of the sources, such as the ECO's, whose
+# bench reads its cases from there
+BENCH_ROOT = os.environ.get("BENCH_ROOT", ".")
+WORKLOAD_BENCH = [os.path.join(BENCH_ROOT, path) for path in ("rtl/jfe_pkg.sv", "tb/jfe_tb.sv")]
+WORKLOAD_ARGS = ["+test=workload", "+period_ns=10", f"+case_dir={BENCH_ROOT}/tests/cases/"]
 WORKLOAD_SCOPE = "jfe_tb/dut"
 SHIFT_SCOPE = "scan_shift_tb/dut"
 

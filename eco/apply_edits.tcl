@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------------------
+# apply_edits.tcl : routed netlist with the functional edits applied
+# ------------------------------------------------------------------------------
+source flow/setup.tcl
+load_stage $::env(ECO_FROM)
+
+source $::env(ECO_EDITS)
+
+# Fill, decap and antenna cells have no function
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_Filler* sg13g2_Corner} \
+    $::env(ECO_NETLIST)
