@@ -9,17 +9,20 @@
 rename write_timing_model write_timing_model_of_session
 
 proc write_timing_model {args} {
-    set scan_data_pins {}
+    set scan_flops {}
     foreach cell [get_cells -hierarchical *] {
         if {[string match sg13g2_sdfrbp* [get_property $cell ref_name]]} {
-            lappend scan_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == SCD"]
+            lappend scan_flops $cell
         }
     }
-    if {[llength $scan_data_pins] == 0} {
-        error "handoff: no scan data pin found"
+    if {[llength $scan_flops] == 0} {
+        error "handoff: no scan flip-flop found"
     }
-    set_disable_timing $scan_data_pins
-    puts "handoff: timing through [llength $scan_data_pins] scan data pins disabled"
+
+    # The checks between clock and scan data; disabling the pin alone leaves
+    # them in the model
+    set_disable_timing -from CLK -to SCD $scan_flops
+    puts "handoff: scan data checks of [llength $scan_flops] flip-flops disabled"
     write_timing_model_of_session {*}$args
 }
 
