@@ -361,7 +361,10 @@ and ``ebreak``.
 6.4 Stopping and resuming the core
 ----------------------------------
 
-A stop over the ring is precise. The core finishes every instruction and
+This section describes release 1.2, whose layout is not made yet
+(README, Status). The release 1.1 chip, the one with hand-off views, stops as
+the last paragraph of this section says. A stop over the ring is precise.
+The core finishes every instruction and
 every bytecode before the stop point and nothing after it, so a stopped
 applet or native program can be resumed where it stopped. A stop and resume
 follow the steps below.
@@ -603,8 +606,16 @@ The views carry the layout and its timing with the limits below.
   Internal paths and the test modes have no timing view, and the test modes
   are given by their SDC files. Timing exceptions with a ``-to`` or
   ``-through`` point cannot be carried into a timing model, so the views
-  lack the false paths to the scan data pins and the 20 ns bound from
-  ``rst_n`` to ``sram_dq``, and a view can be tighter than the sign-off.
+  lack the 20 ns bound from ``rst_n`` to ``sram_dq``, and a view can be
+  tighter than the sign-off. The release 1.1 views also keep the checks of
+  the scan data pins, which the functional constraints cut with false paths
+  to the pins: the chain-7 scan-in path from ``sram_dq[7]`` through two
+  buffers to ``u_core.u_stack_cache.lv_offset[5]`` gives that pin a setup of
+  0.72 ns in the slow view, which reads -0.240 ns at the board. The views of
+  release 1.2 disable the clock-to-SCD checks of every scan flip-flop before
+  the model is written (``eco/handoff_liberty.tcl``). On the release 1.1
+  layout this gives +1.28 ns on ``sram_dq[7]`` at the slow corner, against
+  +1.33 ns in flat timing.
 - The timing views' voltage map gives IOVDD the core voltage of the corner,
   not the I/O supply.
 - The board's driving cells are left out of the constraints that the timing

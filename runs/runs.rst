@@ -41,4 +41,7 @@ CI flow at depth 15 (``ff3133c``)    Placement     0.366   0.000  -1.670  --    
 ``release_1_1.rst``, routed          Routed, ECO   0.045   0.000  0.103   0         0    1,547,541
 ``release_1_1.rst``, release 1.1     Sign-off      0.205   --     0.105   0         0    --
 ``release_1_1.rst``, own commit      Sign-off      0.205   --     0.105   0         0    --
+``eco_stop_resume.rst``, draft       Routed, ECO   0.045   0.000  0.104   0         0    1,558,935
+``eco_stop_resume.rst``, draft       Sign-off      -0.062  -0.11  --      --        --   --
+``eco_stop_resume.rst``, proved      Global route  -3.011  --     0.103   43,220    --   --
 ===================================  ============  ======  =====  ======  ========  ===  ==========

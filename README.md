@@ -23,6 +23,23 @@ table. A release is the commit that carries the record of its own layout
 |---|---|---|---|---|---|
 | 1.0 | `a3a3839` | platform copy, rev 0.1.3 | SIGNOFF OPEN, 27 checks pass | `routing:top_layer` | `runs/release_1_0.rst` |
 | 1.1 | `d21a547` | kit, rev 0.1.4 | SIGNOFF OPEN, 29 checks pass (`record` included) | `routing:top_layer` | `runs/release_1_1.rst` |
+| 1.2 | not released | kit, rev 0.1.4 | no layout yet, so not run | `eco_layout` | `runs/eco_stop_resume.rst` |
+
+Release 1.2 adds a precise ring stop and a ring resume (specification
+section 5.3). Release 1.1 stops a running applet over the ring imprecisely:
+a Java-mode stop keeps the stack changes of the flushed micro-ops and a
+native stop keeps no address, so field devices cannot stop an applet to
+reconfigure the device and continue it. Release 1.2 is built as a functional
+ECO on the routed release 1.1 database. `rtl/`, `tb/`, `model/`,
+`constraints/`, `flow/` and `signoff/jfe_chip.toml` keep their release 1.1
+content, so `make` still rebuilds release 1.1; the RTL, model and testbench
+changes are the patches in `eco/`, which make applies to a copy under
+`build/eco`, and the ECO has its own configuration,
+`signoff/jfe_chip_eco.toml`, with the same locked limits and a frozen table.
+The patched copy passes its testbench, the stop testbench, coverage and
+mutants, and the netlist patch passes the equivalence proof, but that patch
+(9,320 cells added) cannot be routed on the locked layout, so release 1.2 has
+no layout and is not signed off (`runs/eco_stop_resume.rst`).
 
 The figures of release 1.1 come from one run in a clean clone of
 `48dad81`, whose design files, scripts and configuration are those of the
@@ -55,8 +72,11 @@ Known weaknesses:
   scan-out multiplexers are checked by the scan shift simulation.
 - Four mutants survive, none visible at the pins (specification section
   18.4).
-- A ring stop in Java mode leaves the Java stack as the flushed groups left
-  it (specification section 5.2).
+- Release 1.1's ring stop is imprecise (specification section 5.3.10);
+  release 1.2, which fixes it, has no layout yet.
+- The timing views of release 1.1 carry the chain-7 scan-in check on
+  `sram_dq[7]` (-0.240 ns at the board at the slow corner); the ECO's view
+  step cuts it (`runs/eco_stop_resume.rst`, section 5).
 - The router reports one TopMetal1 spacing marker beside the north VSS pad
   strap, which it does not count. It comes from the flow platform's I/O
   filler abstract, whose obstruction is 80 um wide on a 20 um cell; the GDS is
@@ -115,7 +135,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It holds the sign-off's corners to the flow's standard-cell Liberty
 revision, checks the generated test cases against the reference model, runs
 the model's unit tests, runs `signoff run --only lock,design,bench,coverage,mutants`,
-repeats the stack cases at depths 8, 13, 16 and 24, runs the flow through
+applies the release 1.2 patches to a copy and runs the lock, design and bench
+checks of the ECO's configuration on it, repeats the stack cases at depths 8, 13, 16 and 24, runs the flow through
 placement, holds the placed design to the floorplan and scan targets, proves
 the placed netlist equal to the RTL and runs the early sign-off on the placed
 DEF. It takes 10 to 15 minutes on 15 cores (12 minutes on a clean clone of
@@ -124,9 +145,13 @@ DEF. It takes 10 to 15 minutes on 15 cores (12 minutes on a clean clone of
 | Command | What it does |
 |---|---|
 | `make ci` | The continuous-integration checks above |
-| `make signoff` | Rebuilds the chip from RTL to the sealed, filled GDS and runs the full sign-off and, beside it, the project's own checks and the strict antenna check |
+| `make signoff` | Rebuilds release 1.1 from RTL to the sealed, filled GDS and the release 1.2 ECO on it, and runs each one's full sign-off with the project's own checks and the strict antenna check beside it (`signoff-release-1.1` and `signoff-eco` run one half) |
 | `make libraries` | Checks that every sign-off corner reads the kit's standard-cell Liberty of the flow's revision |
-| `make handoff` | Writes the hand-off views (GDS, LEF, Liberty by corner, netlist, SPEF, SDC, scan description) and reads each one back |
+| `make handoff` | Writes the hand-off views of the release 1.2 ECO (GDS, LEF, Liberty by corner, netlist, SPEF, SDC, scan description) and reads each one back; `make handoff-release-1.1` does so for release 1.1 |
+| `make eco-src`, `eco-synth`, `eco-edits`, `eco-gds` | The release 1.2 ECO step by step: patched copy, its synthesis, the netlist edits of the routed release 1.1 netlist, the layout stage and its GDS |
+| `make eco-bench`, `eco-function` | The ECO configuration's lock, design and bench checks (in CI), and coverage and mutants |
+| `make eco-equiv`, `eco-equiv-bad` | Proves the edited netlist against the patched RTL, and shows the proof failing on a bad edit |
+| `make eco-stop-sweep` | Stops and resumes the stop cases at every cycle of their windows (about 8 minutes, outside CI) |
 | `make own-checks` | The project's own checks on the routed layout (scan shift, X check, BIST, layout report, IR drop of both modes) |
 | `make antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (about an hour on one core; `make signoff` runs it beside the sign-off) |
 | `make model` | Model-checks the stack cache protocol in Murphi (outside CI) |
@@ -146,6 +171,7 @@ step. `make model` needs the Debian package rumur.
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog RTL, one module per file, top level `jfe_chip` |
 | `tb/` | Self-checking chip testbench |
+| `eco/` | Release 1.2 ECO: patches, patched-copy and netlist-edit scripts, layout stage, stop sweep |
 | `model/` | Reference model, assemblers, case generator, Murphi models |
 | `tests/` | Generated cases (`tests/cases/`), the model's unit tests, netlist benches |
 | `constraints/` | SDC of the modes `func`, `bist`, `shift` and `capture` |
