@@ -81,28 +81,55 @@ eco-gds: eco-layout
 	    $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/$(DESIGN_TOP).gds $(ECO_FLOW_DIR)/$(DESIGN_TOP).png
 endif
 
-# Functional edits of the routed release: the new synthesis' changed cones
-# copied into the routed netlist, as a Tcl script for the layout stage. The
-# routed stage writes its netlist from the database in the same session, so
-# that netlist stands for the database. Neither it nor the release synthesis
-# is a make prerequisite here, so that this target never rebuilds the layout.
-# The points that the equivalence check left unproved in earlier rounds get
-# their whole cone from the new synthesis.
-# Every reused net and every sink left as it was is proved equal to the new
-# synthesis, so the edits are right by construction.
+# Functional edits of the routed release, as a Tcl script for the layout
+# stage, in two parts. eco/hooks.py inserts small gates at the change points
+# of the RTL patch: a copy of the release RTL with the change points' signals
+# kept is synthesized, each kept signal is matched to the routed nets that
+# carry it, with a proof, and the new function replaces the old there, so
+# that the logic behind it stays. eco/derive_patch.py then copies from the
+# new synthesis the cones of the sinks that the hooks leave changed (the new
+# registers' next state among them), against the netlist with the hooks
+# applied. Every reused net and every sink left as it was is proved equal to
+# the new synthesis. The routed stage writes its netlist from the database in
+# the same session, so that netlist stands for the database. Neither it nor
+# the release synthesis is a make prerequisite here, so that these rules
+# never rebuild the layout.
 ECO_ROUTED   = $(FLOW_DIR)/5_3_eco
-ECO_POINTS  ?= eco/proof_points.txt
-ECO_DERIVE  ?= --no-rewire --prove-sinks --prove-reuse
+ECO_KEPT_DIR = $(ECO_DIR)/kept
+ECO_DERIVE  ?= --no-rewire --prove-sinks --prove-reuse --vector-sets 2
 ECO_LIBERTY  = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)) \
                $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
+ECO_LIB_ARGS = $(foreach lib,$(ECO_LIBERTY),--liberty $(lib))
 
 .PHONY: eco-edits
 
-$(ECO_FLOW_DIR)/eco_edits.tcl $(ECO_FLOW_DIR)/eco_edits.txt $(ECO_FLOW_DIR)/eco_edits_rewires.txt &: \
-        $(ECO_FLOW_DIR)/1_synth.v eco/derive_patch.py eco/rewire.py $(ECO_POINTS)
-	$(PYTHON) eco/derive_patch.py --new $(ECO_FLOW_DIR)/1_synth.v --routed $(ECO_ROUTED).v \
-	    --old $(FLOW_DIR)/1_synth.v $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
-	    $(ECO_DERIVE) --full-cone $(ECO_POINTS) --tcl $(ECO_FLOW_DIR)/eco_edits.tcl --report $(ECO_FLOW_DIR)/eco_edits.txt
+# Release RTL with the change points kept, and its synthesis
+$(ECO_KEPT_DIR)/kept_synth.v: eco/hooks.py $(RTL_FILES)
+	rm -rf $(ECO_KEPT_DIR)/rtl
+	$(PYTHON) eco/hooks.py --write-kept-rtl rtl $(ECO_KEPT_DIR)/rtl
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_KEPT_DIR)/flow \
+	    RTL_FILES="$(ECO_KEPT_DIR)/rtl/jfe_pkg.sv $$(ls $(ECO_KEPT_DIR)/rtl/*.sv | grep -v '/jfe_pkg.sv$$' | LC_ALL=C sort | tr '\n' ' ')" \
+	    $(ECO_KEPT_DIR)/flow/1_synth.v
+	cp $(ECO_KEPT_DIR)/flow/1_synth.v $@
+
+# Gates at the change points
+$(ECO_FLOW_DIR)/hook_edits.tcl: $(ECO_KEPT_DIR)/kept_synth.v $(ECO_FLOW_DIR)/1_synth.v eco/hooks.py eco/derive_patch.py
+	$(PYTHON) eco/hooks.py --kept $(ECO_KEPT_DIR)/kept_synth.v --routed $(ECO_ROUTED).v --new $(ECO_FLOW_DIR)/1_synth.v \
+	    $(ECO_LIB_ARGS) --tcl $@ --report $(ECO_FLOW_DIR)/hook_edits.txt
+
+# The routed netlist with the hooks applied
+$(ECO_FLOW_DIR)/hooked.v: $(ECO_FLOW_DIR)/hook_edits.tcl eco/apply_edits.tcl
+	ECO_FROM=5_3_eco ECO_EDITS=$(abspath $<) ECO_NETLIST=$@ FLOW_CORNERS=slow \
+	    $(LAYOUT) -log $(ECO_FLOW_DIR)/hooked.log eco/apply_edits.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_FLOW_DIR)/hooked.log; exit 1; }
+
+# The sinks left changed, then both parts in one script
+$(ECO_FLOW_DIR)/eco_edits.tcl $(ECO_FLOW_DIR)/eco_edits.txt &: $(ECO_FLOW_DIR)/hooked.v $(ECO_FLOW_DIR)/hook_edits.tcl \
+        eco/derive_patch.py
+	TMPDIR=/tmp $(PYTHON) eco/derive_patch.py --new $(ECO_FLOW_DIR)/1_synth.v --routed $(ECO_FLOW_DIR)/hooked.v \
+	    --old $(FLOW_DIR)/1_synth.v $(ECO_LIB_ARGS) $(ECO_DERIVE) \
+	    --tcl $(ECO_FLOW_DIR)/residue_edits.tcl --report $(ECO_FLOW_DIR)/eco_edits.txt
+	cat $(ECO_FLOW_DIR)/hook_edits.tcl $(ECO_FLOW_DIR)/residue_edits.tcl > $(ECO_FLOW_DIR)/eco_edits.tcl
 
 eco-edits: eco-synth
 	$(MAKE) --no-print-directory $(ECO_FLOW_DIR)/eco_edits.tcl

@@ -907,8 +907,10 @@ puts "eco: [llength $frozen_nets] unchanged nets held for the repair"
 report_corners "after the edits"
 
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -skip_last_gasp -skip_remap}
+# The stage's extraction read the new cells' paths 0.18 to 0.24 ns better
+# than the sign-off's on two drafts, so their setup is repaired with room
 repair_design
-repair_timing -setup -setup_margin 0.1 {*}$repair_options
+repair_timing -setup -setup_margin 0.3 {*}$repair_options
 repair_timing -hold -hold_margin 0.1 {*}$repair_options
 
 # The repair's buffers are spread as well
