@@ -114,7 +114,7 @@ signoff-release-1.1: libraries flow-gds
 	grep -E 'PASS|FAIL' $(OWN_LOG) $(ANTENNA_LOG) | tail -40; \
 	exit $$status
 
-signoff-eco: libraries eco-gds
+signoff-eco: libraries flow-gds eco-gds
 	$(PYTHON) scripts/scan_offsets.py $(ECO_FLOW_DIR)/scan_chains.txt signoff/jfe_chip_eco.scan.toml
 	$(PYTHON) eco/frozen_table.py $(FLOW_DIR)/5_3_eco.def $(ECO_FLOW_DIR)/5_3_eco.def signoff/jfe_chip_eco.frozen.toml
 	status=0; \

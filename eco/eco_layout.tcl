@@ -172,11 +172,14 @@ proc legalize_new_cells {} {
 }
 
 # Every instance and net that the stage made gets the eco_ prefix
+# New registers keep the names that the synthesis gave them, which the
+# equivalence check and the chain description use
 proc rename_new_objects {} {
     set renamed 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {[dict exists $::start_cells $name] || [string match eco_* $name] || [is_fill $inst]} continue
+        if {[string match u_core.* $name] && [[$inst getMaster] isSequential]} continue
         $inst rename eco_$name
         incr renamed
     }
