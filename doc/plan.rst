@@ -24,8 +24,10 @@ software-visible register is specified in the interface specification
 (``doc/interface.rst``).
 
 This specification describes release 1.2, which makes every stop of the core
-precise and adds a resume over the ring (section 5.3). Release 1.1 differs
-only in the stop, as section 5.3.10 states.
+precise and adds a resume over the ring (section 5.3). Field devices stop a
+running applet over the ring to reconfigure the device or read its state,
+and then continue it, which the imprecise stop of release 1.1 does not
+allow. Release 1.1 differs only in the stop, as section 5.3.10 states.
 
 The RTL units are listed in the following table, one module per file under
 ``rtl/``.
@@ -1161,7 +1163,9 @@ The RTL change is a patch in ``eco/``, and the 35 flip-flops are scan
 flip-flops stitched into the existing chains of 524 and 525 flip-flops. A
 chain may take at most 25 of them to keep every chain within 5% of the
 shortest (550 against 524). All 35 in the two chains of one shift group,
-18 and 17, give 543, 3.6% above the shortest.
+18 and 17, give 543, 3.6% above the shortest. The layout stage shares them
+out over the chains whose group's clock leaves lie near them, and no chain
+takes more than 12 (536 against 524, 2.3%).
 
 5.3.10 Release 1.1
 ~~~~~~~~~~~~~~~~~~

@@ -16,8 +16,9 @@ effect, and a native stop keeps no address, so a stopped applet cannot be
 continued. Release 1.2 stops at an instruction or bytecode boundary and
 resumes there (specification section 5.3, interface section 5.2). It is
 built as a functional ECO on the routed release 1.1 database, with the RTL,
-model and testbench changes as patches in ``eco/``. No release 1.2 layout
-exists yet, so release 1.2 is not released and not signed off.
+model and testbench changes as patches in ``eco/``. The best ECO database
+misses setup at the slow corner by 0.136 ns on four endpoints, so release
+1.2 is not released and not signed off.
 
 2 Function of the patched copy
 ==============================
@@ -56,28 +57,37 @@ synthesis has 32,610 cells against 32,607 for release 1.1.
 3 Netlist patch
 ===============
 
-No tool computes a functional patch, so ``eco/derive_patch.py`` compares the
-new synthesis with the routed release netlist sink by sink and copies each
-changed sink's cone. The stop gates FD's step enable, and that enable feeds
-1,215 registers of the fetch queue, the stack cache and the micro-op
-register, so every cone behind it changes. The following table gives the
-three derivations that were tried. The proof is the sign-off's ``equiv``
-check on the edited netlist against the ECO's synthesis.
+No tool computes a functional patch. The stop gates FD's step enable, and
+that enable feeds 1,215 registers of the fetch queue, the stack cache and
+the micro-op register, so every cone behind it changes. The following table
+gives the four derivations that were tried. The proof is the sign-off's
+``equiv`` check on the edited netlist against the ECO's synthesis.
 
-=======================================  ===============  ===============================
-Derivation                               Cells added /    Proof
-                                         removed
-=======================================  ===============  ===============================
-Reuse of routed nets by random           8,481 / 8,347    fails, 87 registers and 22
-signatures                                                macro inputs differ
-Rewiring at the gated signals, reuse     5,457 / 2,980    fails, 661 points: reused nets
-by signatures                                             matched only on the random
-                                                          vectors (a ring write of 0 to
-                                                          RUN, for example)
-Every unedited sink and every reused     9,320 / 8,985    passes (6 of 6 items, 21 s);
-net proved, the failing points' cones                     ``make eco-equiv`` equivalent,
-copied whole                                              ``make eco-equiv-bad`` not
-=======================================  ===============  ===============================
+=============================================  ===============  ===============================
+Derivation                                     Cells created /  Proof
+                                               deleted
+=============================================  ===============  ===============================
+Cones copied, routed nets reused by random     8,481 / 8,347    fails, 87 registers and 22
+signatures                                                      macro inputs differ
+Rewiring at the gated signals, reuse by        5,457 / 2,980    fails, 661 points: reused nets
+signatures                                                      matched only on the random
+                                                                vectors (a ring write of 0 to
+                                                                RUN, for example)
+Every unedited sink and reused net proved,     9,320 / 8,985    passes, 21 s; cannot be routed
+failing points' cones copied whole                              (43,220 gcells over capacity)
+Gates at the change points (``eco/hooks.py``)  784 / 355        passes, 34 s
+and proved cones for the 111 sinks left
+=============================================  ===============  ===============================
+
+``eco/hooks.py`` synthesizes a copy of the release RTL with the change
+points' signals kept, matches each to the routed nets that carry it (proved
+equal or complementary by yosys-abc) and gives those nets the new function:
+FD's trap, count and step terms with the new ``iinc`` window, decode's valid
+input, the memory stage's flush, start, Java entry and read data, and the
+start and entry addresses. ``eco/derive_patch.py`` then copies the cones of
+the 111 sinks that the hooks leave changed (the 35 new registers, the
+native fetch address, ``JPC`` and a few more), against the hooked netlist.
+``make eco-edits`` makes both from a clean build folder in about 8 minutes.
 
 4 Layout
 ========
@@ -87,24 +97,53 @@ new flip-flops become scan flip-flops on the nearest clock-tree leaf and are
 stitched into chains of their leaf's group, new cells are spread into free
 rows under a density of 0.50 with every release cell locked, repair works on
 new cells and nets only, and the touched nets are rerouted incrementally.
-An unproved 1,139-cell draft of the edits showed that the stage works.
+The following table gives the layouts of the change-point patch. Sign-off
+figures come from ``signoff run signoff/jfe_chip_eco.toml --only
+equiv,frozen,slack,goals`` on each layout in the working tree. The clean
+clone's ``make signoff-eco`` of ``9933935`` rebuilt the second layout bit
+for bit (same DEF) and gave the same slacks.
 
-=====================================  =======================================  ===============================
-Figure                                 1,139-cell draft                         Proved patch (9,320 cells)
-=====================================  =======================================  ===============================
-Chains                                 536 536 525 536 525 524 524 524          536 536 525 536 525 524 524 524
-Setup at slow after the edits (stage)  -10.098 ns                               -15.939 ns
-Setup at slow after repair (stage)     +0.018 ns                                -1.010 ns, 386 endpoints
-Global-route overflow                  0 gcells                                 43,220 gcells, tightest 163%
-Router DRC, antennas                   0, 0                                     not routed
-Setup / hold, stage extraction         0.045 / 0.104 ns                         --
-Sign-off slack (``--only slack``)      func setup -0.062 ns at ``head_pc[11]``  --
-=====================================  =======================================  ===============================
+==========================================  ==============  ==============  ==============
+Figure                                      Repair room     Repair room     0.3 ns, no
+                                            0.1 ns          0.3 ns          step gate
+==========================================  ==============  ==============  ==============
+Cells added / removed / moved (frozen)      1,395 / 700 /   924 / 344 / 0   927 / 344 / 0
+                                            0 (older
+                                            patch)
+Nets rerouted                               2,801           2,302           2,332
+Chains                                      536 536 525     536 536 525     536 536 525
+                                            536 525 524     536 525 524     536 525 524
+                                            524 524         524 524         524 524
+Router DRC, antennas                        0, 0            0, 0            0, 0
+Func setup at slow (sign-off)               -0.221 ns       -0.136 ns       -0.231 ns
+Func hold at fast (sign-off)                --              +0.088 ns       +0.091 ns
+``equiv``, ``frozen``                       pass, pass      pass, pass      pass, pass
+==========================================  ==============  ==============  ==============
 
-The proved patch replaces about 28% of the design's cells, more than a
-locked, routed layout can take in free rows, and the stage stops at global
-route as it must. The draft is not a result, since its edits fail the
-proof. ``signoff/pending`` lists the miss under ``eco_layout``.
+The best layout is pictured in ``runs/jfe_chip_eco.png``, drawn by the
+flow's picture script from its routed database.
+
+The worst path of the best layout, from ``queue_pd[68]`` to
+``uop[17]``, runs through the decoder's count and step gates of the ECO and
+ends in a release ``buf_1`` driving 96 fF (0.62 ns) and a ``nand4_1`` with a
+0.98 ns slew (1.08 ns), which the stage may neither resize nor move. Without
+the step gate, which the count and trap gates make redundant, that path
+passes, and the worst path moves to the native code bank's enable from
+``w_source[1]`` (-0.231 ns). ``signoff/pending`` lists the miss. The
+release 1.1 figures of the same paths are +0.205 ns in func mode.
+
+The slacks of the other modes on the best layout are given in the following
+table, against release 1.1.
+
+=======  ===============  ===============  ===============  ===============
+Mode     Setup, slow      Setup, slow      Hold, fast       Hold, fast
+         (1.1)            (ECO)            (1.1)            (ECO)
+=======  ===============  ===============  ===============  ===============
+func     +0.205 ns        -0.136 ns        +0.134 ns        +0.088 ns
+bist     +0.205 ns        -0.136 ns        +0.134 ns        +0.088 ns
+shift    +8.776 ns        +8.762 ns        +0.118 ns        +0.117 ns
+capture  +13.641 ns       +13.652 ns       +0.105 ns        +0.088 ns
+=======  ===============  ===============  ===============  ===============
 
 5 Timing views
 ==============
@@ -120,14 +159,52 @@ release 1.1 layout in a scratch folder, the slow view then reads +1.28 ns on
 ``sram_dq[7]`` (flat timing gives +1.33 ns to ``dq_in_q[7]``) and +0.50 ns at
 worst.
 
-6 Not done
+6 Other checks of the best layout
+=================================
+
+The clean clone's ``make signoff-eco SIGNOFF_ARGS=--record`` of ``9933935``
+rebuilt release 1.1, the patched copy, the edits and the best ECO layout
+(the same edits and routed DEF as the working tree's) and ran the ECO's
+sign-off on it. Its checks gave the following, as far as they had ended
+when this record was written.
+
+==================================  ==========================================
+Check                               Result
+==================================  ==========================================
+lock, design, size, structure,      pass
+bench, coverage, placement,
+antenna, crossings, grid, macros,
+parasitics, electrical, corners,
+power, clocks, sdc, constrained,
+exceptions, lvs, ir, rtl, gatesim,
+equiv
+slack                               fails, func and bist setup at slow
+                                    -0.136 ns (``signoff/pending``)
+routing                             fails on ``top_layer``, the tool row of
+                                    release 1.1 (bond pads on TopMetal2)
+frozen                              error: the run lacked the release's
+                                    ``6_final.odb``; ``make signoff-eco`` now
+                                    builds it first, and the check passes in
+                                    the working tree (344 removed and 35 new
+                                    registers excepted by name)
+drc, mutants, goals, record         had not ended
+==================================  ==========================================
+
+The project's own checks were run on the best layout in the working tree:
+the scan shift simulation through all eight chains passes (and fails on a
+swapped description), BIST on the final netlist passes with the patched
+testbench, and the four-state run passes (and fails without reset). The
+chain description first named the new registers with the stage's ``eco_``
+prefix, which the netlist no longer matched; the stage now keeps the
+synthesis' register names.
+
+7 Not done
 ==========
 
-- No routed release 1.2 layout, so no sign-off of ``jfe_chip_eco``, no
-  frozen, timing, IR, DRC or LVS figures of it, no hand-off views of it and
-  no own checks on it.
-- The next attempt is a patch that gates the step enable, the trap request
-  and the other change points in place, with each reused net proved, so that
-  the downstream logic is kept.
-- ``make model`` was not run: the stop neither reads nor writes the stack
-  cache's protocol state (specification section 5.3.8).
+- Release 1.2 misses func and bist setup at slow (-0.136 ns). The next
+  attempt is a timing ECO on the routed ECO database that may resize the
+  release cells on the failing paths where the row has room.
+- No clean ``make signoff`` of both configurations was run on the last
+  commit, and no hand-off views of the ECO were written.
+- The IR check of both modes from simulated activity (``make ir-shift``) and
+  the strict antenna check did not run on the ECO's layout.

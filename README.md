@@ -23,7 +23,7 @@ table. A release is the commit that carries the record of its own layout
 |---|---|---|---|---|---|
 | 1.0 | `a3a3839` | platform copy, rev 0.1.3 | SIGNOFF OPEN, 27 checks pass | `routing:top_layer` | `runs/release_1_0.rst` |
 | 1.1 | `d21a547` | kit, rev 0.1.4 | SIGNOFF OPEN, 29 checks pass (`record` included) | `routing:top_layer` | `runs/release_1_1.rst` |
-| 1.2 | not released | kit, rev 0.1.4 | no layout yet, so not run | `eco_layout` | `runs/eco_stop_resume.rst` |
+| 1.2 | not released | kit, rev 0.1.4 | not run whole; `--only` checks of the best ECO layout: `equiv`, `frozen` pass, `slack` fails (func and bist setup -0.136 ns) | `jfe_chip_eco:slack` (two rows) | `runs/eco_stop_resume.rst` |
 
 Release 1.2 adds a precise ring stop and a ring resume (specification
 section 5.3). Release 1.1 stops a running applet over the ring imprecisely:
@@ -37,9 +37,13 @@ changes are the patches in `eco/`, which make applies to a copy under
 `build/eco`, and the ECO has its own configuration,
 `signoff/jfe_chip_eco.toml`, with the same locked limits and a frozen table.
 The patched copy passes its testbench, the stop testbench, coverage and
-mutants, and the netlist patch passes the equivalence proof, but that patch
-(9,320 cells added) cannot be routed on the locked layout, so release 1.2 has
-no layout and is not signed off (`runs/eco_stop_resume.rst`).
+mutants. The netlist patch inserts gates at the RTL patch's change points
+(784 cells created, 355 deleted) and passes the sign-off's equivalence check
+against the patched copy's synthesis, and the layout stage routes it with
+every release cell in place (924 cells added, 344 removed, 0 moved, router
+DRC 0). Its func and bist setup at the slow corner misses by 0.136 ns on four
+endpoints after three attempts, so release 1.2 is not released and not
+signed off (`runs/eco_stop_resume.rst`).
 
 The figures of release 1.1 come from one run in a clean clone of
 `48dad81`, whose design files, scripts and configuration are those of the
@@ -73,7 +77,7 @@ Known weaknesses:
 - Four mutants survive, none visible at the pins (specification section
   18.4).
 - Release 1.1's ring stop is imprecise (specification section 5.3.10);
-  release 1.2, which fixes it, has no layout yet.
+  release 1.2, which fixes it, misses setup by 0.136 ns.
 - The timing views of release 1.1 carry the chain-7 scan-in check on
   `sram_dq[7]` (-0.240 ns at the board at the slow corner); the ECO's view
   step cuts it (`runs/eco_stop_resume.rst`, section 5).
