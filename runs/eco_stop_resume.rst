@@ -165,19 +165,19 @@ worst.
 The clean clone's ``make signoff-eco SIGNOFF_ARGS=--record`` of ``9933935``
 rebuilt release 1.1, the patched copy, the edits and the best ECO layout
 (the same edits and routed DEF as the working tree's) and ran the ECO's
-sign-off on it. Its checks gave the following, as far as they had ended
-when this record was written.
+sign-off on it (94 minutes, exit 2). Its checks gave the following.
 
 ==================================  ==========================================
 Check                               Result
 ==================================  ==========================================
 lock, design, size, structure,      pass
-bench, coverage, placement,
-antenna, crossings, grid, macros,
-parasitics, electrical, corners,
-power, clocks, sdc, constrained,
-exceptions, lvs, ir, rtl, gatesim,
-equiv
+bench, coverage, mutants,
+placement, antenna, crossings,
+grid, macros, parasitics,
+electrical, corners, power,
+clocks, sdc, constrained,
+exceptions, drc, lvs, ir, rtl,
+gatesim, equiv
 slack                               fails, func and bist setup at slow
                                     -0.136 ns (``signoff/pending``)
 routing                             fails on ``top_layer``, the tool row of
@@ -187,10 +187,16 @@ frozen                              error: the run lacked the release's
                                     builds it first, and the check passes in
                                     the working tree (344 removed and 35 new
                                     registers excepted by name)
-drc, mutants, goals, record         had not ended
+goals                               error: the ECO size figures come from
+                                    the frozen check, which had not run
+record                              not judged: the run wrote its figures
+                                    with ``--record``; they are not
+                                    committed, since the run failed
 ==================================  ==========================================
 
-The project's own checks were run on the best layout in the working tree:
+The strict antenna check of that run passed on the ECO's GDS, and its scan
+shift simulation failed for the reason below. The project's own checks were
+then run on the best layout in the working tree:
 the scan shift simulation through all eight chains passes (and fails on a
 swapped description), BIST on the final netlist passes with the patched
 testbench, and the four-state run passes (and fails without reset). The
@@ -206,5 +212,5 @@ synthesis' register names.
   release cells on the failing paths where the row has room.
 - No clean ``make signoff`` of both configurations was run on the last
   commit, and no hand-off views of the ECO were written.
-- The IR check of both modes from simulated activity (``make ir-shift``) and
-  the strict antenna check did not run on the ECO's layout.
+- The IR check of both modes from simulated activity (``make ir-shift``)
+  did not run on the ECO's layout.

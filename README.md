@@ -23,7 +23,7 @@ table. A release is the commit that carries the record of its own layout
 |---|---|---|---|---|---|
 | 1.0 | `a3a3839` | platform copy, rev 0.1.3 | SIGNOFF OPEN, 27 checks pass | `routing:top_layer` | `runs/release_1_0.rst` |
 | 1.1 | `d21a547` | kit, rev 0.1.4 | SIGNOFF OPEN, 29 checks pass (`record` included) | `routing:top_layer` | `runs/release_1_1.rst` |
-| 1.2 | not released | kit, rev 0.1.4 | not run whole; `--only` checks of the best ECO layout: `equiv`, `frozen` pass, `slack` fails (func and bist setup -0.136 ns) | `jfe_chip_eco:slack` (two rows) | `runs/eco_stop_resume.rst` |
+| 1.2 | not released | kit, rev 0.1.4 | SIGNOFF FAIL on `9933935` (ECO half): `slack` (func and bist setup -0.136 ns) and `frozen` (release database not built, since fixed; passes in the working tree); DRC, LVS, IR, equiv, rtl, mutants pass | `jfe_chip_eco:slack` (two rows) | `runs/eco_stop_resume.rst` |
 
 Release 1.2 adds a precise ring stop and a ring resume (specification
 section 5.3). Release 1.1 stops a running applet over the ring imprecisely:
