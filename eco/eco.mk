@@ -69,10 +69,29 @@ $(ECO_FLOW_DIR)/layout.stamp: $(ECO_FLOW_DIR)/5_3_release.odb FORCE | $(ECO_EDIT
 	$(call stamp,$(ECO_FLOW_DIR)/5_3_release.odb $(ECO_FLOW_DIR)/release_scan_chains.txt $(ECO_EDITS) \
 	    $(ECO_LAYOUT_TCL) $(STDCELL_LIBS) $(CONSTRAINTS) $(wildcard $(ECO_SPEF_DIR)/*.spef),)
 
-$(ECO_FLOW_DIR)/5_3_eco.odb: $(ECO_FLOW_DIR)/layout.stamp
-	FLOW_DIR=$(ECO_FLOW_DIR) ECO_FROM=5_3_release ECO_TO=5_3_eco ECO_EDITS=$(ECO_EDITS) \
+$(ECO_FLOW_DIR)/5_3_functional.odb: $(ECO_FLOW_DIR)/layout.stamp
+	FLOW_DIR=$(ECO_FLOW_DIR) ECO_FROM=5_3_release ECO_TO=5_3_functional ECO_EDITS=$(ECO_EDITS) \
 	    ECO_CHAINS_FROM=$(ECO_FLOW_DIR)/release_scan_chains.txt ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	    $(LAYOUT) -log $(ECO_FLOW_DIR)/5_3_eco.log eco/eco_layout.tcl
+	    $(LAYOUT) -log $(ECO_FLOW_DIR)/5_3_functional.log eco/eco_layout.tcl
+
+# Timing repair on the routed functional stage, timed with the hand-off's
+# extraction of that stage, one file a corner
+ECO_TIMING_SPEF = $(ECO_FLOW_DIR)/parasitics_functional
+ECO_TIMING_TCL  = eco/eco_timing.tcl flow/setup.tcl flow/checks.tcl flow/route.tcl flow/scan.tcl flow/report.tcl
+
+$(ECO_TIMING_SPEF)/slow.spef: $(ECO_FLOW_DIR)/5_3_functional.odb eco/eco_parasitics.tcl
+	FLOW_DIR=$(ECO_FLOW_DIR) ECO_FROM=5_3_functional ECO_SPEF_OUT=$(ECO_TIMING_SPEF) FLOW_CORNERS=slow \
+	    $(EXTRACT) -log $(ECO_FLOW_DIR)/parasitics_functional.log eco/eco_parasitics.tcl
+
+$(ECO_FLOW_DIR)/timing.stamp: $(ECO_FLOW_DIR)/5_3_functional.odb FORCE
+	$(call stamp,$(ECO_FLOW_DIR)/5_3_functional.odb $(ECO_TIMING_SPEF)/slow.spef $(ECO_TIMING_TCL) \
+	    $(STDCELL_LIBS) $(CONSTRAINTS),)
+
+$(ECO_FLOW_DIR)/timing.stamp: $(ECO_TIMING_SPEF)/slow.spef
+
+$(ECO_FLOW_DIR)/5_3_eco.odb: $(ECO_FLOW_DIR)/timing.stamp
+	FLOW_DIR=$(ECO_FLOW_DIR) ECO_FROM=5_3_functional ECO_TO=5_3_eco ECO_SPEF_DIR=$(ECO_TIMING_SPEF) \
+	    $(LAYOUT) -log $(ECO_FLOW_DIR)/5_3_eco.log eco/eco_timing.tcl
 
 eco-layout: $(ECO_FLOW_DIR)/5_3_eco.odb
 
