@@ -361,9 +361,9 @@ and ``ebreak``.
 6.4 Stopping and resuming the core
 ----------------------------------
 
-This section describes release 1.2, whose layout is not made yet
-(README, Status). The release 1.1 chip, the one with hand-off views, stops as
-the last paragraph of this section says. A stop over the ring is precise.
+This section describes release 1.2 (README, Status), whose hand-off views
+``make handoff`` writes. A release 1.1 chip stops as the last paragraph of
+this section says. A stop over the ring is precise.
 The core finishes every instruction and
 every bytecode before the stop point and nothing after it, so a stopped
 applet or native program can be resumed where it stopped. A stop and resume
@@ -504,11 +504,14 @@ constraints hold ``scan_en`` constant in each mode.
 8.1 Views
 ---------
 
-``make handoff`` writes the views in the following table into
-``build/handoff``, every one from the routed layout that the sign-off reads
-(``FLOW_DIR``, by default ``build/flow``, its ``5_3_eco.def`` and its GDS).
-It builds the layout first if it is missing or out of date. The views are
-build products and are not kept in the repository.
+``make handoff`` writes the views of release 1.2 in the following table
+into ``build/eco/handoff``, every one from the routed layout that the ECO's
+sign-off reads (``build/eco/flow``, its ``5_3_eco.def`` and its GDS).
+``make handoff-release-1.1`` writes those of release 1.1 into
+``build/handoff`` from ``build/flow``. Either builds its layout first if it
+is missing or out of date. The views are build products and are not kept in
+the repository. The paths below name the release 1.1 folder; those of
+release 1.2 lie under ``build/eco/``.
 
 ==================================  ======================================  ======================================
 File                                Content                                 How it is made
@@ -611,11 +614,16 @@ The views carry the layout and its timing with the limits below.
   the scan data pins, which the functional constraints cut with false paths
   to the pins: the chain-7 scan-in path from ``sram_dq[7]`` through two
   buffers to ``u_core.u_stack_cache.lv_offset[5]`` gives that pin a setup of
-  0.72 ns in the slow view, which reads -0.240 ns at the board. The views of
-  release 1.2 disable the clock-to-SCD checks of every scan flip-flop before
-  the model is written (``eco/handoff_liberty.tcl``). On the release 1.1
-  layout this gives +1.28 ns on ``sram_dq[7]`` at the slow corner, against
-  +1.33 ns in flat timing.
+  0.72 ns in the slow view, which reads -0.240 ns at the board. That is no
+  functional path. The views of release 1.2 disable the clock-to-SCD checks
+  of every scan flip-flop before the model is written
+  (``eco/handoff_liberty.tcl``), so the functional views keep only
+  functional arcs. In the release 1.2 slow view, ``sram_dq[7]`` reads
+  +1.272 ns at the board, through its pad to
+  ``u_core.u_xsram_ctrl.dq_in_q[7]``, against +1.324 ns in flat timing of
+  the same layout and parasitics; the data inputs read +1.18 to +1.27 ns,
+  and the worst pin of the view is the output ``sram_dq[0]`` at +0.493 ns
+  (``runs/release_1_2.rst``, section 6).
 - The timing views' voltage map gives IOVDD the core voltage of the corner,
   not the I/O supply.
 - The board's driving cells are left out of the constraints that the timing

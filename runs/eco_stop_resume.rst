@@ -16,9 +16,11 @@ effect, and a native stop keeps no address, so a stopped applet cannot be
 continued. Release 1.2 stops at an instruction or bytecode boundary and
 resumes there (specification section 5.3, interface section 5.2). It is
 built as a functional ECO on the routed release 1.1 database, with the RTL,
-model and testbench changes as patches in ``eco/``. The best ECO database
-misses setup at the slow corner by 0.136 ns on four endpoints, so release
-1.2 is not released and not signed off.
+model and testbench changes as patches in ``eco/``. The functional layout
+stage missed setup at the slow corner by 0.136 ns on four endpoints after
+three attempts. A fourth, a timing repair stage on the routed functional
+layout (section 4.1), meets it: +0.024 ns at the sign-off. The release run
+of both configurations is recorded in ``runs/release_1_2.rst``.
 
 2 Function of the patched copy
 ==============================
@@ -145,6 +147,56 @@ shift    +8.776 ns        +8.762 ns        +0.118 ns        +0.117 ns
 capture  +13.641 ns       +13.652 ns       +0.105 ns        +0.088 ns
 =======  ===============  ===============  ===============  ===============
 
+4.1 Timing repair stage
+-----------------------
+
+The three attempts above repaired only the new cells and nets, timed with
+the layout tool's own extraction. That extraction reads the worst paths of
+the ECO layout about 0.3 ns better than the sign-off: on the best layout it
+gave +0.161 ns at ``uop[17]``, where the sign-off read -0.136 ns. The
+hand-off's extraction of the routed DEF (fresh technology views with the
+kit's via resistances, the kit's rules, the capacitance scaled 1.12 for the
+slow corner) gave -0.137 ns there, and a TNS of -0.407 ns against the
+sign-off's -0.409 ns.
+
+``eco/eco_timing.tcl`` is a stage of its own on the routed functional
+layout (``5_3_functional``), and writes ``5_3_eco``. It reads that
+extraction (``eco/eco_parasitics.tcl``) and repairs setup to a margin of
+0.05 ns in two steps. First, sizing up only: a start cell that takes a
+larger size keeps it only where the larger cell fits at the same origin and
+orientation, clear of every other cell, and otherwise goes back and is held;
+three rounds. Second, buffers only, with every start cell held at its size.
+Hold is then repaired only where it misses. Every start cell is locked
+around legalization, and only the nets whose pins changed and the nets of
+the resized cells are rerouted.
+
+==========================================  ===============================
+Figure (the stage's log and reports)        Result
+==========================================  ===============================
+Start, hand-off extraction                  setup -0.137 ns, TNS -0.407 ns
+After sizing, three rounds                  -0.097 ns; 14 cells resized in
+                                            place, 14 sizes taken back for
+                                            want of room (``_43740_``, the
+                                            ``buf_1`` of the worst path,
+                                            among them)
+After buffering                             +0.031 ns (estimated wires on
+                                            the changed nets), 36 buffers
+Hold repair                                 nothing missed
+Incremental route                           102 nets, no overflow, router
+                                            DRC 0, antennas 0
+Routed, hand-off extraction                 +0.023 ns
+Sign-off (``--only slack``)                 +0.024 ns func and bist setup at
+                                            slow; hold +0.088 ns at fast
+==========================================  ===============================
+
+Two repairs of the same database that were not kept show why the steps are
+split. Sizing and buffering in one call, free to size down, resized 586
+cells and added 248 buffers for nine endpoints, and the repair left 103
+release cells off their origins, which stopped the stage; each new size is
+now put back on its cell's old origin before it is judged. Buffering a few cells at a time
+after the sizing rounds added none, since the repair weighed 1% of the
+period against 2.8% of area; the stage therefore sets the weight to 20.
+
 5 Timing views
 ==============
 
@@ -207,10 +259,6 @@ synthesis' register names.
 7 Not done
 ==========
 
-- Release 1.2 misses func and bist setup at slow (-0.136 ns). The next
-  attempt is a timing ECO on the routed ECO database that may resize the
-  release cells on the failing paths where the row has room.
-- No clean ``make signoff`` of both configurations was run on the last
-  commit, and no hand-off views of the ECO were written.
-- The IR check of both modes from simulated activity (``make ir-shift``)
-  did not run on the ECO's layout.
+- This record's section 6 is the run of ``9933935``, before the timing
+  stage. The release run of both configurations, the hand-off views and the
+  checks left out here are in ``runs/release_1_2.rst``.

@@ -16,7 +16,9 @@ fill), DRC the router's violations or the sign-off deck's markers, and
 overflow the number of overfilled gcells after global routing. Sign-off
 rows give the functional mode's figures (the test modes' misses are in
 their records), and their DRC column counts the failing rules, density and
-fill rules included.
+fill rules included. The ECO's "timing" row is the timing stage's routed
+result, timed with the hand-off's extraction, which gives the sign-off's
+figures; its hold is the sign-off's.
 
 ===================================  ============  ======  =====  ======  ========  ===  ==========
 Run                                  Stage         WNS     TNS    Hold    Overflow  DRC  Area (um2)
@@ -44,4 +46,10 @@ CI flow at depth 15 (``ff3133c``)    Placement     0.366   0.000  -1.670  --    
 ``eco_stop_resume.rst``, draft       Routed, ECO   0.045   0.000  0.104   0         0    1,558,935
 ``eco_stop_resume.rst``, draft       Sign-off      -0.062  -0.11  --      --        --   --
 ``eco_stop_resume.rst``, proved      Global route  -3.011  --     0.103   43,220    --   --
+``eco_stop_resume.rst``, room 0.1    Sign-off      -0.221  --     --      0         0    --
+``eco_stop_resume.rst``, room 0.3    Sign-off      -0.136  -0.41  0.088   0         0    --
+``eco_stop_resume.rst``, no step     Sign-off      -0.231  --     0.091   0         0    --
+``eco_stop_resume.rst``, timing      Routed, ECO   0.023   0.000  0.088   0         0    1,555,622
+``release_1_2.rst``, release 1.1     Sign-off      0.205   --     0.105   0         0    --
+``release_1_2.rst``, release 1.2     Sign-off      0.024   --     0.088   0         0    --
 ===================================  ============  ======  =====  ======  ========  ===  ==========
