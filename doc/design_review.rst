@@ -182,10 +182,11 @@ S-2    An ECO base taken from another commit         High      The release 1.1 R
        cannot be rebuilt from a checkout without               constraints and flow stay in the checkout;     a clean checkout and runs the testbench on
        history.                                                the change is a set of patches in ``eco/``     the patched copy), ``make signoff``
                                                                that make applies to a copy.
-S-3    A chip laid out again cannot pass             High      The ECO is a scripted stage on the routed      ``frozen`` check of
-       ``frozen``.                                             release 1.1 database (``eco/eco_layout.tcl``)  ``signoff/jfe_chip_eco.toml``
-                                                               with every unchanged cell locked. A target
-                                                               that three attempts miss is listed open.
+S-3    A chip laid out again cannot pass             High      The ECO is two scripted stages on the routed   ``frozen`` check of
+       ``frozen``.                                             release 1.1 database (``eco/eco_layout.tcl``,  ``signoff/jfe_chip_eco.toml``
+                                                               ``eco/eco_timing.tcl``) with every unchanged   (``runs/release_1_2.rst``)
+                                                               cell locked. A target that three attempts
+                                                               miss is listed open.
 S-4    A trap lookup abandoned by a stop has         High      A raised trap completes its entry, and the     ``stop_java`` run (a stop at each cycle of the
        already loaded ``TRAP_PC``, ``TRAP_BYTES``,             stop point is the handler's first              trap path), ``make eco-stop-sweep``
        ``TRAP_NEXT_PC`` and ``CNT_TRAPS``.                     instruction, in native mode.

@@ -63,6 +63,16 @@ The ECO's lines, shortened:
 The own checks and the strict antenna check passed on both layouts
 (section 7).
 
+A second clean ``make signoff FLOW_THREADS=8 ANTENNA_THREADS=3`` (without
+``--record``) of the release commit itself, ``00562e6``, with the locked
+limits beside the clone, followed. It rebuilt the same routed DEFs of both
+configurations (same SHA-256), left every file of the checkout unchanged,
+and gave SIGNOFF OPEN for both, with ``record`` passing against
+``runs/signoff.csv`` (22 of 22 figures each) and ``routing`` open on
+``top_layer`` alone: ``jfe_chip`` 29 checks pass, ``jfe_chip_eco`` 30. The
+own checks and the strict antenna check passed on both layouts again
+(6,492 s).
+
 2 Change and reason
 ===================
 

@@ -23,7 +23,7 @@ table. A release is the commit that carries the record of its own layout
 |---|---|---|---|---|---|
 | 1.0 | `a3a3839` | platform copy, rev 0.1.3 | SIGNOFF OPEN, 27 checks pass | `routing:top_layer` | `runs/release_1_0.rst` |
 | 1.1 | `d21a547` | kit, rev 0.1.4 | SIGNOFF OPEN, 29 checks pass (`record` included) | `routing:top_layer` | `runs/release_1_1.rst` |
-| 1.2 | this record's commit (run of `6ff1f34`) | kit, rev 0.1.4 | SIGNOFF OPEN for both configurations: `jfe_chip` 28 checks pass, `jfe_chip_eco` 29 (`frozen`, `equiv` and `rtl` among them) | `routing:top_layer` | `runs/release_1_2.rst` |
+| 1.2 | `00562e6` | kit, rev 0.1.4 | SIGNOFF OPEN for both configurations: `jfe_chip` 29 checks pass, `jfe_chip_eco` 30 (`frozen`, `equiv`, `rtl` and `record` among them) | `routing:top_layer` | `runs/release_1_2.rst` |
 
 Release 1.2 adds a precise ring stop and a ring resume (specification
 section 5.3). Release 1.1 stops a running applet over the ring imprecisely:
@@ -54,7 +54,10 @@ beside the clone, which rebuilt release 1.1 from the RTL and the ECO on its
 routed database and ran both sign-offs, the project's own checks and the
 strict antenna check on both layouts (119 minutes), then `make handoff`,
 which wrote the release 1.2 views and read each one back. Release 1.1's
-routed DEF and its rows of `runs/signoff.csv` came out unchanged.
+routed DEF and its rows of `runs/signoff.csv` came out unchanged. A second
+clean `make signoff` of `00562e6` itself rebuilt the same routed DEFs of
+both configurations, left every file of the checkout unchanged and gave the
+same verdicts, with `record` passing for both (108 minutes).
 
 The figures of release 1.1 (`runs/release_1_1.rst`) come from one run in a clean clone of
 `48dad81`, whose design files, scripts and configuration are those of the
