@@ -14,6 +14,7 @@ include flow/flow.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/release_1_3/release_1_3.mk
 
 .PHONY: gds own-checks libraries libraries-bad ci bench function eco-bench eco-function cases-check model-test depths early equiv check-floorplan signoff signoff-release-1.1 signoff-eco handoff handoff-release-1.1 handoff-bad clean
 
