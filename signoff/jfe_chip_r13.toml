@@ -22,13 +22,16 @@ gds   = "build/r13/flow/jfe_chip.gds"
 # ------------------------------------------------------------------------------
 # ECO targets
 # ------------------------------------------------------------------------------
+# The spare islands (143 of 9 cells), the identification register (82 cells)
+# and the setup repair's buffers; only release cells that take a larger size
+# move, to free sites beside them (specification section 14.5.8)
 [[goal]]
 figure = "cells_added"
-max    = 1000
+max    = 1400
 
 [[goal]]
 figure = "cells_moved"
-max    = 0
+max    = 16
 
 # ------------------------------------------------------------------------------
 # Stop testbench

@@ -43,3 +43,49 @@ r13-bench: r13-src
 
 r13-function: r13-src
 	signoff run $(R13_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff_r13_function
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# One stage on a copy of the routed release 1.2 database adds the
+# identification register's cells and the spare-cell islands, sizes up the
+# cells on the paths under the setup margin, and routes the changed nets
+# incrementally. It is timed with the hand-off's extraction of the release
+# 1.2 layout. The flow's own rules then make the sign-off's database, the
+# GDS and the picture in the release's folder.
+R13_RELEASE_DIR ?= $(ECO_FLOW_DIR)
+R13_SPEF_DIR     = $(R13_FLOW_DIR)/parasitics_release
+R13_LAYOUT_TCL   = eco/release_1_3/eco13_layout.tcl flow/setup.tcl flow/checks.tcl flow/route.tcl flow/scan.tcl flow/report.tcl
+
+ifneq ($(FLOW_DIR),$(R13_FLOW_DIR))
+.PHONY: r13-layout r13-gds
+
+$(R13_FLOW_DIR)/5_3_release.odb: $(R13_RELEASE_DIR)/5_3_eco.odb
+	@mkdir -p $(dir $@)
+	cp $(R13_RELEASE_DIR)/scan_chains.txt $(R13_FLOW_DIR)/release_scan_chains.txt
+	cp $(R13_RELEASE_DIR)/5_3_eco.def $(R13_FLOW_DIR)/5_3_release.def
+	cp $< $@
+
+$(R13_SPEF_DIR)/slow.spef: $(R13_FLOW_DIR)/5_3_release.odb eco/eco_parasitics.tcl
+	FLOW_DIR=$(R13_FLOW_DIR) ECO_FROM=5_3_release ECO_SPEF_OUT=$(R13_SPEF_DIR) FLOW_CORNERS=slow \
+	    $(EXTRACT) -log $(R13_FLOW_DIR)/parasitics_release.log eco/eco_parasitics.tcl
+
+$(R13_FLOW_DIR)/layout.stamp: $(R13_FLOW_DIR)/5_3_release.odb FORCE
+	$(call stamp,$(R13_FLOW_DIR)/5_3_release.def $(R13_FLOW_DIR)/release_scan_chains.txt $(R13_SPEF_DIR)/slow.spef \
+	    $(R13_LAYOUT_TCL) $(STDCELL_LIBS) $(CONSTRAINTS),)
+
+$(R13_FLOW_DIR)/layout.stamp: $(R13_SPEF_DIR)/slow.spef
+
+$(R13_FLOW_DIR)/5_3_eco.odb: $(R13_FLOW_DIR)/layout.stamp
+	FLOW_DIR=$(R13_FLOW_DIR) ECO_FROM=5_3_release ECO_TO=5_3_eco ECO_SPEF_DIR=$(R13_SPEF_DIR) \
+	    ECO_CHAINS_FROM=$(R13_FLOW_DIR)/release_scan_chains.txt \
+	    $(LAYOUT) -log $(R13_FLOW_DIR)/5_3_eco.log eco/release_1_3/eco13_layout.tcl
+
+r13-layout: $(R13_FLOW_DIR)/5_3_eco.odb
+
+r13-gds: r13-layout
+	$(MAKE) --no-print-directory FLOW_DIR=$(R13_FLOW_DIR) -o $(R13_FLOW_DIR)/eco.stamp \
+	    $(R13_FLOW_DIR)/6_final.odb $(R13_FLOW_DIR)/$(DESIGN_TOP).gds $(R13_FLOW_DIR)/$(DESIGN_TOP).png
+endif
+
+include tools/r13_equiv.mk
