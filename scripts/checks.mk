@@ -13,7 +13,7 @@ STAGE    ?=
 STAGE_ARG = $(if $(STAGE),--stage $(STAGE))
 
 .PHONY: scan-sim scan-sim-bad shift-activity workload-activity xcheck xcheck-bad bist-netlist layout-report \
-        ir-shift ir-shift-bad antenna-strict antenna-strict-bad
+        layout-report-bad spare-check spare-check-bad ir-shift ir-shift-bad antenna-strict antenna-strict-bad
 
 scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/scan_sim --threads $(THREADS)
@@ -44,6 +44,19 @@ bist-netlist:
 
 layout-report:
 	$(PYTHON) scripts/layout_report.py $(FLOW_DIR) $(STAGE_ARG)
+
+# A scan flip-flop left out of the chains, and a spare one put into a chain
+# where the layout has spares, must fail
+layout-report-bad:
+	$(PYTHON) scripts/layout_report.py $(FLOW_DIR) $(STAGE_ARG) --bad-input
+
+# Spare-cell islands of the ECO layout, 5_3_eco unless STAGE names another
+spare-check:
+	$(PYTHON) scripts/spare_check.py $(FLOW_DIR) $(STAGE_ARG)
+
+# The layout with one island taken out must fail
+spare-check-bad:
+	$(PYTHON) scripts/spare_check.py $(FLOW_DIR) $(STAGE_ARG) --bad-input
 
 # Power and drop of shift and of the workload, from the activity that the two
 # simulations above write from the layout's netlist

@@ -30,6 +30,9 @@ KIT_VIEWS = {
 # too, so that each SPEF and each SDC is read at least once
 TIMING_RUNS = [(mode, corner) for mode in MODES for corner in (CORNERS[0], CORNERS[2])] + [("func", CORNERS[1])]
 
+# Spare flip-flops of the layout ECO, by name: scan flip-flops in no chain
+SPARE_FLOP = re.compile(r"^spare_\d+_dff$")
+
 # Pins that drive a net, by the kit's pin names
 OUTPUT_PINS = re.compile(r"^(X|Y|Q|Q_N|GCLK|p2c|L_HI|L_LO|A_DOUT.*|B_DOUT.*)$")
 FILL_LAYERS = ("Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
@@ -442,6 +445,7 @@ def check_netlist_and_scan(args, netlist_data):
     for instance, cell in cells.items():
         census[cell] = census.get(cell, 0) + 1
     scan_flops = sum(count for cell, count in census.items() if cell.startswith("sg13g2_sdf"))
+    spare_flops = sum(1 for instance, cell in cells.items() if cell.startswith("sg13g2_sdf") and SPARE_FLOP.match(instance))
     lockups = sum(count for cell, count in census.items() if cell.startswith("sg13g2_dllrq"))
     clock_buffers = sum(1 for instance in cells if instance.startswith("clkbuf_"))
     hold_buffers = sum(1 for instance in cells if re.match(r"(port_)?hold\d", instance))
@@ -451,7 +455,8 @@ def check_netlist_and_scan(args, netlist_data):
     fill = sum(count for cell, count in census.items() if cell.startswith(("sg13g2_fill", "sg13g2_Filler")))
     netlist_lines = ["reader      Python parse of the flat netlist, and OpenSTA's link in every timing session",
                      f"instances   {len(cells)}, {len(census)} cell types, no filler cells",
-                     f"scan flops  {scan_flops} (sg13g2_sdf*)",
+                     f"scan flops  {scan_flops} (sg13g2_sdf*)"
+                     + (f", {spare_flops} of them spares (spare_K_dff) in no chain" if spare_flops else ""),
                      f"lockups     {lockups} (sg13g2_dllrq_1)",
                      f"clock tree  {clock_buffers} buffers (clkbuf_*)",
                      f"hold        {hold_buffers} buffers (hold*, port_hold*)",
@@ -480,9 +485,10 @@ def check_netlist_and_scan(args, netlist_data):
 
     if len(chains) != 8 or len(groups) != 4 or sorted(c["chain"] for c in chains) != list(range(8)):
         raise ViewError(f"{len(chains)} chains and {len(groups)} groups, expected 8 and 4")
-    if total != scan_flops or sum(c["length"] for c in chains) != scan_flops:
+    chained = scan_flops - spare_flops
+    if total != chained or sum(c["length"] for c in chains) != chained:
         raise ViewError(f"description holds {total} flip-flops, chains {sum(c['length'] for c in chains)}, "
-                        f"netlist {scan_flops}")
+                        f"netlist {chained} besides {spare_flops} spares")
     group_of = {number: group["group"] for group in groups for number in group["chains"]}
     for chain in chains:
         for name in [chain["first"], chain["last"]] + [entry[key] for entry in chain["lockup"]
@@ -511,7 +517,7 @@ def check_netlist_and_scan(args, netlist_data):
     spread = (max(lengths) - min(lengths)) / min(lengths) * 100
     scan_lines = [
         "reader      Python tomllib, cross-checked against the netlist and scan_chains.txt",
-        f"chains      8 in 4 groups, {scan_flops} flip-flops, lengths {min(lengths)} to {max(lengths)} "
+        f"chains      8 in 4 groups, {chained} flip-flops, lengths {min(lengths)} to {max(lengths)} "
         f"({spread:.2f}% spread)",
         f"traced      every chain from its scan-out flip-flop back to its scan-in pad through SCD, "
         f"in the listed order",

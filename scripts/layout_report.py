@@ -6,9 +6,12 @@
 scan, hold-buffer and clock-tree targets.
 
 Exit 0 when every target is met, 1 on any miss or on anything it cannot read.
+--bad-input leaves a scan flip-flop out of the chains in memory, and exits 0
+only if the chain check then fails.
 """
 
 import argparse
+import copy
 import os
 import re
 import subprocess
@@ -37,6 +40,11 @@ SIGNAL_LAYERS        = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1"
 HOLD_NAME    = re.compile(r"^(port_)?hold\d+$")
 HOLD_MASTERS = re.compile(r"^sg13g2_(buf|dlygate)")
 
+# Spare cells of the layout ECO, by their names. The spare flip-flops are
+# scan flip-flops that belong in no chain.
+SPARE_NAME = re.compile(r"^spare_")
+SPARE_FLOP = re.compile(r"^spare_\d+_dff$")
+
 
 # ------------------------------------------------------------------------------
 # Routed wires
@@ -58,6 +66,68 @@ def signal_wiring(path, box):
                 if box[0] < int(x) / scale < box[2] and box[1] < int(y) / scale < box[3]:
                     inside.add(name.group(1) if name else "?")
     return layers, inside
+
+
+# ------------------------------------------------------------------------------
+# Scan flip-flops against the chains
+# ------------------------------------------------------------------------------
+def scan_flop_misses(chains, components):
+    """Every scan flip-flop in a chain but the spare ones, which are in none."""
+    misses = []
+    notes = []
+    flops = {name.replace("\\", "") for c in chains.values() for kind, name in c["members"] if kind == "flop"}
+    scan_flops = {name for name, c in components.items() if c[0].startswith("sg13g2_sdf")}
+    spares = {name for name in scan_flops if SPARE_FLOP.match(name)}
+    if spares:
+        notes.append(f"spare flip-flops by name (spare_K_dff): {len(spares)}, {len(spares & flops)} of them in a chain, "
+                     f"where none may be")
+    for name in sorted(spares & flops):
+        misses.append(f"spare flip-flop {name} is in a scan chain")
+    outside = sorted(scan_flops - spares - flops)
+    missing = sorted(flops - scan_flops)
+    if outside or missing:
+        examples = ", ".join(f"such as {names[0]}" for names in (outside, missing) if names)
+        misses.append(f"{len(outside)} scan flip-flops in no chain, {len(missing)} described ones missing ({examples})")
+    return misses, notes
+
+
+def chain_bad_input(args):
+    """One scan flip-flop left out of the chains, and a spare one put into a
+    chain where the layout has spares: the chain check must fail on each."""
+    def_path = sim.latest_stage(args.flow_dir, "def", args.stage)
+    chains_path = args.chains or os.path.join(args.flow_dir, "scan_chains.txt")
+    print(f"{TOOL}: bad input: layout {def_path}, chains {chains_path}")
+    components = floorplan.read_def(def_path)["components"]
+    chains = sim.read_chains(chains_path)
+    misses, _ = scan_flop_misses(chains, components)
+    if misses:
+        raise sim.SimulationError(f"the chain check fails before the change: {misses[0]}")
+    cases = []
+
+    # A functional flip-flop left out of chain 0
+    left_out = copy.deepcopy(chains)
+    members = left_out[0]["members"]
+    index = next(k for k, (kind, name) in enumerate(members) if kind == "flop")
+    name = members.pop(index)[1].replace("\\", "")
+    cases.append((f"{name} left out of chain 0", left_out, "1 scan flip-flops in no chain, 0 described ones missing"))
+
+    # A spare flip-flop put at the end of chain 0
+    spares = sorted((n for n, c in components.items() if c[0].startswith("sg13g2_sdf") and SPARE_FLOP.match(n)),
+                    key=lambda n: int(n.split("_")[1]))
+    if spares:
+        added = copy.deepcopy(chains)
+        added[0]["members"].append(("flop", spares[0]))
+        cases.append((f"{spares[0]} put into chain 0", added, f"spare flip-flop {spares[0]} is in a scan chain"))
+
+    failures = 0
+    for description, bad_chains, reason in cases:
+        misses, _ = scan_flop_misses(bad_chains, components)
+        for miss in misses:
+            print(f"{TOOL}: MISS: {miss}")
+        caught = any(miss.startswith(reason) for miss in misses)
+        print(f"{TOOL}: {'PASS: the chain check fails' if caught else 'FAIL: the chain check passes'} with {description}")
+        failures += not caught
+    return failures
 
 
 # ------------------------------------------------------------------------------
@@ -115,8 +185,8 @@ def report(args):
         misses.append(f"core aspect ratio {aspect:.3f}")
 
     # Utilization as the specification defines it
-    cell_area = macro_area = hold_area = 0.0
-    holds = 0
+    cell_area = macro_area = hold_area = spare_area = 0.0
+    holds = cells = spares = 0
     intruders = []
     unknown = set()
     for name, component in components.items():
@@ -131,6 +201,10 @@ def report(args):
             macro_area += area
         else:
             cell_area += area
+            cells += 1
+            if SPARE_NAME.match(name):
+                spare_area += area
+                spares += 1
             if HOLD_NAME.match(name) and HOLD_MASTERS.match(master):
                 hold_area += area
                 holds += 1
@@ -141,6 +215,9 @@ def report(args):
     free = width * height - KEEPOUT_UM * KEEPOUT_UM
     utilization = 100.0 * (cell_area + macro_area) / free
     print(f"{TOOL}: standard cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core less keep-out {free:.0f} um2")
+    if spares:
+        print(f"{TOOL}: of these, the function's {cells - spares} cells (antenna diodes included) "
+              f"{cell_area - spare_area:.0f} um2, and {spares} spare cells {spare_area:.0f} um2")
     print(f"{TOOL}: utilization {utilization:.2f}% (target {UTILIZATION_PCT} +/- {UTILIZATION_TOLERANCE})")
     if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE:
         misses.append(f"utilization {utilization:.2f}%")
@@ -208,16 +285,18 @@ def report(args):
     if described != latches:
         misses.append(f"lockup latches differ: described only {sorted(described - latches)}, "
                       f"in the layout only {sorted(latches - described)}")
-    flops = {name.replace("\\", "") for c in chains.values() for kind, name in c["members"] if kind == "flop"}
-    scan_flops = {name for name, c in components.items() if c[0].startswith("sg13g2_sdf")}
-    if flops != scan_flops:
-        misses.append(f"{len(scan_flops - flops)} scan flip-flops in no chain, {len(flops - scan_flops)} described ones missing")
+    flop_misses, notes = scan_flop_misses(chains, components)
+    for note in notes:
+        print(f"{TOOL}: {note}")
+    misses += flop_misses
 
-    # Hold buffers
-    share = 100.0 * hold_area / cell_area if cell_area else 0.0
-    print(f"{TOOL}: hold buffers {holds}, {hold_area:.0f} um2, {share:.2f}% of cell area (target under {HOLD_SHARE_PCT})")
+    # Hold buffers, a share of the function's cells
+    function_area = cell_area - spare_area
+    share = 100.0 * hold_area / function_area if function_area else 0.0
+    base = "the function's cell area" if spares else "cell area"
+    print(f"{TOOL}: hold buffers {holds}, {hold_area:.0f} um2, {share:.2f}% of {base} (target under {HOLD_SHARE_PCT})")
     if share >= HOLD_SHARE_PCT:
-        misses.append(f"hold buffers {share:.2f}% of cell area")
+        misses.append(f"hold buffers {share:.2f}% of {base}")
 
     # Clock trees
     trees, parasitics, seconds = clock_trees(def_path, routed)
@@ -248,8 +327,12 @@ def main():
     parser.add_argument("--stage", help="layout stage, such as 5_route (default: the latest)")
     parser.add_argument("--chains", help="chain description (default: FLOW_DIR/scan_chains.txt)")
     parser.add_argument("--lef", action="append")
+    parser.add_argument("--bad-input", action="store_true",
+                        help="leave a scan flip-flop out of the chains in memory; passes only if the chain check fails")
     args = parser.parse_args()
     try:
+        if args.bad_input:
+            return 1 if chain_bad_input(args) else 0
         misses = report(args)
     except (sim.SimulationError, subprocess.TimeoutExpired, OSError) as error:
         print(f"{TOOL}: FAIL: {error}")
