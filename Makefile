@@ -16,7 +16,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/release_1_3/release_1_3.mk
 
-.PHONY: gds own-checks libraries libraries-bad ci bench function eco-bench eco-function cases-check model-test depths early equiv check-floorplan signoff signoff-release-1.1 signoff-eco handoff handoff-release-1.1 handoff-bad clean
+.PHONY: gds own-checks libraries libraries-bad ci bench function eco-bench eco-function cases-check model-test depths early equiv check-floorplan signoff signoff-release-1.1 signoff-eco signoff-r13 release-1.1-checks eco-checks r13-checks handoff handoff-release-1.1 handoff-release-1.2 handoff-bad clean
 
 # ------------------------------------------------------------------------------
 # Sealed, filled layout and its picture
@@ -26,7 +26,7 @@ gds: flow-gds flow-routed-picture
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci: libraries libraries-bad cases-check model-test function eco-bench depths flow-place check-floorplan equiv early
+ci: libraries libraries-bad cases-check model-test bench eco-bench r13-function depths flow-place check-floorplan equiv early
 	@echo "ci: all steps passed"
 
 # ------------------------------------------------------------------------------
@@ -80,12 +80,14 @@ early: flow-place
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Both configurations are rebuilt from the sources: the release 1.1 layout up
-# to its sealed, filled GDS, then, side by side, its sign-off and the release
-# 1.2 ECO on its routed database with the ECO's sign-off. Each sign-off runs
-# beside the project's own checks on its layout and the strict antenna check,
-# which takes about as long. Each half writes its log (SIGNOFF_LOG and
-# ECO_SIGNOFF_LOG), and the target fails if either fails.
+# Every configuration is rebuilt from the sources: the release 1.1 layout up
+# to its sealed, filled GDS, the release 1.2 ECO on its routed database and
+# the release 1.3 ECO on release 1.2's. The release 1.1 sign-off starts as
+# soon as its layout is done, and the other two once both ECO layouts are
+# built, so that no two makes build the same files. Each sign-off runs
+# beside the project's own checks on its layout and the strict antenna
+# check, which takes about as long. Each writes its log (SIGNOFF_LOG,
+# ECO_SIGNOFF_LOG and R13_SIGNOFF_LOG), and the target fails if any fails.
 OWN_LOG         ?= build/own_checks.log
 ANTENNA_LOG     ?= build/antenna_strict.log
 SIGNOFF_LOG     ?= build/signoff_release_1_1.log
@@ -93,18 +95,38 @@ ECO_CONFIG       = signoff/jfe_chip_eco.toml
 ECO_OWN_LOG     ?= build/own_checks_eco.log
 ECO_ANTENNA_LOG ?= build/antenna_strict_eco.log
 ECO_SIGNOFF_LOG ?= build/signoff_eco.log
+R13_OWN_LOG     ?= build/own_checks_r13.log
+R13_ANTENNA_LOG ?= build/antenna_strict_r13.log
+R13_SIGNOFF_LOG ?= build/signoff_r13.log
+ECO_LAYOUT_LOG  ?= build/eco_layouts.log
 SIGNOFF_JOBS    ?= 6
 
 signoff: libraries flow-gds
 	status=0; \
-	$(MAKE) --no-print-directory signoff-release-1.1 > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory release-1.1-checks > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco-gds r13-gds > $(ECO_LAYOUT_LOG) 2>&1 \
+	    || { echo "the ECO layouts failed, see $(ECO_LAYOUT_LOG)"; status=1; }; \
+	if [ $$status -eq 0 ]; then \
+	    $(MAKE) --no-print-directory eco-checks > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
+	    $(MAKE) --no-print-directory r13-checks > $(R13_SIGNOFF_LOG) 2>&1 & r13=$$!; \
+	    wait $$eco || { echo "ECO sign-off failed, see $(ECO_SIGNOFF_LOG)"; status=1; }; \
+	    wait $$r13 || { echo "release 1.3 sign-off failed, see $(R13_SIGNOFF_LOG)"; status=1; }; \
+	fi; \
 	wait $$release || { echo "release 1.1 sign-off failed, see $(SIGNOFF_LOG)"; status=1; }; \
-	wait $$eco || { echo "ECO sign-off failed, see $(ECO_SIGNOFF_LOG)"; status=1; }; \
-	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|: (PASS|FAIL)' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) | tail -80; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|: (PASS|FAIL)' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(R13_SIGNOFF_LOG) | tail -120; \
 	exit $$status
 
 signoff-release-1.1: libraries flow-gds
+	$(MAKE) --no-print-directory release-1.1-checks
+
+signoff-eco: libraries flow-gds eco-gds
+	$(MAKE) --no-print-directory eco-checks
+
+signoff-r13: libraries flow-gds eco-gds r13-gds
+	$(MAKE) --no-print-directory r13-checks
+
+# The checks of each configuration on layouts already built
+release-1.1-checks:
 	$(PYTHON) scripts/scan_offsets.py $(FLOW_DIR)/scan_chains.txt signoff/jfe_chip.scan.toml
 	status=0; \
 	$(MAKE) own-checks > $(OWN_LOG) 2>&1 & own=$$!; \
@@ -115,7 +137,7 @@ signoff-release-1.1: libraries flow-gds
 	grep -E 'PASS|FAIL' $(OWN_LOG) $(ANTENNA_LOG) | tail -40; \
 	exit $$status
 
-signoff-eco: libraries flow-gds eco-gds
+eco-checks:
 	$(PYTHON) scripts/scan_offsets.py $(ECO_FLOW_DIR)/scan_chains.txt signoff/jfe_chip_eco.scan.toml
 	$(PYTHON) eco/frozen_table.py $(FLOW_DIR)/5_3_eco.def $(ECO_FLOW_DIR)/5_3_eco.def signoff/jfe_chip_eco.frozen.toml
 	status=0; \
@@ -127,20 +149,39 @@ signoff-eco: libraries flow-gds eco-gds
 	grep -E 'PASS|FAIL' $(ECO_OWN_LOG) $(ECO_ANTENNA_LOG) | tail -40; \
 	exit $$status
 
+# Release 1.3 adds the spare-cell check, the layout report's bad input and
+# the proof of its routed netlist against the patched RTL to the own checks
+r13-checks:
+	$(PYTHON) scripts/scan_offsets.py $(R13_FLOW_DIR)/scan_chains.txt signoff/jfe_chip_r13.scan.toml
+	$(PYTHON) eco/release_1_3/frozen_table13.py $(ECO_FLOW_DIR)/5_3_eco.def $(R13_FLOW_DIR)/5_3_eco.def \
+	    signoff/jfe_chip_r13.frozen.toml
+	status=0; \
+	{ BENCH_ROOT=$(R13_SRC) $(MAKE) own-checks layout-report-bad spare-check spare-check-bad FLOW_DIR=$(R13_FLOW_DIR) \
+	    && $(MAKE) r13-equiv r13-equiv-bad; } > $(R13_OWN_LOG) 2>&1 & own=$$!; \
+	$(MAKE) antenna-strict FLOW_DIR=$(R13_FLOW_DIR) > $(R13_ANTENNA_LOG) 2>&1 & antenna=$$!; \
+	signoff run $(R13_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_r13 $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || { echo "own checks of release 1.3 failed, see $(R13_OWN_LOG)"; status=1; }; \
+	wait $$antenna || { echo "strict antenna check of release 1.3 failed, see $(R13_ANTENNA_LOG)"; status=1; }; \
+	grep -E 'PASS|FAIL|verdict|equivalence' $(R13_OWN_LOG) $(R13_ANTENNA_LOG) | tail -40; \
+	exit $$status
+
 own-checks: scan-sim scan-sim-bad xcheck xcheck-bad bist-netlist layout-report ir-shift ir-shift-bad
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Every view of the release 1.2 layout (the ECO's) that the sign-off reads,
-# each read back, in build/eco/handoff. The release 1.1 views stay buildable
-# in build/handoff.
-handoff: eco-handoff
+# Every view of the release 1.3 layout that the sign-off reads, each read
+# back, with the spare-cell map and the identification register's tie
+# cells, in build/r13/handoff. The views of releases 1.1 and 1.2 stay
+# buildable in build/handoff and build/eco/handoff.
+handoff: r13-handoff
 
 handoff-release-1.1: flow-handoff-check
 
+handoff-release-1.2: eco-handoff
+
 # The read-back seen to fail on bad views
-handoff-bad: eco-handoff-bad
+handoff-bad: r13-handoff-bad
 
 clean:
-	rm -rf build/flow build/eco build/handoff build/handoff_bad build/signoff_* build/depths
+	rm -rf build/flow build/eco build/r13 build/handoff build/handoff_bad build/signoff_* build/depths

@@ -1014,22 +1014,22 @@ dict for {name entry} $buffered {
 }
 close $summary
 
-# Spare-cell map, in microns
+# Spare-cell map and the identification register's tie cells, by centre in um
 set map [open $flow_dir/reports/spare_map.csv w]
-puts $map "island,cell,type,master,x_um,y_um"
+puts $map "island,cell,type,master,x,y"
 foreach inst $spare_cells {
     regexp {^spare_(\d+)_(.*)$} [$inst getName] -> island type
-    lassign [$inst getLocation] x y
+    lassign [inst_centre $inst] x y
     puts $map [format "%d,%s,%s,%s,%.3f,%.3f" $island [$inst getName] $type [[$inst getMaster] getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 close $map
 set map [open $flow_dir/reports/chip_id_ties.csv w]
-puts $map "cell,master,x_um,y_um,net"
+puts $map "cell,master,x,y,net"
 foreach inst $id_cells {
     if {![string match *u_chip_id* [$inst getName]]} continue
     set net [output_net $inst]
-    lassign [$inst getLocation] x y
+    lassign [inst_centre $inst] x y
     puts $map [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$net eq "NULL" ? "" : [$net getName]}]]
 }

@@ -89,3 +89,29 @@ r13-gds: r13-layout
 endif
 
 include tools/r13_equiv.mk
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the release 1.3 layout
+# ------------------------------------------------------------------------------
+# The flow's view rules run in the release's folder, and the timing views
+# cut the scan data pins as release 1.2's do. The spare-cell map and the
+# identification register's tie cells go with the views.
+R13_HANDOFF_DIR ?= $(R13_DIR)/handoff
+
+ifeq ($(FLOW_DIR),$(R13_FLOW_DIR))
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc
+	HANDOFF_STEP=liberty FLOW_CORNERS=$(firstword $(subst _, ,$*)) \
+	    $(LAYOUT) -log $(HANDOFF_WORK)/liberty_$*.log eco/handoff_liberty.tcl
+endif
+
+.PHONY: r13-handoff r13-handoff-bad
+
+r13-handoff: r13-gds
+	@mkdir -p $(R13_HANDOFF_DIR)
+	cp $(R13_FLOW_DIR)/reports/spare_map.csv $(R13_FLOW_DIR)/reports/chip_id_ties.csv $(R13_HANDOFF_DIR)/
+	$(MAKE) --no-print-directory FLOW_DIR=$(R13_FLOW_DIR) HANDOFF_DIR=$(R13_HANDOFF_DIR) \
+	    -o $(R13_FLOW_DIR)/eco.stamp -o $(R13_FLOW_DIR)/5_3_eco.odb flow-handoff-check
+
+r13-handoff-bad: r13-gds
+	$(MAKE) --no-print-directory FLOW_DIR=$(R13_FLOW_DIR) HANDOFF_DIR=$(R13_HANDOFF_DIR) \
+	    HANDOFF_BAD=$(R13_DIR)/handoff_bad -o $(R13_FLOW_DIR)/eco.stamp -o $(R13_FLOW_DIR)/5_3_eco.odb flow-handoff-bad
