@@ -47,7 +47,20 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=stop_java +case_dir=build/r13/src/tests/cases/",
              "+test=stop_native +case_dir=build/r13/src/tests/cases/",
              "+test=stop_random +case_dir=build/r13/src/tests/cases/",
-             "+test=stop_resets +case_dir=build/r13/src/tests/cases/"]
+             "+test=stop_resets +case_dir=build/r13/src/tests/cases/",
+             "+test=stop_traps +case_dir=build/r13/src/tests/cases/"]
+
+# ------------------------------------------------------------------------------
+# Chip identification
+# ------------------------------------------------------------------------------
+# The main testbench's run for CHIP_ID (ring READs and native loads, in
+# mid-traffic and around core and ring resets). design.json already holds
+# the twelve runs that a bench may have, so the run stands here.
+[[extra_bench]]
+top       = "jfe_tb"
+files     = ["build/r13/src/tb/jfe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=chip_id +case_dir=build/r13/src/tests/cases/"]
 
 # ------------------------------------------------------------------------------
 # Modes
