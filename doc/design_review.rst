@@ -225,3 +225,123 @@ R-9    BIST while stopped: the background fill       Low       The window holds 
 R-10   "Same memory contents" did not say whether    Low       Only slots below ``JSP`` are compared.         Section 5.3.7
        stack words at or above ``JSP`` count.
 =====  ============================================  ========  =============================================  ==============================================
+
+5 Identification register and spare cells review
+================================================
+
+Release 1.3 changes the interface with the identification register and adds
+spare cells, so its changed sections are reviewed as the plan was
+(``doc/plan.rst`` sections 6.1, 12.1, 14.5 and 18.6, ``doc/interface.rst``
+sections 2.3, 2.4, 5.1 and 5.7 and ``doc/integration.rst`` section 9). The
+rows C-1 to C-5 were found in the statement of the change and are avoided
+by its design. The reset cases are those of the identification register run
+(specification, section 18.6).
+
+=====  ============================================  ========  =============================================  ==============================================
+ID     Failing case                                  Severity  Fix                                            Covered by
+=====  ============================================  ========  =============================================  ==============================================
+C-1    A ring read during a core reset is dropped,   High      Only a ring READ that completes with ``ok``    Testbench run ``chip_id`` of ``jfe_tb``, its
+       and a native load cannot run during a core              set and data 0 identifies release 1.1 or       reset cases (specification, section 18.6)
+       reset or in its first cycle. A host that                1.2. A dropped READ says nothing, and the
+       reads at power-up before the core's reset               host repeats it once ``core_ready`` is 1
+       has crossed gets data 0 and takes release               (interface, section 5.7).
+       1.3 for 1.1 or 1.2.
+C-2    ECO attempts judged at global route or on     Medium    Each attempt is timed on its incrementally     Release 1.3 timing stage, with the hand-off's
+       the layout tool's own extraction cannot                 routed result with the hand-off's              extraction and the sign-off's slack check on
+       tell +0.10 ns from +0.024 ns, since those               extraction, and the paths are read before      each attempt
+       estimates were 0.3 ns off in release 1.2.               the next.
+C-3    New patches in ``eco/`` would be taken into   High      The release 1.3 patches stand in               The SHA-256 rebuild check of releases 1.1 and
+       release 1.2's rebuild by the patch wildcard             ``eco/release_1_3/``, which release 1.2's      1.2 in the release run
+       of ``eco/eco.mk`` and change its routed DEF.            wildcard does not reach.
+C-4    Spare scan flip-flops outside every chain     High      The chain rule of section 12.1 and the layout  Layout report on the release 1.3 layout, and
+       break the chain rule and fail the layout                report's chain check name ``spare_*_dff``      its chain check seen to fail on a scan
+       report's chain check.                                   apart and fail on any other scan flip-flop     flip-flop outside a chain that is not a spare
+                                                               outside a chain.
+C-5    CI's coverage and mutants ran on the frozen   Medium    CI runs coverage and mutants on release 1.3's  CI: coverage and mutants of the release 1.3
+       configuration, so a survivor in the new                 patched copy, in place of those of the frozen  patched copy
+       logic would first show in ``make signoff``.             configuration.
+=====  ============================================  ========  =============================================  ==============================================
+
+The changed sections as written were then reviewed again in the same way,
+from the requirements and the plan alone. The following table gives the
+twelve cases found, with the fix now in the documents. C-10 is a limitation
+that is accepted with its figures.
+
+=====  ============================================  ========  =============================================  ==============================================
+ID     Failing case                                  Severity  Fix                                            Covered by
+=====  ============================================  ========  =============================================  ==============================================
+C-6    A READ of ``CHIP_ID`` has reached P5          High      The agent holds the word read in a register    ``resets`` run: core resets at each phase of a
+       (``ack`` 1 in the node's synchronizer) when             without reset from the access until the        READ handshake, which accept only ``ok`` with
+       ``rst_n`` asserts and clears the pipeline.              handshake returns to zero, so a response with  the word read or ``dropped`` with 0. The same
+       The node sees ``ack`` before the core's                 ``ok`` set carries the word read (interface,   register carries a READ of ``CHIP_ID``, for
+       ``alive`` falls and sends ``ok``, but                   sections 2.4 and 5.7). The RTL already did     which no P5 case runs (specification, section
+       nothing said whether the word it sends                  so, and the documents now state it.            18.6).
+       survives the reset.
+C-7    A 3-cycle ``rst_n`` pulse at bit 5 of a READ  Medium    P1 and P2 drop the transfer only when the      ``resets`` run (core resets shorter than a
+       is served under section 2.3 of the                      node sees the core not ready as the transfer   ring cycle, as for DR-07), testbench run
+       interface, since the core is seen ready                 starts. A frame whose last bit comes at least  ``chip_id`` (a READ that starts in the first
+       again when the frame ends, while the P1 and             4 ring cycles after the release of ``rst_n``   ring cycle after a core reset)
+       P2 rows of section 2.4 said dropped without             is served (interface, section 2.4). The
+       condition.                                              behaviour is unchanged.
+C-8    A ring reset after the status byte of a READ  Medium    The host drives ``ring_rst_n`` and discards a  No test on the chip, since the discard is the
+       response has gone out leaves ``ok`` set                 response in progress when it resets the ring.  host's rule. ``resets`` run (ring resets
+       followed by zeros, which a host that counts             The identification table is keyed on the part  during a READ handshake, as for DR-07).
+       bits takes for release 1.1 or 1.2.                      number in bits 31:16 (interface, sections 2.4
+                                                               and 5.7).
+C-9    The reset cases of section 18.6 were stated   Medium    Section 18.6 of the specification lists        Testbench run ``chip_id`` of ``jfe_tb``
+       without saying which ones the testbench                 exactly the cases that the testbench runs.
+       runs, among them a READ in the first frame
+       after the release of ``rst_n``, a native
+       load of ``CHIP_ID`` as the first load after
+       the start that follows a core reset, P5 and
+       P7, and a native load in the first core
+       cycle after a ring reset alone.
+C-10   The distance of 150 um assumed a drive-1      High      None, limitation accepted. The headroom        Spare-cell check on the release 1.3 layout
+       inverter or NAND2 feeding the spare. Fed by             allows at most 195 islands, and 115 um would   (largest distance 132.8 um, for the flip-flop)
+       an ``a22oi_1`` (9.1 ns/pF) or an ``o21ai_1``            need about 1.8 times the 143 islands. The
+       (10.6 ns/pF), the distance within 0.5 ns is             budget is stated for a drive-1 inverter or
+       132 um or 119 um, and a fix at 150 um adds              NAND2 or a stronger feeder, and a weaker
+       0.53 ns or 0.56 ns.                                     feeder takes a spare buffer or inverter in
+                                                               front or a spare of a nearer island
+                                                               (specification, section 14.5.2).
+C-11   The AND-OR-invert gate with the inverter on   Medium    A true multiplexer takes the gate with the     Slow Liberty figures of section 14.5.1, and
+       its select was called a 2:1 multiplexer, but            spare inverter on its select and the NAND2     the spare-cell check on the release 1.3 layout
+       its output is inverted.                                 with both inputs joined as output inverter,    (each of the three types within 150 um of
+                                                               and it counts as two gates, about 0.56 ns at   every function cell)
+                                                               150 um (specification, section 14.5.1,
+                                                               integration notes, section 9.3).
+C-12   The spread of an island's own cells was not   Medium    Each island stands in two rows (20.6 um and    Spare-cell check on the release 1.3 layout
+       stated, so a cell near the edge of an                   12.5 um), every cell within about 11 um of     (largest distance 132.8 um, for the flip-flop)
+       island's reach could lie farther than 150 um            its middle, and the layout adds an island for
+       from the cell that the island serves.                   every function cell more than 125 um from
+                                                               each island's point (specification, section
+                                                               14.5.3).
+C-13   A fix of the ring node that needs a register  Medium    The limit is stated. A fix of the ring node's  Release 1.3 layout run (every spare flip-flop
+       cannot take a spare flip-flop, because every            logic takes spare gates only, and a new        on a leaf of the core clock, one to a leaf)
+       one is on a leaf of the core clock tree and             ring-domain register needs new base layers
+       takes its reset from the core reset tree.               (specification, section 14.5.5).
+C-14   After a fix the spare-cell check fails,       Medium    The check of a later release holds the spares  None in release 1.3, which uses no spare. The
+       because the inputs of the spares used leave             named in its frozen table's exceptions apart,  spare-cell check of the release that makes a
+       their tie nets and some cells lose their                and lists and reports, without failing, the    fix.
+       nearest spare.                                          cells left without a spare within 150 um
+                                                               (specification, section 14.5.7, integration
+                                                               notes, section 9.3).
+C-15   A mutant of ``jfe_chip_id`` that sticks a     Medium    Section 6.1 of the specification describes     Coverage and mutants of the release 1.3
+       bit at its own value is equivalent, and the             its generate branches and assignments and      patched copy (results in section 6.1 of the
+       module was called one without statements                counts such a mutant as equivalent.            specification)
+       although it has one continuous assignment
+       for each metal bit.
+C-16   Nothing said what follows metal revision      Low       The metal revision ends at 0xFF, after which   Rules for later releases, with no test in
+       0xFF or base-layer revision 0xFF, and a fix             new base layers follow, and the part number    release 1.3
+       could take the idle tie cell of a                       changes after base-layer revision 0xFF. The
+       metal-revision bit as a constant that the               identification tie cells serve ``CHIP_ID``
+       next revision needs.                                    alone (interface, section 5.7, integration
+                                                               notes, sections 9.3 and 9.5).
+C-17   The target for cells added was given only as  Low       Section 14.5.8 of the specification gives      ECO targets of ``signoff/jfe_chip_r13.toml``
+       a formula and the target for cells moved not            1,400 cells added (1,287 spare and tie cells,  in the sign-off (cells added and cells moved)
+       at all, and section 2.4 of the interface                82 identification cells, at most 31 repair
+       described when each ``alive`` rises in two              cells) and 16 cells moved. Section 2.4 of the
+       ways.                                                   interface states once when each side raises
+                                                               ``alive``.
+=====  ============================================  ========  =============================================  ==============================================
+

@@ -319,6 +319,11 @@ high during the first bit. A start-up follows the steps below.
 4. Read ``RING_STATUS`` (0xF000_000C) and ``CORE_STATUS`` (0xF000_0004) with
    READ (command 0x02). A READ response starts within 8 ring cycles of the
    request's last bit. Status bit 0 (``ok``) shows that the access was done.
+5. Read ``CHIP_ID`` (0xF000_004C). With ``ok`` set its bits 31:16 read the
+   part number 0x4A46 on release 1.3 and later (0x4A46_0300 on release
+   1.3), and the word reads 0 on releases 1.1 and 1.2. A READ with
+   ``dropped`` set reads 0 too and says nothing about the release, so it is
+   repeated once ``core_ready`` is 1 (``doc/interface.rst``, section 5.7).
 
 Writes (WRITE 0x01 with address and data, WRITE_NEXT 0x03 with data at the
 next word address) are posted and get no response. The next frame may start
@@ -537,6 +542,10 @@ File                                Content                                 How 
                                     stagger, strobes and test protocol
 ``scan_chains.txt``                 Every chain element in shift order      Copy of the stitch step's listing
 ``readback.txt``                    Read-back summary, one block a view     ``scripts/handoff_check.py``
+``spare_map.csv``                   Spare cells, one row a cell (release    Copy of the layout stage's
+                                    1.3, section 9.4)                       ``reports/spare_map.csv``
+``chip_id_ties.csv``                Tie cells of ``CHIP_ID``, one row a     Copy of the layout stage's
+                                    cell (release 1.3, section 9.5)         ``reports/chip_id_ties.csv``
 ==================================  ======================================  ======================================
 
 The scan description is written from the stitch step's listing, the
@@ -648,8 +657,159 @@ The views carry the layout and its timing with the limits below.
 - The scan description's stagger figures are the specification's estimates
   for each corner, not measured delays of the layout.
 
-9 Known limitations
-===================
+9 Metal-only changes
+====================
+
+Release 1.3 carries spare cells and a metal-programmable revision, so that a
+later fix can be made on its base layers in metal and vias alone. The
+spare-cell plan is section 14.5 of the specification (``doc/plan.rst``), and
+the identification register its section 6.1. A metal-only change adds,
+removes and moves no cell. It changes only the connections of cells that
+are already placed: spare cells, their tie cells and the identification
+register's tie cells.
+
+9.1 Layers
+----------
+
+The layers that a metal-only change may change are given in the following
+table.
+
+===========================================  ==============================================
+Layers                                       In a metal-only change
+===========================================  ==============================================
+Metal1 to Metal5, TopMetal1, TopMetal2       May change. Signals stay on Metal1 to Metal5,
+                                             and Metal1 keeps the cells' own shapes.
+Via1 to Via4, TopVia1, TopVia2               May change
+Activ, GatPoly, NWell, the implants (pSD,    Stay as in release 1.3, with the contacts of
+nSD), Cont                                   every cell
+Fill on Activ and GatPoly                    Stays as in release 1.3. Only the metal fill
+                                             is made again.
+===========================================  ==============================================
+
+A new wire to a spare gate's input that breaks the antenna rule is mended by
+a jumper to a higher metal layer next to the gate, never by a diode, which
+would be a cell on the base layers.
+
+9.2 Metal revision
+------------------
+
+Every metal-only change raises the metal revision of ``CHIP_ID`` by one, a
+gate fix included, in the same change. The metal revision ends at 0xFF, and
+a change after that needs new base layers (``doc/interface.rst``, section
+5.7). A bit of the revision is flipped with the steps below.
+
+1. Find the bits that change. From 0x00 to 0x01 only bit 0 changes, from 0
+   to 1.
+2. For a bit ``I`` that goes from 0 to 1, disconnect every load of its net
+   from the output of
+   ``u_core.u_memory_stage.u_chip_id.g_metal[I].u_tie_low`` and connect it
+   to the output of ``u_core.u_memory_stage.u_chip_id.g_metal[I].u_tie_high``.
+   A bit that goes from 1 to 0 moves the other way. The two cells stand side
+   by side, so the new wire is a few micrometres on Metal1 or Metal2.
+3. Raise ``METAL_REV`` of ``jfe_chip_id`` in a patch of the change's own,
+   with the value in the reference model and the testbench, so that
+   equivalence and the identification register run hold the new value.
+4. Route the touched nets incrementally, extract, time every mode, prove
+   equivalence, run DRC, LVS and the antenna check, and make the metal fill
+   and the GDS again.
+
+9.3 Gate fix
+------------
+
+A fix of the logic takes spare gates and spare flip-flops with the steps
+below. The fix itself is made as a patch of the RTL and a change of the
+routed netlist, as release 1.3 was made on release 1.2.
+
+1. Take each cell from the island nearest the cells that it connects to,
+   from the spare-cell map (section 9.4). Every function cell has a spare of
+   each type within 150 um. The AND-OR-invert gate also serves as an
+   ``o21ai`` or ``a21oi``. It gives an inverted choice between two signals,
+   and a true 2:1 multiplexer takes three cells of one island: the
+   AND-OR-invert gate with the spare inverter on its select, and the NAND2
+   with both inputs joined as output inverter (``doc/plan.rst``, section
+   14.5.1). The multiplexer counts as two gates in the delay budget.
+2. Cut each input pin that the fix uses from its tie net
+   (``spare_K_low_a`` or ``spare_K_low_b``) and connect it to the fix's net.
+   Connect the output pin, which has no net, to the net that it drives.
+   Inputs that the fix does not use stay on the tie net. A constant that the
+   fix needs comes from an island's tie cell, never from the idle tie cell
+   of a ``CHIP_ID`` metal-revision bit.
+3. A spare flip-flop keeps its clock pin on its leaf of the core clock
+   tree. Move RESET_B from ``spare_K_high`` to a buffer of the core reset
+   tree with fewer than 8 loads if the register must be reset. SCD and SCE
+   stay tied, and the flip-flop stays out of the chains. A spare flip-flop
+   therefore serves only the core clock domain. A fix of the ring node's
+   logic takes spare gates only, and a new register in the ring domain
+   needs new base layers.
+4. Route the touched nets incrementally on the routed database. Extract
+   them with the hand-off's extraction and time every mode at the slow and
+   fast corners, setup and hold. Judge the fix on this routed result, not
+   on the layout tool's own extraction, which read release 1.2's worst paths
+   up to 0.3 ns off.
+5. Prove the edited netlist equal to the patched RTL, and run DRC, LVS, the
+   antenna check, IR drop and the project's own checks. The spare-cell check
+   holds the spares that the fix uses apart, by the names in the exceptions
+   of the frozen table (step 6). It lists the function cells left without a
+   spare of some type within 150 um and reports them without failing, and
+   the list goes into the change's record.
+6. Rewrite the frozen table with the routed database of the release as its
+   start. Placement and the clock tree are kept, and each spare that the fix
+   uses is excepted by name with the reason. Rewrite the scan description,
+   which names a used spare flip-flop among the flip-flops outside the
+   chains, and the spare-cell map, and raise the metal revision (section
+   9.2).
+
+9.4 Spare-cell map
+------------------
+
+The hand-off carries the spare-cell map, a CSV file with one row for each
+cell of each island, the tie cells included. The layout stage writes it from
+the release 1.3 layout as ``build/r13/flow/reports/spare_map.csv``, and
+``make handoff`` copies it into the hand-off folder with the other views.
+Its columns are given in the following table.
+
+==========  ==================================================================
+Column      Content
+==========  ==================================================================
+``island``  Island number ``K``
+``cell``    Instance name, ``spare_K_TYPE``
+``type``    Role in the island, for example ``nand2`` or ``tielo_a``
+``master``  Kit cell, for example ``sg13g2_nand2_1``
+``x``       Centre of the cell, in um from the die's south-west corner (the
+            DEF's coordinates)
+``y``       As ``x``
+==========  ==================================================================
+
+The release 1.3 layout has 143 islands, so the map has 1,287 rows below
+its header (``doc/plan.rst``, section 14.5.3).
+
+9.5 Identification register cells
+---------------------------------
+
+The tie cells of ``CHIP_ID`` are given in the following table. The
+instances lie under ``u_core.u_memory_stage.u_chip_id``, and the fixed bits
+are numbered ``I`` = 0 to 23 for ``CHIP_ID`` bit ``I`` + 8.
+
+=================================  ==================  =============================================
+Instance                           Kit cell            Bits
+=================================  ==================  =============================================
+``g_fixed[I].g_high.u_tie``        ``sg13g2_tiehi``    ``I`` = 0, 1, 9, 10, 14, 17, 19 and 22, so bits
+                                                       8, 9, 17, 18, 22, 25, 27 and 30
+``g_fixed[I].g_low.u_tie``         ``sg13g2_tielo``    The other 16 bits from 8 to 31
+``g_metal[I].u_tie_high``          ``sg13g2_tiehi``    Bit ``I`` from 0 to 7 when it is 1. In
+                                                       release 1.3 the cell stands with no load.
+``g_metal[I].u_tie_low``           ``sg13g2_tielo``    Bit ``I`` from 0 to 7 when it is 0, all in
+                                                       release 1.3
+=================================  ==================  =============================================
+
+In the release 1.3 layout the 40 tie cells stand beside the flip-flops of
+the write-back result register in the memory stage, each beside the
+flip-flop of its bit, and the two cells of each metal-revision bit abut.
+``chip_id_ties.csv`` in the hand-off gives each cell's centre, in um as in
+the spare-cell map, and the net that it drives.
+
+10 Known limitations
+====================
 
 The chip is not signed off. The open items stand in ``signoff/pending`` with
 their figures and causes, and the README lists them with the last sign-off
@@ -669,6 +829,16 @@ The specification adds the following limitations.
   the core runs, so code and applets are loaded with the core stopped.
 - The board loads lie above the output pads' Liberty capacitance limits.
 - The external SRAM read path closes only with at most 5 pF on ``sram_clk``.
+- A metal-only fix with one spare gate adds up to about 0.44 ns at the slow
+  corner when a drive-1 inverter or NAND2 or a stronger cell feeds it, and
+  the plan allows it 0.5 ns, so a path with less slack needs a fix
+  elsewhere or new base layers. Fed by an ``a22oi_1`` or an ``o21ai_1``
+  from 150 um, the fix adds up to 0.53 ns or 0.56 ns, and a spare
+  multiplexer adds about 0.56 ns (``doc/plan.rst``, sections 14.5.1 and
+  14.5.2).
+- A spare flip-flop serves only the core clock domain. A fix of the ring
+  node's logic takes spare gates only, and a new ring-domain register needs
+  new base layers.
 - The shift-mode IR drop is measured by the project's own script from
   simulated activity; the sign-off command measures the functional workload
   alone.

@@ -245,9 +245,9 @@ Unknown command byte                 Reception stops after the command byte. No
                                      remaining bits are ignored.
 ``ring_rx_sync`` = 1 in the middle   Counted as an overrun, the frame being
 of a frame                           received continues.
-A frame ends while the core is in    The access is not done. A READ responds
-reset                                with ``dropped`` and data 0 (status byte
-                                     0x02 when no sticky bit is set). A READ
+A frame's transfer starts while the  The access is not done. A READ responds
+node sees the core in reset          with ``dropped`` and data 0 (status byte
+(section 2.4)                        0x02 when no sticky bit is set). A READ
                                      or a write sets the dropped sticky bit,
                                      and ``RING_STATUS`` bit 1 is set in the
                                      core once it is out of reset.
@@ -260,14 +260,26 @@ The ring node passes each access to the core domain with a four-phase
 handshake. It raises ``req`` with the command fields, which stay stable while
 ``req`` is 1, and lowers it when it sees ``ack``. The ring agent raises
 ``ack`` when the access is done and lowers it when it sees ``req`` low. Every
-level crosses through a two-flop synchronizer. Each side has an ``alive``
-register, 0 in reset and 1 after it, which the other side sees through a
-synchronizer for both its assertion and its release. The node starts a
-transfer only when the core's ``alive`` is seen as 1 and the previous
-handshake has returned to zero. The agent accepts a request only while the
-ring's ``alive`` is seen as 1, and only after it has seen ``req`` low since
-its own reset ended, so a request that was raised before a core reset is
-never taken as new.
+level crosses through a two-flop synchronizer.
+
+Each side has an ``alive`` register, 0 in reset, which the other side sees
+through a synchronizer for both its assertion and its release. The node
+raises its ``alive`` in the first ring cycle after its reset ends. The agent
+raises its ``alive`` once its reset has ended and it sees the ring's
+``alive`` as 1 and ``req`` as 0. It takes a request only while it sees the
+ring's ``alive`` as 1, and only after it has seen ``req`` low since its
+reset ended or since its last transfer, so a request that was raised before
+a core reset is never taken as new. The node starts a transfer only when it
+sees the core's ``alive`` as 1 and the previous handshake has returned to
+zero.
+
+The agent holds the word of a READ in a register of its own that has no
+reset. The register is loaded on the clock edge that raises ``ack``, and it
+keeps the word at least until the handshake has returned to zero, because
+the agent's next access cannot complete before then. Neither reset clears
+it, so a core reset that asserts after the access cannot change the word
+while the node samples it under ``ack``. A READ response with ``ok`` set
+therefore always carries the word read.
 
 The phases of one transfer are given in the following table.
 
@@ -284,17 +296,26 @@ P6     The node has seen ``ack`` and lowered ``req``, the handshake returns
 P7     The READ response is being sent
 =====  ======================================================================
 
+A transfer starts after the frame's last bit, as soon as the previous
+handshake has returned to zero, and the node looks at the core's ``alive``
+at that moment. It drops the transfer when it sees the core not ready, and
+it serves the frame normally when it sees the core ready again, so a core
+reset in P1 or P2 that ends early enough leaves the frame unaffected. The
+bound is given at the end of this section.
+
 The outcome of a core reset (``rst_n``) in each phase is given in the
 following table.
 
 =====  ==================================  ==================================
 Phase  Load (WRITE, WRITE_NEXT)            Read-back (READ)
 =====  ==================================  ==================================
-P1     Frame received. At the start the    Response with ``dropped`` and data
-       core is seen not ready, so the      0. Dropped sticky set.
-       write is not done. Dropped sticky
-       set, ``RING_STATUS`` bit 1 set
-       after the core's reset ends.
+P1     Frame received. If the core is      If the core is seen not ready when
+       seen not ready when the transfer    the transfer starts, response with
+       starts, the write is not done,      ``dropped`` and data 0 and dropped
+       the dropped sticky is set and       sticky set. Otherwise served
+       ``RING_STATUS`` bit 1 is set after  normally.
+       the core's reset ends. Otherwise
+       done normally.
 P2     As P1                               As P1
 P3     ``req`` is lowered when the core    Response with ``dropped`` and data
        is seen not ready. Write not done.  0. Dropped sticky set.
@@ -307,9 +328,10 @@ P4     The core reset asserts on a clock   Response with ``dropped`` and data
        between its two transfers leaves
        the lower half written. Reported
        as dropped.
-P5     Write done. Reported as done if     Response with the data if ``ack``
-       ``ack`` is seen before the core's   is seen first, else with
-       ``alive`` falls, else as dropped.   ``dropped`` and data 0.
+P5     Write done. Reported as done if     Response with ``ok`` and the word
+       ``ack`` is seen before the core's   read if ``ack`` is seen first (the
+       ``alive`` falls, else as dropped.   word is held through the reset),
+                                           else with ``dropped`` and data 0.
 P6     Done, not reported                  Response with the data
 P7     Not applicable                      Response completes
 =====  ==================================  ==================================
@@ -339,20 +361,24 @@ P4     The write is done completely.             The read is done, no response.
 P5     Done, the agent lowers ``ack`` when it    Done, no response
        sees ``req`` low
 P6     Done                                      Done, no response
-P7     Not applicable                            Response cut off
+P7     Not applicable                            Response cut off. The host discards it.
 =====  ========================================  ========================================
 
-The ring node's sticky bits and any report not yet sent to the core are
-lost in a ring reset.
+The host drives ``ring_rst_n`` itself, so it knows of every ring reset and
+discards any response in progress when it resets the ring. A response cut
+off in P7 must not be read as one, because the bits after its status byte
+read 0 and can look like ``ok`` with data 0. The ring node's sticky bits
+and any report not yet sent to the core are lost in a ring reset.
 
 A frame that starts in the first ring cycle after either reset ends is served
 normally when no transfer was in flight at the reset. The core's ``alive``
 flag crosses into the ring domain within about four ring cycles after
 ``rst_n`` is released, before the last bit of the shortest frame that needs
-the core. A transfer cut off by a core reset too short for the ring node to
-see is still dropped and reported, because the agent raises its ``alive``
-only after it sees ``req`` low, and the node drops ``req`` when it sees the
-core not ready.
+the core, and a frame is served when its last bit comes at least 4 ring
+cycles after that release. A transfer cut off by a core reset too short for
+the ring node to see is still dropped and reported, because the agent
+raises its ``alive`` only after it sees ``req`` low, and the node drops
+``req`` when it sees the core not ready.
 
 3 External SRAM port
 ====================
@@ -522,7 +548,9 @@ external SRAM takes two transfers.
 
 The control registers are 32 bits wide, accessed as words at offsets from
 0xF000_0000. The following table lists them. Unlisted offsets read 0 and
-ignore writes. Every register takes its reset value when the core is reset.
+ignore writes. Every register except ``CHIP_ID`` takes its reset value when
+the core is reset. ``CHIP_ID`` has no reset and always reads the value of its
+release (section 5.7).
 
 ======  ======================  ======  ===========  ==================================
 Offset  Name                    Access  Reset        Function
@@ -544,6 +572,8 @@ Offset  Name                    Access  Reset        Function
 0x040   ``BIST_CTRL``           RW      0x0000_0000  BIST start
 0x044   ``BIST_STATUS``         RO      0x0000_0000  BIST result
 0x048   ``STOP_PC``             RO      0x0000_0000  Stop point
+0x04C   ``CHIP_ID``             RO      none         Part number and revision,
+                                                     0x4A46_0300 in release 1.3
 0x080   ``CNT_CYCLES``          RO      0x0000_0000  Core cycles while running
 0x084   ``CNT_UOPS``            RO      0x0000_0000  Micro-ops issued
 0x088   ``CNT_ISSUE_CYCLES``    RO      0x0000_0000  Java issue cycles
@@ -841,6 +871,75 @@ In release 1.1 a ring stop flushed the micro-ops in ID and EX, which were
 counted in ``CNT_UOPS`` and ``CNT_BYTECODES`` but never completed, and a
 trap cut short by a stop was not recorded in ``TRAP_CYCLES``.
 
+5.7 Chip identification
+-----------------------
+
+``CHIP_ID`` (0x04C) identifies the part and the layers that it was made
+with. It is read only and holds the same value from power-up on. Its fields
+are given in the following table.
+
+=====  ==============  ===========  ===================================================
+Bits   Name            Release 1.3  Function
+=====  ==============  ===========  ===================================================
+31:16  part            0x4A46       Part number of Enkhuizen-JFE (ASCII ``JF``)
+15:8   base_revision   0x03         Set of base layers. Releases 1.1, 1.2 and 1.3 each
+                                    have their own, and release 1.3 has the third.
+7:0    metal_revision  0x00         Metal revision on these base layers
+=====  ==============  ===========  ===================================================
+
+A later release that changes only the metal layers and vias raises the metal
+revision by one. A release that changes the base layers raises the base-layer
+revision by one and clears the metal revision. The metal revision ends at
+0xFF, so a change after metal revision 0xFF needs new base layers, with the
+base-layer revision raised and the metal revision cleared. The part number
+does not change, except that a change of base layers after base-layer
+revision 0xFF takes a new part number.
+
+A ring READ and a native load of ``CHIP_ID`` return the whole word, a byte
+or half-word load included (section 4). A write to it, over the ring or by
+a native store, is ignored like a write to any read-only register.
+
+No reset changes ``CHIP_ID``. Reads of it during a reset follow the ring
+agent's rules for every register (sections 2.3 and 2.4). A ring READ whose
+transfer starts while the node sees the core in reset, or whose transfer a
+core reset cuts off before the node sees ``ack``, is dropped. Its response
+has ``dropped`` set, ``ok`` clear and data 0. A READ whose ``ack`` the node
+sees before a core reset shows returns the value with ``ok`` set, because
+the agent holds the word read through the reset (section 2.4, phase P5). A
+frame cut off by a ring reset gets no response, and a response cut off by
+one is discarded by the host, which drives ``ring_rst_n``. A native load
+runs only while the core runs, which it never does during a core reset or
+in the cycle after one, so a native load always returns the value.
+
+Releases 1.1 and 1.2 have no ``CHIP_ID``, and offset 0x04C reads 0 there as
+an unlisted offset. A host tells the releases apart by one ring READ of
+0xF000_004C, whose outcomes are given in the following table. The part
+number in bits 31:16 decides, and only a READ that completes with ``ok`` set
+and data 0 identifies release 1.1 or 1.2.
+
+===========================================  ==========================================
+READ of 0xF000_004C                          Conclusion
+===========================================  ==========================================
+``ok`` set, bits 31:16 = 0x4A46              Release 1.3 or later. Bits 15:8 and 7:0
+                                             name the base layers and the metal
+                                             revision, 0x03 and 0x00 in release 1.3.
+``ok`` set, data 0                           Release 1.1 or 1.2
+``dropped`` set, data 0                      None. The core was not ready or was
+                                             reset during the transfer. The host
+                                             repeats the READ once ``core_ready`` is 1.
+No response, or a response that a ring       None. The host discards a response in
+reset of the host's own cuts off             progress when it resets the ring, and
+                                             repeats the READ after the ring reset
+                                             ends.
+===========================================  ==========================================
+
+A host that reads ``CHIP_ID`` at power-up before the end of the core's reset
+has crossed into the ring domain gets a dropped READ with data 0, which says
+nothing about the release. It must send STATUS until ``core_ready`` (bit 0
+of the STATUS data word) is 1 and then repeat the READ. Releases 1.1 and 1.2
+read alike here. Of the two, only release 1.2 sets ``CORE_STATUS`` bit 5
+after a stop (section 5.2).
+
 6 Shared resources
 ==================
 
@@ -921,7 +1020,8 @@ BIST                 Stopped                                     Keeps running
 
 No port accepts a transfer while the logic behind it is in reset. The ring
 node refuses a transfer while the core is not seen ready, and the agent
-ignores requests while the ring is not seen alive.
+ignores requests while the ring is not seen alive. Neither reset changes
+``CHIP_ID`` (section 5.7).
 
 A core reset clears the stop request and the stop point (``CORE_STATUS``
 bits 4 and 5, ``STOP_PC``), so after it only a start at ``BOOT_PC`` runs the

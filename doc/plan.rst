@@ -23,11 +23,22 @@ timing across a hierarchy of hardened blocks. Every pin and every
 software-visible register is specified in the interface specification
 (``doc/interface.rst``).
 
-This specification describes release 1.2, which makes every stop of the core
-precise and adds a resume over the ring (section 5.3). Field devices stop a
-running applet over the ring to reconfigure the device or read its state,
-and then continue it, which the imprecise stop of release 1.1 does not
-allow. Release 1.1 differs only in the stop, as section 5.3.10 states.
+This specification describes release 1.3. Release 1.2 makes every stop of
+the core precise and adds a resume over the ring (section 5.3). Field
+devices stop a running applet over the ring to reconfigure the device or
+read its state, and then continue it, which the imprecise stop of release
+1.1 does not allow. Release 1.1 differs only in the stop, as section 5.3.10
+states.
+
+Release 1.3 adds a chip identification register (section 6.1), because a
+host, a tester or a field device otherwise cannot tell the releases apart,
+though they differ at the ring. It also spreads spare gates and flip-flops
+over the core (section 14.5), so that a fix found after the base layers are
+made can be made in metal and vias alone, and it brings the functional setup
+margin at the slow corner back from +0.024 ns to at least +0.10 ns. Release
+1.3 is an ECO on the routed release 1.2 layout, and its function differs
+from release 1.2 only in the identification register. No target, limit,
+margin, uncertainty or derate changes, and the outline stays.
 
 The RTL units are listed in the following table, one module per file under
 ``rtl/``.
@@ -51,6 +62,8 @@ Module                   Function
 ``jfe_execute``          ALU, shifter, branch resolution, bypass
 ``jfe_memory_stage``     Load and store unit, address decode, control
                          registers, arbitration
+``jfe_chip_id``          Identification word of ``CHIP_ID`` from kit tie
+                         cells (release 1.3)
 ``jfe_xsram_ctrl``       16-bit port to the external SRAM
 ``jfe_ring_node``        Ring receiver and transmitter (ring clock)
 ``jfe_ring_agent``       Ring accesses in the core clock domain
@@ -1250,6 +1263,8 @@ Offset       Name                Function
 0x040        ``BIST_CTRL``       BIST start
 0x044        ``BIST_STATUS``     BIST busy, done, fail and failing macros
 0x048        ``STOP_PC``         Stop point, section 5.3
+0x04C        ``CHIP_ID``         Part number, base-layer and metal revision,
+                                 section 6.1
 0x080        ``CNT_CYCLES``      Counters, section 17
 to 0x0A0     to ``CNT_INSTRET``
 0x0FC        ``CNT_CLEAR``       Clears every counter
@@ -1258,6 +1273,64 @@ to 0x0A0     to ``CNT_INSTRET``
 Each memory read is registered next to its macro through at most one 2:1 bank
 multiplexer, because the slow-corner clock-to-output time leaves too little of
 the 10 ns cycle for logic behind it (section 16.2).
+
+6.1 Identification register
+---------------------------
+
+``CHIP_ID`` reads 0x4A46_0300 in release 1.3: part number 0x4A46, base-layer
+revision 0x03 and metal revision 0x00. Its fields, the rule by which later
+releases raise the two revisions, and the outcome of a read during a reset
+are specified in the interface specification (section 5.7). Releases 1.1
+and 1.2 read 0 at offset 0x04C. The register adds no flip-flop. Its word is
+one more case of the offset decode in the control-register read multiplexer
+of ``jfe_memory_stage``, on the path from the offset register to the load
+result register, which the release 1.3 timing stage times with the rest.
+
+Every bit comes from a kit tie cell in ``jfe_chip_id``, instance
+``u_chip_id`` of the memory stage, so that neither synthesis nor layout
+folds the value into the logic that reads it, and so that a bit can be moved
+from one tie cell to another in metal. The cells are given in the following
+table, with ``I`` counting from 0.
+
+==================  ==================================================  ===============================
+Bits                Instances                                           Cells in release 1.3
+==================  ==================================================  ===============================
+31:8 (bit ``I`` +   ``g_fixed[I].g_high.u_tie`` for a 1,                8 ``sg13g2_tiehi``,
+8)                  ``g_fixed[I].g_low.u_tie`` for a 0, ``I`` = 0 to    16 ``sg13g2_tielo``
+                    23
+7:0 (bit ``I``)     ``g_metal[I].u_tie_high`` and                       8 ``sg13g2_tiehi``,
+                    ``g_metal[I].u_tie_low``, ``I`` = 0 to 7            8 ``sg13g2_tielo``
+Total                                                                   40 cells, 290 um2
+==================  ==================================================  ===============================
+
+The part number and the base-layer revision have one cell a bit, because
+they change only with the base layers. Each metal-revision bit has both a
+tie-high and a tie-low cell, placed side by side in one row. The bit's net
+is on one of them (the tie-low cell of every bit in release 1.3), and the
+other's output has no load. A metal-only change flips the bit by moving the
+net's loads from one output to the other, a short wire on Metal1 or Metal2
+with its vias (integration notes, section 9.2). The cells carry a keep
+attribute through synthesis, and the layout marks them and their nets
+``dont_touch``, so that no repair removes, resizes or buffers them. The
+identification cells serve ``CHIP_ID`` alone. A logic fix never takes the
+idle tie cell of a metal-revision bit as a constant, because the next
+revision may need it, and takes its constants from an island's tie cells
+(section 14.5.4).
+
+``jfe_chip_id`` holds kit cells, generate branches on its parameters and
+one continuous assignment for each metal-revision bit, and no procedure. A
+mutant drawn in it inverts one bit of ``CHIP_ID`` or sticks it at 0 or 1.
+A mutant that sticks a bit at the value that it already has is equivalent,
+because every bit is a constant. The others change the word, which the
+identification register run compares in all 32 bits with the
+specification's value (section 18.6). The coverage and mutant results of
+``jfe_chip_id`` are given below.
+
+No mutant was drawn in ``jfe_chip_id`` or in the new decode in the run of
+the release 1.3 patched copy (``make r13-function``). It caught 26 of 30
+mutants, one more proved equivalent, and 19 of 20 control mutants, with the
+four survivors in release 1.2 logic. Line coverage was 98.9% and branch
+coverage 98.3%, with no exclusion for ``jfe_chip_id``.
 
 7 Configuration ring
 ====================
@@ -1381,16 +1454,18 @@ domain is in reset the other keeps running.
 Item                ``rst_n`` alone                        ``ring_rst_n`` alone
 ==================  =====================================  ====================================
 Core pipeline       Cleared, stopped, native mode          Keeps running
-Control registers   Reset values, counters cleared         Unchanged
+Control registers   Reset values, counters cleared,        Unchanged
+                    ``CHIP_ID`` unchanged
 Stack cache         Emptied, contents of registers lost    Unchanged
 Macro contents      Kept                                   Kept
 External SRAM       Contents kept, bus released at once    Unchanged
 Ring node           Keeps running, reports the core not    Reset, ``ring_tx`` idle
                     ready, reports a transfer in flight
                     as dropped
-Ring agent          Reset                                  Completes an access in progress,
-                                                           reports it as dropped in
-                                                           ``RING_STATUS``
+Ring agent          Reset, except its register of the      Completes an access in progress,
+                    word read, which has no reset          reports it as dropped in
+                    (interface specification, section      ``RING_STATUS``
+                    2.4)
 Stop request and    Cleared, no valid stop point           A stop write that the agent has
 stop point                                                 taken is done, drains and takes
                                                            effect. One not yet taken is
@@ -1438,9 +1513,11 @@ registers, so neither the chip nor the external SRAM drives the scan-in pads.
 --------------
 
 Every register is a scan flip-flop in one of four shift groups, except the
-stagger select, which must not change during shift. A group is a region of
-the core holding a quarter of the flip-flops, with two chains and its own
-clock root. The groups are placed as in the following table.
+stagger select, which must not change during shift, and the spare
+flip-flops of section 14.5 (``spare_K_dff``), which stay out of every chain.
+A group is a region of the core holding a quarter of the flip-flops, with
+two chains and its own clock root. The groups are placed as in the
+following table.
 
 =====  ============  ======  =======================  ========================
 Group  Region        Chains  Scan-in pads             Scan-out pads
@@ -1459,6 +1536,12 @@ core and cut into two chains. A lockup latch stands wherever a chain passes
 from one clock net to another. The macros are not in the chains and are
 tested by BIST. Scan flip-flops are swapped in after the floorplan, and the
 chains are stitched by location after the first global placement.
+
+The layout report checks this rule on the routed layout. Every scan
+flip-flop of the layout must stand in the chain description, and every
+flip-flop of the description in the layout, except the instances named
+``spare_*_dff``, which the check counts apart and which must stand in no
+chain. Any other scan flip-flop outside a chain fails the check.
 
 12.2 Stagger
 ------------
@@ -1579,7 +1662,8 @@ The core is sized from the macro area and the standard-cell area after scan,
 at 52% utilization over the core less the fuse keep-out. Utilization counts
 the standard cells of the routed design (clock tree and repair buffers
 included, fill and decap excluded) and the macros, and must come to 52% within
-one point. The outline is fixed at RTL freeze from the measured routed area.
+one point. From release 1.3 on, the standard cells include the spare cells of
+section 14.5. The outline is fixed at RTL freeze from the measured routed area.
 The derivation is given in the following table.
 
 =================================  ============================================  ================
@@ -1683,6 +1767,330 @@ output enable is given drive 2 at placement, and the enable register's scan
 load gets a buffer of its own beside the register, since the chain order can
 put the next scan flip-flop far away. Timing repair may size the gate down
 again where the path meets timing with margin.
+
+14.5 Spare cells
+----------------
+
+Release 1.3 places islands of spare cells over the core, so that a logic
+fix found after the base layers are made can be wired in metal and vias
+alone (integration notes, section 9). The islands are added by the layout
+ECO and do not stand in the RTL. Their cells serve no function until a later
+change connects them, and no figure of the function includes them (section
+14.5.8).
+
+14.5.1 Cell mix
+~~~~~~~~~~~~~~~
+
+The mix follows the design's own cells and the fixes that metal-only
+changes usually need. The most common cell types of the routed release 1.2
+netlist are given in the following table, with the spare that can take the
+place of each.
+
+===========  ==========  =====================================================
+Cell type    Cells       Spare
+===========  ==========  =====================================================
+buf          7,253       ``spare_K_buf``
+inv          6,647       ``spare_K_inv``
+a22oi        6,245       ``spare_K_a22oi``
+sdfrbpq      4,230       ``spare_K_dff``
+o21ai        3,324       ``spare_K_a22oi``, with A1 and B1 as the ``o21ai``'s A1
+                         and A2, and its B1 on both A2 and B2
+nand2        3,039       ``spare_K_nand2``
+nor2         1,561       ``spare_K_nor2``
+a21oi        977         ``spare_K_a22oi``, with B1 and B2 joined
+a21o         840         ``spare_K_a22oi``, with B1 and B2 joined, and
+                         ``spare_K_inv``
+===========  ==========  =====================================================
+
+The fixes that metal-only changes usually need are an inverted polarity,
+a signal qualified by an enable, a choice between two signals, a load split
+or a slow net repaired, and a signal delayed or held for a cycle. An
+inverter, a two-input NAND and NOR, an AND-OR-invert gate, a buffer and a
+flip-flop cover them. The gates have drive 1, like most of the logic they
+would stand beside. The buffer has drive 2, so that it can take over a load
+such as the 96 fF on the release ``buf_1`` at the end of release 1.2's worst
+path. The flip-flop is the design's scan flip-flop with reset, so that a
+register added by a fix has the reset, the clock-to-output time and the
+footprint of the others. Each island holds one cell of each type, because a
+fix takes a few cells in one place. A fix that needs two cells of one type
+takes the second from a neighbouring island, one pitch further.
+
+The AND-OR-invert gate alone gives an inverted choice between two signals.
+One island makes a true 2:1 multiplexer from three of its cells. The
+AND-OR-invert gate takes the data inputs on A1 and B1, the select on B2 and
+the select inverted by the island's inverter on A2, and the NAND2 with both
+inputs joined inverts the gate's output. The data path then passes two
+gates, so the multiplexer is budgeted as two gates. At 150 um it adds about
+0.56 ns at the slow corner with 5% OCV, above the 0.5 ns of one gate
+(section 14.5.2), and it needs a path with that much slack.
+
+The cells of island ``K`` are given in the following table.
+
+=====================  ======================  ==========
+Instance               Kit cell                Width (um)
+=====================  ======================  ==========
+``spare_K_nand2``      ``sg13g2_nand2_1``      1.92
+``spare_K_nor2``       ``sg13g2_nor2_1``       1.92
+``spare_K_inv``        ``sg13g2_inv_1``        1.44
+``spare_K_a22oi``      ``sg13g2_a22oi_1``      2.88
+``spare_K_buf``        ``sg13g2_buf_2``        2.40
+``spare_K_dff``        ``sg13g2_sdfrbpq_1``    16.80
+``spare_K_tielo_a``    ``sg13g2_tielo``        1.92
+``spare_K_tielo_b``    ``sg13g2_tielo``        1.92
+``spare_K_tiehi``      ``sg13g2_tiehi``        1.92
+Island                 9 cells in 3.78 um      33.12,
+                       rows                    125.2 um2
+=====================  ======================  ==========
+
+14.5.2 Distance
+~~~~~~~~~~~~~~~
+
+Every standard cell of the core has a spare of each of the six types
+within 150 um, as the Manhattan distance between cell centres. The function
+cells count here, and fill, decap, antenna diodes, pads and macros do not.
+The distance is derived from the delay that a fix may add at the slow
+corner. The plan allows a fix 0.5 ns, 5% of the 10 ns period, for one spare
+gate and its two wires, so that a fix that inserts one gate fits on any
+path with that much slack. A path with less slack needs a fix elsewhere or
+new base layers.
+
+A fix at distance ``d`` adds a wire of about ``d`` from the driving cell to
+the spare's input and another from the spare's output to the load. The
+wires are taken as 0.20 um wide on Metal2 and Metal3, with the plain values
+per micrometre of the kit's technology LEF and the extraction's factor of
+1.12 at the slow corner. The gates are taken from the slow Liberty
+(1.08 V, 125 C) with a 0.2 ns input slew, their drive as the rise of delay
+with load. The derivation is given in the following table.
+
+========================================  =============================================  ============
+Quantity                                  Arithmetic                                     Value
+========================================  =============================================  ============
+Metal2 capacitance                        0.20 um x 1.81E-5 pF/um2 + 2 x 4.47E-5 pF/um   0.093 fF/um
+Metal3 capacitance                        0.20 um x 1.20E-5 pF/um2 + 2 x 4.48E-5 pF/um   0.092 fF/um
+Wire capacitance at slow                  0.093 fF/um x 1.12                             0.104 fF/um
+Wire resistance, Metal2 and Metal3        0.103 ohm per square / 0.20 um                 0.515 ohm/um
+Slowest spare gate into one input pin     ``sg13g2_a22oi_1``, output rising, 5 fF        0.20 ns
+Its drive                                 ``sg13g2_a22oi_1`` and ``sg13g2_nor2_1``,      9.1 ns/pF
+                                          output rising
+Drive of the cell that feeds the spare    Drive 1 (``sg13g2_inv_1``,                     4.5 ns/pF
+                                          ``sg13g2_nand2_1``), output rising
+Spare input pin on that cell              2.9 fF x 4.5 ns/pF                             0.013 ns
+Delay per micrometre of distance          (9.1 + 4.5) ns/pF x 0.104 fF/um                1.41 ps/um
+Wire delay of one 150 um wire             0.5 x 77 ohm x 15.6 fF                         0.6 ps
+Left for the wires                        0.50 ns / 1.05 (OCV) - 0.20 ns - 0.013 ns      0.263 ns
+Largest distance                          0.263 ns / 1.41 ps/um                          186 um
+Distance of the plan                      186 um rounded down                            150 um
+========================================  =============================================  ============
+
+The distributed delay of the wires is negligible at these lengths, and the
+delay grows with the capacitance that the two gates drive. The Liberty
+tables give the same result at 150 um: the ``a22oi_1`` takes 0.333 ns into
+18.6 fF, and the 18.5 fF added on the feeding cell costs it 0.083 ns, so
+the fix adds 0.44 ns with 5% OCV. The 0.06 ns left below 0.5 ns covers the
+slower edge that the spare passes to the next gate and the coupling
+capacitance to neighbouring wires, which the plain LEF values leave out.
+
+The distance of 150 um holds for a fix whose spare is fed by a drive-1
+inverter or NAND2 or by a stronger cell. Two of the design's common cells drive more weakly,
+and the same derivation with their drive gives the figures in the following
+table. Their drive is taken from the slow Liberty in the same way, on their
+slowest input.
+
+======================================  ===========  ================  ==============
+Cell that feeds the spare               Drive        Largest distance  Fix at 150 um
+======================================  ===========  ================  ==============
+``sg13g2_inv_1``, ``sg13g2_nand2_1``    4.5 ns/pF    186 um            0.44 ns
+``sg13g2_a22oi_1``                      9.1 ns/pF    132 um            0.53 ns
+``sg13g2_o21ai_1``                      10.6 ns/pF   119 um            0.56 ns
+======================================  ===========  ================  ==============
+
+The plan keeps 150 um as an accepted limitation. The utilization headroom
+allows at most 195 islands (section 14.5.3), and a distance of 115 um would
+need about 1.8 times the 143 islands of the release 1.3 layout. A fix fed
+by an ``a22oi_1`` or an ``o21ai_1`` from farther than its distance in the
+table therefore puts the spare buffer or inverter of the island nearest the
+feeding cell in front of the long wire, or takes its spare gate from an
+island nearer the feeding cell. Where neither serves, the fix needs a path
+with up to 0.56 ns of slack.
+
+14.5.3 Islands and area
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands stand on a nominal square grid of 125 um pitch over the core
+rows, 14 points a side, centred on the core and 63.5 um and 64.5 um from
+its edges. No point inside the grid lies farther than 125 um from a grid
+point (half a pitch in x plus half a pitch in y), and no point of the core
+farther than 128 um, at its corners. At least 22 um of the 150 um therefore
+remain for placing an island in the free sites next to its grid point. A
+grid point on a macro, its 20 um halo or the fuse keep-out is dropped. The
+layout then adds an island beside every function cell that lies more than
+125 um from each island's point, which keeps 25 um of the 150 um for the
+spread of an island's own cells.
+
+The cells of an island stand in two neighbouring rows, in the free sites
+nearest its point. One row holds the flip-flop and two tie cells (20.6 um),
+and the other the five gates and the third tie cell (12.5 um). Every cell of
+an island therefore lies within about 11 um of the island's middle. Release
+cells keep their places. The free sites of the routed release 1.2 layout
+hold decap and fill cells, and every one taken out to make room is listed
+in the run record. The spare-cell check of the release 1.3 layout measures
+132.8 um as the largest distance from a function cell to its nearest spare
+of one type, for the flip-flop, below the 150 um.
+
+The count and area are given in the following table. The estimates were
+made from the macro outlines of the floorplan of section 14.3, and the
+release 1.3 layout gives the figures that stand.
+
+==========================================  =======================================  ==============
+Quantity                                    Arithmetic                               Value
+==========================================  =======================================  ==============
+Grid points over the core                   14 x 14 (1,752.00 um / 125 um)           196
+Grid points kept, estimate                  196 less those on a macro, a halo or     about 130
+                                            the keep-out
+Islands added, estimate                     Mostly in the three 120 um channels      about 9
+                                            between facing macros, whose rows lie
+                                            between two halos
+Islands on the grid, measured               Release 1.3 layout                       121
+Islands added, measured                     Release 1.3 layout                       22
+Islands, measured                           121 + 22                                 143
+Island area                                 33.12 um of cells x 3.78 um              125.2 um2
+Spare cells, measured                       143 x 9                                  1,287
+Spare area, measured                        143 x 125.2 um2                          17,902.7 um2
+Identification register cells               40 tie cells (section 6.1), 290 um2,     800 um2
+                                            and 42 cells of its decode, select
+                                            buffers and merge gates, 510 um2
+Headroom to 53.0%                           0.53 x 2,982,868 um2 - 1,555,622 um2     25,300 um2
+Largest count in the headroom               (25,300 - 800) um2 / 125.2 um2           195
+Left for the setup repair                   25,300 - 17,903 - 800 um2                6,600 um2
+Utilization before the setup repair         (1,555,622 + 17,903 + 800) um2 /         52.78%
+                                            2,982,868 um2
+==========================================  =======================================  ==============
+
+The utilization of section 14.1 counts the spare cells, since they take
+rows, and must stay within 53.0% with the spares, the identification
+register and the setup repair together. More islands were added than
+estimated, because an island is added wherever a function cell lies more
+than 125 um from every island's point, not 150 um.
+
+14.5.4 Tie-offs
+~~~~~~~~~~~~~~~
+
+Every spare input is tied, through the island's own tie cells, to the value
+that keeps the cell's output steady. The flip-flop's reset is inactive and
+its scan enable low. The inputs reach the supplies only through tie cells,
+as every constant input of the design does, and a later fix cuts one pin
+from its tie net in metal alone. The tie-offs are given in the following
+table.
+
+======================  ============================  ===========  ===================  ======================
+Cell                    Inputs                        Tied to      Net                  Output
+======================  ============================  ===========  ===================  ======================
+``spare_K_nand2``       A, B                          0            ``spare_K_low_a``    Y = 1, open
+``spare_K_nor2``        A, B                          0            ``spare_K_low_a``    Y = 1, open
+``spare_K_inv``         A                             0            ``spare_K_low_a``    Y = 1, open
+``spare_K_buf``         A                             0            ``spare_K_low_a``    X = 0, open
+``spare_K_a22oi``       A1, A2, B1, B2                0            ``spare_K_low_b``    Y = 1, open
+``spare_K_dff``         D, SCD, SCE                   0            ``spare_K_low_b``    Q = 0 after the first
+                                                                                        clock edge, open
+``spare_K_dff``         RESET_B                       1            ``spare_K_high``
+======================  ============================  ===========  ===================  ======================
+
+``spare_K_tielo_a`` drives ``spare_K_low_a`` (6 pins), ``spare_K_tielo_b``
+drives ``spare_K_low_b`` (7 pins) and ``spare_K_tiehi`` drives
+``spare_K_high`` (1 pin), within the library's fanout limit of 8. Every
+spare output is left without a net. The flip-flop's Q is unknown after
+power-up until the first clock edge loads its tied D, and nothing reads it.
+
+14.5.5 Clock of the spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pin of each spare flip-flop is on the nearest leaf of the core
+clock's group trees that drives fewer than 8 loads, Liberty's fanout limit,
+with one spare flip-flop to a leaf.
+A tied clock was the first choice, since it adds no sink to the tree that
+release 1.3 keeps from release 1.2 and takes no clock power. It leaves every
+spare flip-flop an unclocked register, however, which the sign-off's
+constraint check reports as a fault of the timing setup. On a leaf the
+flip-flop is timed like any other register, and a later fix needs no clock
+wiring to use it. Each spare adds one sink and a short wire to a leaf that
+had room, and the frozen table excepts the spare flip-flops by name as new
+sinks of the clock tree. Its D, SCD and SCE stay tied low, so that Q goes
+to 0 at the first clock edge, and its reset stays inactive.
+
+A later fix that uses a spare flip-flop must do the following.
+
+1. Keep CLK on its leaf.
+2. Move RESET_B from ``spare_K_high`` to a buffer of the core reset tree
+   with fewer than 8 loads, if the register must be reset.
+3. Leave SCD and SCE tied, so that the flip-flop stays out of the chains.
+4. Time setup and hold at the slow and fast corners, and rewrite the frozen
+   table and the scan description, which names the flip-flop among those
+   outside the chains.
+
+A spare flip-flop serves only a fix in the core clock domain, because it is
+clocked from a leaf of the core clock tree and takes its reset, when a fix
+needs one, from the core reset tree. A fix of the ring node's logic
+therefore takes spare gates only, and a new register in the ring domain
+needs new base layers.
+
+14.5.6 Scan
+~~~~~~~~~~~
+
+No spare is in a scan chain. The eight chains, their groups and their
+lengths stay as in release 1.2 (524 to 536 flip-flops, 2.24% apart), and no
+lockup latch is added. A spare flip-flop in a chain would change the
+chains' lengths and their shift order, and the spare would have to be taken
+out again when a fix gives it a clock. The chain rule of section 12.1 and
+the layout report's chain check name the spare flip-flops apart by
+``spare_*_dff``, and the check still fails on any other scan flip-flop
+outside a chain.
+
+14.5.7 Names and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare and tie instance of an island is named ``spare_K_TYPE`` and
+every tie net ``spare_K_low_a``, ``spare_K_low_b`` or ``spare_K_high``,
+where ``K`` is the island's number in the spare-cell map (integration
+notes, section 9.4). A later metal-only ECO's frozen table can therefore
+list them by ``spare_*``, and the spare-cell map gives each one's type and
+place. The layout stage places the islands as fixed and marks every spare
+instance and tie net ``dont_touch``, so that no later stage removes,
+resizes, moves, buffers or uses them. A repair connects no cell that it did
+not make, and only a change made by hand, as in the integration notes,
+takes a spare.
+
+The spare-cell check of a later release holds the spares that its fix uses
+apart, by the names in the exceptions of its frozen table. Their inputs may
+leave the tie nets and their outputs may drive nets. A function cell that
+is left without a spare of some type within 150 um, because the fix took
+its nearest one, is listed and reported by the check, and does not fail it.
+
+14.5.8 Figures reported apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout report and the run record give the function's cell count and
+area without the spare cells, and the spare cells by type apart. No figure
+of the function includes them. Utilization counts them (section 14.5.3).
+The hold-buffer share of section 16.1 is taken of the function's cell
+area, so that the spares do not lower it. The frozen table of release 1.3
+excepts every ``spare_*`` instance by name as an added cell, with the spare
+plan as its reason.
+
+The release 1.3 configuration sets at most 1,400 cells added and 16 cells
+moved, above the 1,000 cells added and none moved of release 1.2. The
+cells added are given in the following table.
+
+==============================================  ============
+Cells added                                     Count
+==============================================  ============
+Spare and tie cells, 143 islands x 9            1,287
+Identification cells (section 14.5.3)           82
+Setup repair                                    31 at most
+Total                                           1,400
+==============================================  ============
+
+A release cell moves only when the setup repair gives it a larger size that
+needs the free sites beside it, and at most 16 do.
 
 15 Power grid
 =============
@@ -2117,3 +2525,87 @@ The project's own scripts cover the following.
   placed and routed layout against the floorplan, scan, hold-buffer and
   routing-layer targets.
 - ``make model``: the protocol models of section 18.3.
+
+18.6 Release 1.3 runs
+---------------------
+
+Release 1.3 adds the runs in the following table. Its testbench changes are
+patches of their own, applied after those of release 1.2 to the patched
+copy, and release 1.2's configuration keeps running its own patches. Their
+results are given in the release 1.3 run record.
+
+==================================  ==========================================================
+Run                                 Content
+==================================  ==========================================================
+Identification register run         Testbench run ``chip_id`` of ``jfe_tb``. ``CHIP_ID`` is
+                                    read over the ring and by native loads and compared with
+                                    0x4A46_0300 and with the reference model, and written
+                                    over the ring and by native stores, with the cases
+                                    listed below the table.
+Stop testbench, trap path           The ``stop_traps`` run stops seven traps (``imul``,
+                                    ``iastore``, ``iaload``, both ``checkcast`` cases and
+                                    ``return`` of ``stop_java``, ``invokestatic`` of
+                                    ``stop_native``) at every core cycle from the last stop
+                                    at the trapping bytecode to the first stop behind the
+                                    handler's first instruction, and requires the outcome of
+                                    section 5.2 at each. The stop write reaches all of trap
+                                    cycles 2 to 5 for the two ``checkcast`` cases. For the
+                                    other five it reaches cycle 1 and two of cycles 2 to 5,
+                                    since older work in MEM moves the write's arrival by
+                                    more than a cycle, and the pins do not show which two.
+                                    Every stop testbench run compares the register file
+                                    entry by entry with the run without a stop and with the
+                                    reference model, as memory, Java state and external SRAM
+                                    traffic already are.
+Coverage and mutants                On the release 1.3 patched copy, in ``make signoff`` and
+                                    in CI, where they take the place of those of the frozen
+                                    ``jfe_chip`` configuration, so that a survivor in the new
+                                    decode shows in CI. The results for ``jfe_chip_id`` are
+                                    given in section 6.1.
+Spare-cell check                    The project's own check of the routed release 1.3 layout,
+                                    run by ``make signoff``. Every function cell of the core
+                                    has a spare of each of the six types within 150 um
+                                    (section 14.5.2), every spare input is on its island's
+                                    tie net, no spare output drives a net, and no spare is in
+                                    a chain. It is seen to fail on a copy of the layout with
+                                    one island taken out, naming the cells left without a
+                                    spare. A later release holds the spares of its fix apart
+                                    (section 14.5.7).
+Layout report, chains               The chain check of section 12.1 on the release 1.3
+                                    layout, with the spare flip-flops counted apart, and seen
+                                    to fail on a copy with one scan flip-flop that is not a
+                                    spare taken out of its chain.
+Rebuild of releases 1.1 and 1.2     The release run rebuilds both from the same checkout and
+                                    compares the SHA-256 of their routed DEFs with their run
+                                    records. Release 1.2's build applies its own three
+                                    patches alone, and the release 1.3 patches stand in a
+                                    folder of their own.
+==================================  ==========================================================
+
+The identification register run covers the following cases.
+
+- Ring READs after power-up, with address bits 1:0 set, and in the region's
+  next copy, each compared with 0x4A46_0300 and with the reference model's
+  value. The ten offsets one bit away from 0x04C must not read the value.
+- Ring WRITE and WRITE_NEXT, and native word and byte stores, leave it
+  unchanged. Native word, byte and half-word loads return the whole word.
+- In mid-traffic, a native loop loads it twice a pass beside external SRAM
+  traffic while ring READs and WRITEs of other regions flow, and a ring READ
+  reads it while a Java loop runs.
+- A READ with the core held in reset answers with status 0x02 and data 0,
+  STATUS then shows the dropped bit, and ``RING_STATUS`` bit 1 is set after
+  the release. The first READ after STATUS shows the core ready returns the
+  value, as does a READ that starts in the first ring cycle after a core
+  reset.
+- Six ring resets alone, each released 10 ns later than the last, while the
+  native loop runs through them. After each, a READ in the first frame
+  returns the value, and the loop has seen no other value. The native load
+  in the first core cycle after the release is reached by this sweep, not
+  pinned to one cycle.
+
+Every case of the main testbench also reads ``CHIP_ID`` back after its
+program, since the case generator adds it to the checked words. A core reset
+in P5 of a READ of ``CHIP_ID`` itself and a ring reset during its response
+are not run. The ``resets`` run covers both for READs of the data memory at
+each phase of the handshake, and accepts only ``ok`` with the word read or
+``dropped`` with 0.
