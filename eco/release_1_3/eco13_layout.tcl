@@ -161,10 +161,6 @@ foreach inst [concat $region_flops $address_flops [list $load_flop]] {
 set decode_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
 set decode_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
-proc address_q {bit} {
-    return [pin_net [lindex $::address_flops $bit] Q]
-}
-
 set id_cells {}
 proc id_cell {master name x y} {
     set inst [add_cell $master $name $x $y]
@@ -172,12 +168,52 @@ proc id_cell {master name x y} {
     return $inst
 }
 
+# Liberty's fanout limit of 8 binds the register outputs that the decode
+# reads. Where a net has no room, a buffer takes over its data load with
+# the most setup slack and feeds the decode too, so the net keeps its
+# count. Scan, clock and reset pins stay where they are.
+set tap_count 0
+proc tap {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] < 8} { return $net }
+    set moved ""
+    set most_slack -inf
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] in {SCD SCE CLK RESET_B}} continue
+        set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack > $most_slack} {
+            set most_slack $slack
+            set moved $iterm
+        }
+    }
+    if {$moved eq ""} { error "eco13: [$net getName] is full and has no timed data load to move" }
+    lassign [inst_centre [$moved getInst]] x y
+    set buffer [id_cell sg13g2_buf_1 chip_id_tap_$::tap_count $x $y]
+    set branch [new_net chip_id_tap_$::tap_count]
+    connect $buffer A $net
+    $moved disconnect
+    $moved connect $branch
+    connect $buffer X $branch
+    puts "eco13: [$net getName] is full, chip_id_tap_$::tap_count takes [[$moved getInst] getName] and the decode"
+    incr ::tap_count
+    return $branch
+}
+
+proc address_q {bit} {
+    return [tap [pin_net [lindex $::address_flops $bit] Q]]
+}
+
 set region_net [new_net chip_id_region]
 set cell [id_cell sg13g2_and4_1 chip_id_decode_region $decode_x $decode_y]
-connect $cell A [pin_net $load_flop Q]
-connect $cell B [pin_net [lindex $region_flops 0] Q]
-connect $cell C [pin_net [lindex $region_flops 1] Q]
-connect $cell D [pin_net [lindex $region_flops 2] Q]
+connect $cell A [tap [pin_net $load_flop Q]]
+connect $cell B [tap [pin_net [lindex $region_flops 0] Q]]
+connect $cell C [tap [pin_net [lindex $region_flops 1] Q]]
+connect $cell D [tap [pin_net [lindex $region_flops 2] Q]]
 connect $cell X $region_net
 
 set ones_net [new_net chip_id_ones]
@@ -424,8 +460,9 @@ for {set pass 0} {$pass < 50} {incr pass} {
 if {[llength $uncovered]} { error "eco13: cells still lack an island within reach after 50 added islands" }
 
 # The spare flip-flops hang on the nearest leaves of the core clock's group
-# trees that have room under Liberty's fanout limit of 8, so that a fix that
-# takes one needs no clock wiring and the timing has no unclocked register.
+# trees that have room under Liberty's fanout limit of 8, one to a leaf, so
+# that a fix that takes one needs no clock wiring and the timing has no
+# unclocked register.
 proc tree_root {net} {
     while {1} {
         set driver [net_driver_inst $net]
@@ -457,7 +494,7 @@ foreach inst $spare_cells {
     set best_distance inf
     dict for {name entry} $leaf_loads {
         lassign $entry net sinks
-        if {[llength $sinks] >= $leaf_fanout} continue
+        if {[llength $sinks] >= $leaf_fanout || [dict exists $leaves_used $name]} continue
         foreach sink $sinks {
             lassign $sink sx sy
             set distance [expr {abs($sx - $x) + abs($sy - $y)}]
@@ -811,7 +848,7 @@ puts "eco13: the [llength $tie_pairs] metal-revision tie pairs abut"
 # later repair
 foreach inst [concat $spare_cells $id_cells] { $inst setDoNotTouch 1 }
 foreach inst $spare_cells {
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
@@ -1030,8 +1067,8 @@ foreach inst $id_cells {
     if {![string match *u_chip_id* [$inst getName]]} continue
     set net [output_net $inst]
     lassign [inst_centre $inst] x y
-    puts $map [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$net eq "NULL" ? "" : [$net getName]}]]
+    puts $map [format "%s,%s,%.3f,%.3f,%s" [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$net eq "NULL" ? "" : [string map {\\ {}} [$net getName]]}]]
 }
 close $map
 
