@@ -104,7 +104,7 @@ SIGNOFF_JOBS    ?= 6
 signoff: libraries flow-gds
 	status=0; \
 	$(MAKE) --no-print-directory release-1.1-checks > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory eco-gds r13-gds > $(ECO_LAYOUT_LOG) 2>&1 \
+	$(MAKE) --no-print-directory eco-gds r13-gds r13-synth > $(ECO_LAYOUT_LOG) 2>&1 \
 	    || { echo "the ECO layouts failed, see $(ECO_LAYOUT_LOG)"; status=1; }; \
 	if [ $$status -eq 0 ]; then \
 	    $(MAKE) --no-print-directory eco-checks > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
@@ -122,7 +122,7 @@ signoff-release-1.1: libraries flow-gds
 signoff-eco: libraries flow-gds eco-gds
 	$(MAKE) --no-print-directory eco-checks
 
-signoff-r13: libraries flow-gds eco-gds r13-gds
+signoff-r13: libraries flow-gds eco-gds r13-gds r13-synth
 	$(MAKE) --no-print-directory r13-checks
 
 # The checks of each configuration on layouts already built
@@ -150,8 +150,11 @@ eco-checks:
 	exit $$status
 
 # Release 1.3 adds the spare-cell check, the layout report's bad input and
-# the proof of its routed netlist against the patched RTL to the own checks
-r13-checks:
+# the proof of its routed netlist against the patched RTL to the own checks.
+# Its layout starts from release 1.2's routed database, not from its own
+# synthesis, so the patched copy and its synthesis, which the sign-off and
+# the own checks read, are made here if the layout step has not made them.
+r13-checks: r13-synth
 	$(PYTHON) scripts/scan_offsets.py $(R13_FLOW_DIR)/scan_chains.txt signoff/jfe_chip_r13.scan.toml
 	$(PYTHON) eco/release_1_3/frozen_table13.py $(ECO_FLOW_DIR)/5_3_eco.def $(R13_FLOW_DIR)/5_3_eco.def \
 	    signoff/jfe_chip_r13.frozen.toml
