@@ -194,7 +194,7 @@ proc tap {net} {
     if {$moved eq ""} { error "eco13: [$net getName] is full and has no timed data load to move" }
     lassign [inst_centre [$moved getInst]] x y
     set buffer [id_cell sg13g2_buf_1 chip_id_tap_$::tap_count $x $y]
-    set branch [new_net chip_id_tap_$::tap_count]
+    set branch [new_net chip_id_tap_net_$::tap_count]
     connect $buffer A $net
     $moved disconnect
     $moved connect $branch
