@@ -84,10 +84,13 @@ early: flow-place
 # to its sealed, filled GDS, the release 1.2 ECO on its routed database and
 # the release 1.3 ECO on release 1.2's. The release 1.1 sign-off starts as
 # soon as its layout is done, and the other two once both ECO layouts are
-# built, so that no two makes build the same files. Each sign-off runs
-# beside the project's own checks on its layout and the strict antenna
-# check, which takes about as long. Each writes its log (SIGNOFF_LOG,
-# ECO_SIGNOFF_LOG and R13_SIGNOFF_LOG), and the target fails if any fails.
+# built, so that no two makes build the same files. The release 1.2 and 1.3
+# sign-offs run one after the other, beside release 1.1's: three sign-offs
+# at once, with their own checks, ran out of the machine's 48 GB. Each
+# sign-off runs beside the project's own checks on its layout and the strict
+# antenna check, which takes about as long. Each writes its log
+# (SIGNOFF_LOG, ECO_SIGNOFF_LOG and R13_SIGNOFF_LOG), and the target fails
+# if any fails.
 OWN_LOG         ?= build/own_checks.log
 ANTENNA_LOG     ?= build/antenna_strict.log
 SIGNOFF_LOG     ?= build/signoff_release_1_1.log
@@ -107,10 +110,10 @@ signoff: libraries flow-gds
 	$(MAKE) --no-print-directory eco-gds r13-gds r13-synth > $(ECO_LAYOUT_LOG) 2>&1 \
 	    || { echo "the ECO layouts failed, see $(ECO_LAYOUT_LOG)"; status=1; }; \
 	if [ $$status -eq 0 ]; then \
-	    $(MAKE) --no-print-directory eco-checks > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
-	    $(MAKE) --no-print-directory r13-checks > $(R13_SIGNOFF_LOG) 2>&1 & r13=$$!; \
-	    wait $$eco || { echo "ECO sign-off failed, see $(ECO_SIGNOFF_LOG)"; status=1; }; \
-	    wait $$r13 || { echo "release 1.3 sign-off failed, see $(R13_SIGNOFF_LOG)"; status=1; }; \
+	    $(MAKE) --no-print-directory eco-checks > $(ECO_SIGNOFF_LOG) 2>&1 \
+	        || { echo "ECO sign-off failed, see $(ECO_SIGNOFF_LOG)"; status=1; }; \
+	    $(MAKE) --no-print-directory r13-checks > $(R13_SIGNOFF_LOG) 2>&1 \
+	        || { echo "release 1.3 sign-off failed, see $(R13_SIGNOFF_LOG)"; status=1; }; \
 	fi; \
 	wait $$release || { echo "release 1.1 sign-off failed, see $(SIGNOFF_LOG)"; status=1; }; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|: (PASS|FAIL)' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(R13_SIGNOFF_LOG) | tail -120; \
