@@ -178,9 +178,11 @@ own-checks: scan-sim scan-sim-bad xcheck xcheck-bad bist-netlist layout-report i
 # ------------------------------------------------------------------------------
 # Every view of the release 1.3 layout that the sign-off reads, each read
 # back, with the spare-cell map and the identification register's tie
-# cells, in build/r13/handoff. The views of releases 1.1 and 1.2 stay
-# buildable in build/handoff and build/eco/handoff.
+# cells, in build/r13/handoff; the two tables are read back against the
+# routed DEF and the hand-off netlist. The views of releases 1.1 and 1.2
+# stay buildable in build/handoff and build/eco/handoff.
 handoff: r13-handoff
+	$(PYTHON) scripts/handoff_maps_check.py --dir $(R13_HANDOFF_DIR) --def $(R13_FLOW_DIR)/5_3_eco.def
 
 handoff-release-1.1: flow-handoff-check
 
@@ -188,6 +190,7 @@ handoff-release-1.2: eco-handoff
 
 # The read-back seen to fail on bad views
 handoff-bad: r13-handoff-bad
+	$(PYTHON) scripts/handoff_maps_check.py --dir $(R13_HANDOFF_DIR) --def $(R13_FLOW_DIR)/5_3_eco.def --bad-input
 
 clean:
 	rm -rf build/flow build/eco build/r13 build/handoff build/handoff_bad build/signoff_* build/depths
