@@ -339,7 +339,7 @@ C-16   Nothing said what follows metal revision      Low       The metal revisio
                                                                notes, sections 9.3 and 9.5).
 C-17   The target for cells added was given only as  Low       Section 14.5.8 of the specification gives      ECO targets of ``signoff/jfe_chip_r13.toml``
        a formula and the target for cells moved not            1,400 cells added (1,287 spare and tie cells,  in the sign-off (cells added and cells moved)
-       at all, and section 2.4 of the interface                82 identification cells, at most 31 repair
+       at all, and section 2.4 of the interface                86 identification cells, at most 27 repair
        described when each ``alive`` rises in two              cells) and 16 cells moved. Section 2.4 of the
        ways.                                                   interface states once when each side raises
                                                                ``alive``.

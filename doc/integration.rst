@@ -366,9 +366,11 @@ and ``ebreak``.
 6.4 Stopping and resuming the core
 ----------------------------------
 
-This section describes release 1.2 (README, Status), whose hand-off views
-``make handoff`` writes. A release 1.1 chip stops as the last paragraph of
-this section says. A stop over the ring is precise.
+This section describes releases 1.2 and 1.3 (README, Status), which stop
+and resume alike; ``make handoff`` writes the views of release 1.3. A
+release 1.1 chip stops as the last paragraph of this section says. A host
+tells the releases apart by ``CHIP_ID`` (section 5.7 of
+``doc/interface.rst``). A stop over the ring is precise.
 The core finishes every instruction and
 every bytecode before the stop point and nothing after it, so a stopped
 applet or native program can be resumed where it stopped. A stop and resume
@@ -509,14 +511,16 @@ constraints hold ``scan_en`` constant in each mode.
 8.1 Views
 ---------
 
-``make handoff`` writes the views of release 1.2 in the following table
-into ``build/eco/handoff``, every one from the routed layout that the ECO's
-sign-off reads (``build/eco/flow``, its ``5_3_eco.def`` and its GDS).
-``make handoff-release-1.1`` writes those of release 1.1 into
-``build/handoff`` from ``build/flow``. Either builds its layout first if it
-is missing or out of date. The views are build products and are not kept in
-the repository. The paths below name the release 1.1 folder; those of
-release 1.2 lie under ``build/eco/``.
+``make handoff`` writes the views of release 1.3 in the following table
+into ``build/r13/handoff``, every one from the routed layout that release
+1.3's sign-off reads (``build/r13/flow``, its ``5_3_eco.def`` and its GDS).
+``make handoff-release-1.2`` writes those of release 1.2 into
+``build/eco/handoff`` from ``build/eco/flow``, and ``make
+handoff-release-1.1`` those of release 1.1 into ``build/handoff`` from
+``build/flow``. Each builds its layout first if it is missing or out of
+date. The views are build products and are not kept in the repository. The
+paths below name the release 1.1 folder; those of release 1.2 lie under
+``build/eco/`` and those of release 1.3 under ``build/r13/``.
 
 ==================================  ======================================  ======================================
 File                                Content                                 How it is made
@@ -590,6 +594,8 @@ Scan description          Parsed as TOML and cross-checked against the netlist. 
                           the scan inputs from its last flip-flop back to its scan-in pad,
                           with the described length, first flip-flop, lockup latch and
                           order, and forward from its last flip-flop to its scan-out pad.
+Spare-cell map and tie    Release 1.3 only: each row held to the routed DEF and the netlist
+list                      (section 9.5).
 ========================  ==================================================================
 
 The summary in ``build/handoff/readback.txt`` holds one block a view and can
@@ -607,7 +613,8 @@ judges timing, and its figures stand in the README and ``runs/``.
 copy of the views whose slow Liberty view is cut short, and another whose
 scan description names, as the last flip-flop of chain 0, an instance that
 the netlist lacks. It passes only if both reads fail with the expected
-message.
+message. For release 1.3 it also reads a spare-cell map with one cell moved
+and a tie list with one row left out, each of which must fail.
 
 8.3 What the views leave out
 ----------------------------
@@ -632,7 +639,11 @@ The views carry the layout and its timing with the limits below.
   ``u_core.u_xsram_ctrl.dq_in_q[7]``, against +1.324 ns in flat timing of
   the same layout and parasitics; the data inputs read +1.18 to +1.27 ns,
   and the worst pin of the view is the output ``sram_dq[0]`` at +0.493 ns
-  (``runs/release_1_2.rst``, section 6).
+  (``runs/release_1_2.rst``, section 6). The views of release 1.3, which
+  ``make handoff`` writes, are made in the same way: in the slow view
+  ``sram_dq[7]`` reads +1.284 ns at the board against +1.337 ns in flat
+  timing, and the worst pin is the output ``sram_dq[0]`` at +0.485 ns
+  (``runs/release_1_3.rst``, section 9).
 - The timing views' voltage map gives IOVDD the core voltage of the corner,
   not the I/O supply.
 - The board's driving cells are left out of the constraints that the timing
@@ -807,6 +818,16 @@ the write-back result register in the memory stage, each beside the
 flip-flop of its bit, and the two cells of each metal-revision bit abut.
 ``chip_id_ties.csv`` in the hand-off gives each cell's centre, in um as in
 the spare-cell map, and the net that it drives.
+
+``make handoff`` reads both tables back (``scripts/handoff_maps_check.py``).
+Each row must match the routed DEF (kit cell, and the centre from the
+cell's origin and LEF size) and the hand-off netlist (kit cell, and for a
+tie cell the net on its output). Every spare cell and every tie cell of the
+register must be listed once, every island must hold its nine cells, the two
+tie cells of each metal-revision bit must abut in one row with exactly one
+of them on the bit's net, and the tie cells must spell 0x4A46_0300.
+``make handoff-bad`` shows the read-back failing on a map with one cell
+moved by 5 um and on a tie list with one row left out.
 
 10 Known limitations
 ====================

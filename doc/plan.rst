@@ -1956,13 +1956,14 @@ Islands, measured                           121 + 22                            
 Island area                                 33.12 um of cells x 3.78 um              125.2 um2
 Spare cells, measured                       143 x 9                                  1,287
 Spare area, measured                        143 x 125.2 um2                          17,902.7 um2
-Identification register cells               40 tie cells (section 6.1), 290 um2,     800 um2
-                                            and 42 cells of its decode, select
-                                            buffers and merge gates, 510 um2
+Identification register cells               40 tie cells (section 6.1), 290 um2,     830 um2
+                                            and 46 cells of its decode, select
+                                            and tap buffers and merge gates,
+                                            539 um2
 Headroom to 53.0%                           0.53 x 2,982,868 um2 - 1,555,622 um2     25,300 um2
-Largest count in the headroom               (25,300 - 800) um2 / 125.2 um2           195
-Left for the setup repair                   25,300 - 17,903 - 800 um2                6,600 um2
-Utilization before the setup repair         (1,555,622 + 17,903 + 800) um2 /         52.78%
+Largest count in the headroom               (25,300 - 830) um2 / 125.2 um2           195
+Left for the setup repair                   25,300 - 17,903 - 830 um2                6,570 um2
+Utilization before the setup repair         (1,555,622 + 17,903 + 830) um2 /         52.78%
                                             2,982,868 um2
 ==========================================  =======================================  ==============
 
@@ -2084,8 +2085,8 @@ cells added are given in the following table.
 Cells added                                     Count
 ==============================================  ============
 Spare and tie cells, 143 islands x 9            1,287
-Identification cells (section 14.5.3)           82
-Setup repair                                    31 at most
+Identification cells (section 14.5.3)           86
+Setup repair                                    27 at most
 Total                                           1,400
 ==============================================  ============
 

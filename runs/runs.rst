@@ -18,7 +18,9 @@ rows give the functional mode's figures (the test modes' misses are in
 their records), and their DRC column counts the failing rules, density and
 fill rules included. The ECO's "timing" row is the timing stage's routed
 result, timed with the hand-off's extraction, which gives the sign-off's
-figures; its hold is the sign-off's.
+figures; its hold is the sign-off's. The release 1.3 attempts A1 to A4 are
+the ECO stage's incrementally routed results, timed the same way
+(``release_1_3.rst``, section 4).
 
 ===================================  ============  ======  =====  ======  ========  ===  ==========
 Run                                  Stage         WNS     TNS    Hold    Overflow  DRC  Area (um2)
@@ -52,4 +54,12 @@ CI flow at depth 15 (``ff3133c``)    Placement     0.366   0.000  -1.670  --    
 ``eco_stop_resume.rst``, timing      Routed, ECO   0.023   0.000  0.088   0         0    1,555,622
 ``release_1_2.rst``, release 1.1     Sign-off      0.205   --     0.105   0         0    --
 ``release_1_2.rst``, release 1.2     Sign-off      0.024   --     0.088   0         0    --
+``release_1_3.rst``, A1              Routed, ECO   0.026   0.000  --      --        --   --
+``release_1_3.rst``, A2              Routed, ECO   0.094   0.000  --      --        --   --
+``release_1_3.rst``, A3 (rejected)   Routed, ECO   0.147   0.000  --      --        --   --
+``release_1_3.rst``, A4              Routed, ECO   0.142   0.000  --      --        --   --
+``release_1_3.rst``, A4              Sign-off      0.140   --     0.088   --        --   --
+``release_1_3.rst``, release 1.1     Sign-off      0.205   --     0.105   0         0    --
+``release_1_3.rst``, release 1.2     Sign-off      0.024   --     0.088   0         0    --
+``release_1_3.rst``, release 1.3     Sign-off      0.138   --     0.088   0         0    --
 ===================================  ============  ======  =====  ======  ========  ===  ==========

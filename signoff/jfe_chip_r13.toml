@@ -22,7 +22,7 @@ gds   = "build/r13/flow/jfe_chip.gds"
 # ------------------------------------------------------------------------------
 # ECO targets
 # ------------------------------------------------------------------------------
-# The spare islands (143 of 9 cells), the identification register (82 cells)
+# The spare islands (143 of 9 cells), the identification register (86 cells)
 # and the setup repair's buffers; only release cells that take a larger size
 # move, to free sites beside them (specification section 14.5.8)
 [[goal]]
