@@ -243,8 +243,8 @@ it (so that a surviving mutant in the new register's decode shows in CI),
 repeats the stack cases at depths 8, 13, 16 and 24, runs the flow through
 placement, holds the placed design to the floorplan and scan targets, proves
 the placed netlist equal to the RTL and runs the early sign-off on the placed
-DEF. It takes 10 to 16 minutes on 15 cores (932 s on a clean clone of
-`192b115` with HOME unset, niced beside a sign-off).
+DEF. It takes 10 to 16 minutes on 15 cores (880 s on a clean clone of
+`22c16a5` with HOME unset).
 
 | Command | What it does |
 |---|---|
