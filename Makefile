@@ -26,7 +26,7 @@ gds: flow-gds flow-routed-picture
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci: libraries libraries-bad cases-check model-test bench eco-bench r13-function depths flow-place check-floorplan equiv early
+ci: libraries libraries-bad cases-check model-test function depths flow-place check-floorplan equiv early
 	@echo "ci: all steps passed"
 
 # ------------------------------------------------------------------------------

@@ -3,6 +3,7 @@
   "files": [
     "rtl/jfe_pkg.sv",
     "rtl/jfe_chip.sv",
+    "rtl/jfe_chip_id.sv",
     "rtl/jfe_clock_delay.sv",
     "rtl/jfe_clock_gate.sv",
     "rtl/jfe_clock_mux.sv",

@@ -33,12 +33,13 @@ class CaseError(Exception):
 # ------------------------------------------------------------------------------
 
 class Source:
-    def __init__(self, name, text, origin, about="", variants=()):
+    def __init__(self, name, text, origin, about="", variants=(), resumes=0):
         self.name = name
         self.text = text
         self.origin = origin
         self.about = about
         self.variants = list(variants)
+        self.resumes = resumes
 
 
 def program_sources():
@@ -52,7 +53,7 @@ def program_sources():
         name = header.get("case", file_name[:-4])
         variants = [int(depth) for depth in header.get("depths", "").split()]
         sources.append(Source(name, text, "model/programs/" + file_name,
-                              header.get("about", ""), variants))
+                              header.get("about", ""), variants, int(header.get("resumes", "0"))))
     return sources
 
 
@@ -392,7 +393,8 @@ def expectations(model, program):
         add(jfe_asm.STACK_BASE + 4 * slot)
     for address in program.expect_extra:
         add(address)
-    control = [jfe_model.REG_CORE_STATUS, jfe_model.REG_JSP, jfe_model.REG_JLV]
+    control = [jfe_model.REG_CORE_STATUS, jfe_model.REG_STOP_PC, jfe_model.REG_JSP, jfe_model.REG_JLV,
+               jfe_model.REG_CHIP_ID]
     if model.traps_total:
         control += [jfe_model.REG_TRAP_PC, jfe_model.REG_TRAP_BYTES, jfe_model.REG_TRAP_NEXT_PC]
     for offset in control:
@@ -408,6 +410,11 @@ def run(source, depth):
     model = jfe_model.Model(depth=depth)
     model.load(pairs)
     model.run()
+
+    # A program that stops itself is resumed after the store or ebreak
+    for _ in range(source.resumes):
+        model.resume(model.stop_point())
+        model.proceed()
     expect, unchecked = expectations(model, program)
     return program, pairs, model, expect, unchecked
 
@@ -453,6 +460,39 @@ def wrap(text, width=78):
     return out
 
 
+# ------------------------------------------------------------------------------
+# Stop and resume files
+# ------------------------------------------------------------------------------
+# points.hex lists every boundary at which a ring stop may take effect, as
+# (mode, address) with mode 0 native and 1 Java, then the program's own stop
+# points in order as (0x100 + number, address), then (0x200, 1) when the
+# program clears the counters and (0x200, 0) when not. traffic.hex lists the external
+# SRAM transfers of the run in pin order as (control, data): control bit 24 is
+# a write, bit 25 marks unknown data, bits 18:17 are sram_bw_n and bits 16:0
+# sram_addr. regs.hex lists the register file at the end of the run as
+# (register, value) for x1 to x31, with 0x100 added to the register number
+# where the value depends on timing.
+
+def stop_points(model):
+    pairs = sorted(model.points)
+    pairs += [(0x100 + number, address) for number, (mode, address) in enumerate(model.program_stops)]
+    pairs.append((0x200, 1 if model.counts_cleared else 0))
+    return pairs
+
+
+def register_pairs(model):
+    return [(index if model.clean[index] else 0x100 + index, model.regs[index] if model.clean[index] else 0)
+            for index in range(1, 32)]
+
+
+def traffic_pairs(model):
+    pairs = []
+    for write, address, enables, data, known in model.traffic:
+        control = (write << 24) | ((0 if known else 1) << 25) | (enables << 17) | address
+        pairs.append((control, data if write else 0))
+    return pairs
+
+
 def case_files(source):
     """Folder name -> {file name: text} for a source and its depth variants."""
     results = {}
@@ -476,6 +516,10 @@ def case_files(source):
             "counts.hex": "".join("%08X\n" % value for value in model.counts()),
             "README.txt": readme(name, source, depth, pairs, expect, unchecked, model),
         }
+        if depth == DEFAULT_DEPTH:
+            folders[name]["points.hex"] = jfe_asm.hex_lines(stop_points(model))
+            folders[name]["traffic.hex"] = jfe_asm.hex_lines(traffic_pairs(model))
+            folders[name]["regs.hex"] = jfe_asm.hex_lines(register_pairs(model))
         folders[name]["_summary"] = (len(pairs), len(expect), model.run_cycles, model.counts())
     return folders
 

@@ -26,10 +26,10 @@ grouping never depends on fetch timing.
    C  consumer: istore/astore (with _0.._3) whose local slot lies in the window
    B1 branch on one operand: ifeq..ifle, ifnull, ifnonnull
    B2 branch on two operands: if_icmpeq..if_icmple, if_acmpeq, if_acmpne
-   S  single only: nop, goto, iinc (slot in window), pop, pop2, dup, dup_x1,
+   S  single only: nop, goto, iinc (slot within DEPTH - 4 below JSP), pop, pop2, dup, dup_x1,
       dup_x2, dup2, dup2_x1, dup2_x2, swap, and iload/aload/istore/astore
       whose slot lies outside the window (LOAD_SLOT and STORE_SLOT)
-   T  complex: every other opcode, and iinc outside the window
+   T  complex: every other opcode, and every other iinc
 3. The first pattern that matches the leading bytecodes is taken, in this
    order (longest first, the patterns of one length exclude each other):
        4: P P O2 C
@@ -91,6 +91,8 @@ REG_TRAP_BYTES        = 0x030
 REG_TRAP_NEXT_PC      = 0x034
 REG_BIST_CTRL         = 0x040
 REG_BIST_STATUS       = 0x044
+REG_STOP_PC           = 0x048
+REG_CHIP_ID           = 0x04C
 REG_CNT_CYCLES        = 0x080
 REG_CNT_UOPS          = 0x084
 REG_CNT_ISSUE_CYCLES  = 0x088
@@ -101,6 +103,13 @@ REG_CNT_TRAPS         = 0x098
 REG_TRAP_CYCLES       = 0x09C
 REG_CNT_INSTRET       = 0x0A0
 REG_CNT_CLEAR         = 0x0FC
+
+# Chip identification of this release: part number, base-layer revision and
+# metal revision. Releases 1.1 and 1.2 read 0 at its offset.
+CHIP_PART           = 0x4A46
+CHIP_BASE_REVISION  = 0x03
+CHIP_METAL_REVISION = 0x00
+CHIP_ID             = (CHIP_PART << 16) | (CHIP_BASE_REVISION << 8) | CHIP_METAL_REVISION
 
 # ------------------------------------------------------------------------------
 # Estimated latencies (cycles, not exact)
@@ -255,6 +264,12 @@ class Model:
         self.lazy_bottom = 0
         self.groups = []
         self.trace_lines = []
+        self.boundaries = 0
+        self.stop_points = []
+        self.program_stops = []
+        self.points = set()
+        self.traffic = []
+        self.counts_cleared = False
 
     def clear_counts(self):
         self.count_uops = 0
@@ -372,10 +387,10 @@ class Model:
 
     def local_event(self, slot, when, is_iinc=False):
         if self.window_open(when) and self.bottom <= slot < self.lazy_bottom:
+            # Whether an iinc traps does not depend on the window, only its fill
             self.entries_unknown = True
-            self.uops_unknown = True
-            if is_iinc:
-                self.all_unknown = True
+            if not is_iinc:
+                self.uops_unknown = True
             self.note("race: local slot %d near the bottom while filling" % slot)
 
     # --------------------------------------------------------------------------
@@ -404,6 +419,8 @@ class Model:
             return self.trap_bytes
         if offset == REG_TRAP_NEXT_PC:
             return self.trap_next_pc, True
+        if offset == REG_CHIP_ID:
+            return CHIP_ID, True
         if offset == REG_CNT_UOPS:
             return self.count_uops & MASK, not (self.uops_unknown or self.all_unknown)
         if offset == REG_CNT_BYTECODES:
@@ -413,7 +430,7 @@ class Model:
         if offset == REG_CNT_STACK_ENTRIES:
             known = not (self.entries_unknown or self.all_unknown or self.window_open(self.cycle))
             return self.count_entries & MASK, known
-        if offset in (REG_JPC, REG_RING_STATUS, REG_BIST_STATUS, REG_CNT_CYCLES,
+        if offset in (REG_JPC, REG_RING_STATUS, REG_BIST_STATUS, REG_STOP_PC, REG_CNT_CYCLES,
                       REG_CNT_ISSUE_CYCLES, REG_CNT_STACK_STALLS, REG_TRAP_CYCLES,
                       REG_CNT_INSTRET, REG_BIST_CTRL):
             return 0, False
@@ -443,6 +460,7 @@ class Model:
             self.slot_write(self.jsp - 1, value, known)
         elif offset == REG_CNT_CLEAR:
             unknown = self.entries_unknown and self.window_open(self.cycle)
+            self.counts_cleared = True
             self.clear_counts()
             self.entries_unknown = unknown
 
@@ -491,6 +509,7 @@ class Model:
             value, known = getattr(self, region).read(offset, size)
             if region == "xsram":
                 self.cycle += XSRAM_READ_EXTRA[size]
+                self.bus_transfers(offset, size, None)
             if sign and value & (1 << (8 * size - 1)):
                 value -= 1 << (8 * size)
             return value & MASK, known
@@ -514,10 +533,36 @@ class Model:
             getattr(self, region).write(offset, size, value, known)
             if region == "xsram":
                 self.cycle += XSRAM_WRITE_EXTRA[size]
+                self.bus_transfers(offset, size, (value, known))
         elif region == "stack":
             self.slot_write(offset, value, known)
         elif region == "ctrl":
             self.ctrl_write(offset, value & MASK, known)
+
+    def bus_transfers(self, offset, size, stored):
+        """External SRAM transfers of one access, in pin order.
+
+        Each is (write, half-word address, byte enables low, data, data known);
+        a read carries no data."""
+        half = (offset >> 1) & 0x1FFFF
+        if size == 4:
+            halves = [(half & ~1, 0), ((half & ~1) | 1, 16)]
+            enables = 0
+        elif size == 2:
+            halves = [(half, 0)]
+            enables = 0
+        else:
+            halves = [(half, 0)]
+            enables = 2 if offset & 1 == 0 else 1
+        for address, shift in halves:
+            if stored is None:
+                self.traffic.append((0, address, enables, 0, True))
+            else:
+                value, known = stored
+                data = (value >> shift) & 0xFFFF
+                if size == 1:
+                    data = (value & 0xFF) << (8 * (offset & 1))
+                self.traffic.append((1, address, enables, data, known))
 
     # --------------------------------------------------------------------------
     # Native execution
@@ -723,7 +768,8 @@ class Model:
         elif opcode == OP_IINC:
             item["slot"] = (self.jlv + operand[0]) % 512
             item["delta"] = sign_extend(operand[1], 8)
-            item["cls"] = "IINC" if self.in_window(item["slot"]) else "T"
+            near_top = self.jsp - (self.depth - 4) <= item["slot"] < self.jsp
+            item["cls"] = "IINC" if near_top else "T"
         else:
             item["cls"] = "T"
         return item
@@ -769,6 +815,8 @@ class Model:
                 pops, pushes = CLASS_EFFECT[item["cls"]]
             depth -= pops
             low = min(low, depth)
+            if item["cls"] == "IINC":
+                low = min(low, item["slot"])
             depth += pushes
             pushes_last = pushes > 0
         high = depth - 1 if pushes_last else -1
@@ -941,37 +989,106 @@ class Model:
     # --------------------------------------------------------------------------
     # Run
     # --------------------------------------------------------------------------
-    def run(self):
-        self.running = True
+    def run(self, stops=()):
+        """Run from BOOT_PC in native mode until the program stops.
+
+        stops holds boundary numbers (1 for the boundary after the first
+        instruction or group) at which a ring stop takes effect. There the
+        model reads the stop point and resumes from it alone."""
         self.pc = self.boot_pc
+        self.java_mode = False
         self.cycle = 0
-        steps = 0
+        self.boundaries = 0
+        self.stop_points = []
+        self.program_stops = []
+        self.points = set()
+        self.traffic = []
+        self.proceed(stops)
+
+    def proceed(self, stops=()):
+        """Run from the current state until the program stops."""
+        self.running = True
+        self.halted = False
         self.stop_request = False
         self.enter_request = None
+        pending = sorted(stop for stop in set(stops) if stop > self.boundaries)
+        steps = 0
         while True:
             steps += 1
             if steps > self.max_steps:
                 raise ModelError("no stop after %d steps" % self.max_steps)
+            self.points.add(self.stop_point())
             if self.java_mode:
                 self.java_step()
-                continue
-            previous_load = getattr(self, "load_rd", None)
-            self.native_load_use(previous_load)
-            self.native_step()
+            else:
+                previous_load = getattr(self, "load_rd", None)
+                self.native_load_use(previous_load)
+                self.native_step()
+                if self.enter_request is not None:
+                    self.jpc = self.enter_request
+                    self.enter_request = None
+                    self.java_mode = True
+                    self.load_rd = None
+                    self.redirect(self.jpc, self.cycle + 4)
+                    self.cycle += 3
+            self.boundaries += 1
             if self.stop_request:
+                self.program_stops.append(self.stop_point())
                 self.cycle += 3
                 self.growth_event(self.cycle, "stop")
                 break
-            if self.enter_request is not None:
-                self.jpc = self.enter_request
-                self.enter_request = None
-                self.java_mode = True
-                self.load_rd = None
-                self.redirect(self.jpc, self.cycle + 4)
-                self.cycle += 3
+            if pending and pending[0] == self.boundaries:
+                pending.pop(0)
+                self.resume(self.ring_stop())
+        self.points.add(self.stop_point())
         self.running = False
         self.halted = True
         self.run_cycles = self.cycle
+
+    # --------------------------------------------------------------------------
+    # Stop point and resume
+    # --------------------------------------------------------------------------
+    def stop_point(self):
+        """Mode (1 for Java) and address of the next instruction or bytecode."""
+        if self.java_mode:
+            return 1, self.jpc & 0x1FFF
+        return 0, self.pc & MASK
+
+    def ring_stop(self):
+        point = self.stop_point()
+        self.stop_points.append(point)
+        self.note("ring stop at %s 0x%04X" % ("Java" if point[0] else "native", point[1]))
+        self.cycle += 3
+        self.growth_event(self.cycle, "stop")
+        return point
+
+    def resume(self, point):
+        """Restart at a stop point; the rest of the state is the core's own."""
+        mode, address = point
+        self.load_rd = None
+        self.halted = False
+        self.ebreak_seen = False
+        if mode:
+            self.java_mode = True
+            self.jpc = address & 0x1FFF
+            self.redirect(self.jpc, self.cycle + 4)
+            self.cycle += 3
+        else:
+            self.java_mode = False
+            self.pc = address & MASK
+        self.note("resume at %s 0x%04X" % ("Java" if mode else "native", address))
+
+    def end_state(self):
+        """Everything a stop and resume must leave as the plain run does."""
+        return {
+            "native": bytes(self.native.data), "data": bytes(self.data.data),
+            "applet": bytes(self.applet.data), "xsram": bytes(self.xsram.data),
+            "stack": [self.slot_read(slot) for slot in range(512)],
+            "regs": list(self.regs), "jsp": self.jsp, "jlv": self.jlv, "jpc": self.jpc,
+            "trap": (self.trap_pc, self.trap_bytes, self.trap_next_pc),
+            "counts": (self.count_bytecodes, self.count_traps, self.count_instret),
+            "status": self.status_word(), "traffic": list(self.traffic),
+        }
 
     # --------------------------------------------------------------------------
     # Results
@@ -986,7 +1103,11 @@ class Model:
                 self.count_instret & MASK]
 
     def status_word(self):
-        return (4 if self.halted else 0) | (8 if self.ebreak_seen else 0)
+        """CORE_STATUS after the run: halted, ebreak, stop point valid and mode."""
+        if not self.halted:
+            return 0
+        mode, _ = self.stop_point()
+        return 4 | (8 if self.ebreak_seen else 0) | 0x20 | (0x40 if mode else 0)
 
     def read_back(self, address):
         """Value the bench reads over the ring after the stop, with known flag."""
@@ -1002,7 +1123,8 @@ class Model:
         if region == "ctrl":
             fixed = {REG_CORE_STATUS: self.status_word(), REG_JSP: self.jsp, REG_JLV: self.jlv,
                      REG_TRAP_PC: self.trap_pc, REG_TRAP_NEXT_PC: self.trap_next_pc,
-                     REG_BOOT_PC: self.boot_pc, REG_CORE_CTRL: 0}
+                     REG_BOOT_PC: self.boot_pc, REG_CORE_CTRL: 0,
+                     REG_STOP_PC: self.stop_point()[1], REG_CHIP_ID: CHIP_ID}
             if offset == REG_TRAP_BYTES:
                 return self.trap_bytes
             if offset in fixed:

@@ -187,6 +187,8 @@ module jfe_core
   logic [15:0] ht_rdata;
   logic        trap_redirect;
   logic [15:0] trap_handler_pc;
+  logic        trap_busy;
+  logic        fd_expanding;
   logic        id_native_first;
   logic [12:0] trap_pc;
   logic [31:0] trap_bytes;
@@ -197,7 +199,11 @@ module jfe_core
   // Pipeline
   logic               running;
   logic               start;
-  logic [31:0]        boot_pc;
+  logic [31:0]        start_pc;
+  logic               stop_requested;
+  logic               stop_taken;
+  logic               fetch_stop;
+  logic               nat_offered;
   logic               ex_stall;
   logic               flush;
   logic               branch_redirect;
@@ -516,6 +522,7 @@ module jfe_core
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .core_running     (running),
+    .stop_requested   (stop_requested),
     .java_mode        (java_mode),
     .java_enter       (java_enter),
     .java_br_valid    (java_br_valid),
@@ -544,6 +551,7 @@ module jfe_core
     .uop_valid        (uop_valid),
     .uop              (uop),
     .id_ready         (id_ready),
+    .fd_expanding     (fd_expanding),
     .fd_trap          (fd_trap),
     .fd_trap_pc       (fd_trap_pc),
     .fd_trap_bytes    (fd_trap_bytes),
@@ -624,6 +632,7 @@ module jfe_core
     .ht_rdata        (ht_rdata),
     .trap_redirect   (trap_redirect),
     .trap_handler_pc (trap_handler_pc),
+    .trap_busy       (trap_busy),
     .id_native_first (id_native_first),
     .trap_pc         (trap_pc),
     .trap_bytes      (trap_bytes),
@@ -635,12 +644,15 @@ module jfe_core
   // ---------------------------------------------------------------------------
   // Pipeline
   // ---------------------------------------------------------------------------
+  // A stop ends native fetch and drops the instruction held in ID
+  assign fetch_stop = flush | stop_taken;
+
   jfe_native_fetch u_native_fetch (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .start           (start),
-    .boot_pc         (boot_pc),
-    .stop            (flush),
+    .boot_pc         (start_pc),
+    .stop            (fetch_stop),
     .trap_redirect   (trap_redirect),
     .trap_handler_pc (trap_handler_pc),
     .branch_redirect (branch_redirect),
@@ -677,6 +689,9 @@ module jfe_core
     .write_data   (rf_wdata)
   );
 
+  // A requested stop holds a native instruction in ID
+  assign nat_offered = nat_valid & ~stop_requested;
+
   jfe_decode u_decode (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
@@ -686,7 +701,7 @@ module jfe_core
     .branch_kill    (branch_redirect),
     .ex_op1_bypass  (ex_op1_bypass),
     .ex_op2_bypass  (ex_op2_bypass),
-    .nat_valid      (nat_valid),
+    .nat_valid      (nat_offered),
     .nat_instr      (nat_instr),
     .nat_pc         (nat_pc),
     .nat_take       (nat_take),
@@ -800,7 +815,15 @@ module jfe_core
     .flush                (flush),
     .running              (running),
     .start                (start),
-    .boot_pc              (boot_pc),
+    .start_pc             (start_pc),
+    .fd_uop_valid         (uop_valid),
+    .fd_expanding         (fd_expanding),
+    .trap_busy            (trap_busy),
+    .nat_valid            (nat_valid),
+    .nat_pc               (nat_pc),
+    .window_pc            (window_pc),
+    .stop_requested       (stop_requested),
+    .stop_taken           (stop_taken),
     .mem_fwd_valid        (mem_fwd_valid),
     .mem_fwd_id           (mem_fwd_id),
     .mem_fwd_value        (mem_fwd_value),

@@ -352,7 +352,10 @@ module jfe_decode
           dec_dst_wen = rd != 5'd0;
         end
         OPC_STORE: begin
+          // The result carries the address plus 4, the stop point of a
+          // store of 0 to RUN.
           dec_imm   = imm_s;
+          dec_link  = 1'b1;
           dec_store = 1'b1;
         end
         OPC_OP_IMM: begin
@@ -366,6 +369,7 @@ module jfe_decode
           dec_dst_wen = rd != 5'd0;
         end
         OPC_SYSTEM: begin
+          dec_link   = 1'b1;
           dec_ebreak = funct3 == 3'b000 && nat_instr[20];
         end
         default: begin

@@ -8,6 +8,7 @@ module jfe_fold_decoder #(
   input  logic          clk,
   input  logic          rst_n,
   input  logic          core_running,
+  input  logic          stop_requested,
   input  logic          java_mode,
   input  logic          java_enter,
   input  logic          java_br_valid,
@@ -36,6 +37,7 @@ module jfe_fold_decoder #(
   output logic          uop_valid,
   output jfe_pkg::uop_t uop,
   input  logic          id_ready,
+  output logic          fd_expanding,
   output logic          fd_trap,
   output logic [12:0]   fd_trap_pc,
   output logic [31:0]   fd_trap_bytes,
@@ -48,6 +50,7 @@ module jfe_fold_decoder #(
   localparam logic [5:0] DEPTH_6    = 6'(DEPTH);
   localparam logic [4:0] ROOM_1_MAX = 5'(DEPTH - 1);
   localparam logic [4:0] ROOM_2_MAX = 5'(DEPTH - 2);
+  localparam logic [10:0] NEAR_SLOTS = 11'(DEPTH - 4);
 
   // ---------------------------------------------------------------------------
   // Bytecode classes (same coding as the fetch queue's predecode; 0 traps)
@@ -218,6 +221,15 @@ module jfe_fold_decoder #(
     for (int j = 0; j < 8; j++)
       byte_hit[j] = ($signed({3'd0, byte_local[j]}) >= $signed(local_low)) & ($signed({3'd0, byte_local[j]}) < $signed(local_high));
   end
+
+  // An iinc runs in hardware only within the DEPTH - 4 slots below the top,
+  // which the background fill always brings into the window. So whether it
+  // traps never depends on the fill timing, which a stop changes.
+  logic [10:0] near_low;
+  logic        iinc_near;
+
+  assign near_low  = local_high - NEAR_SLOTS;
+  assign iinc_near = ($signed({3'd0, byte_local[0]}) >= $signed(near_low)) & ($signed({3'd0, byte_local[0]}) < $signed(local_high));
 
   logic [3:0][7:0] local_number;
   logic [3:0][8:0] local_slot;
@@ -659,7 +671,7 @@ module jfe_fold_decoder #(
           next_uop.src1     = src_local[0];
           next_uop.imm      = {{24{byte_2[0][7]}}, byte_2[0]};
           next_uop.dst_slot = local_slot[0];
-          head_trap         = ~local_hit[0];
+          head_trap         = ~iinc_near;
         end
         CL_STACK: begin
           if (stack_move) begin
@@ -706,6 +718,8 @@ module jfe_fold_decoder #(
   // ---------------------------------------------------------------------------
   logic wait_branch;
   logic refill_wait;
+  logic issue_allowed;
+  logic iinc_wait;
   logic window_ready;
   logic head_ready;
   logic output_free;
@@ -714,10 +728,14 @@ module jfe_fold_decoder #(
 
   // A group is formed only from a full window, so the fold never depends on
   // how fast the queue fills.
+  // A requested stop lets a started stack bytecode finish
+  assign issue_allowed = ~stop_requested | (step != 3'd0);
+  assign iinc_wait     = (cls[0] == CL_IINC) & iinc_near & ~local_hit[0];
+
   assign window_ready  = window_count == 4'd8;
-  assign head_ready    = java_mode & core_running & ~wait_branch & window_ready & ~head_trap;
+  assign head_ready    = java_mode & core_running & issue_allowed & ~wait_branch & window_ready & ~head_trap;
   assign output_free   = ~uop_valid | id_ready;
-  assign count_ok      = {2'd0, group_need} <= count_valid;
+  assign count_ok      = ({2'd0, group_need} <= count_valid) & ~iinc_wait;
   assign room_ok       = (group_room == 2'd0) | ((group_room == 2'd1) & (count_reserved <= ROOM_1_MAX)) | (count_reserved <= ROOM_2_MAX);
 
   assign fd_step        = head_ready & output_free & count_ok & room_ok;
@@ -755,7 +773,7 @@ module jfe_fold_decoder #(
   // ---------------------------------------------------------------------------
   // Trap request
   // ---------------------------------------------------------------------------
-  assign fd_trap         = java_mode & core_running & ~wait_branch & (step == 3'd0) & head_trap & window_ready;
+  assign fd_trap         = java_mode & core_running & ~stop_requested & ~wait_branch & (step == 3'd0) & head_trap & window_ready;
   assign fd_trap_pc      = window_pc;
   assign fd_trap_bytes   = window_bytes[31:0];
   assign fd_trap_next_pc = window_pc + {10'd0, pd[0][5:3]};
@@ -763,6 +781,8 @@ module jfe_fold_decoder #(
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
+  assign fd_expanding = step != 3'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step        <= '0;
@@ -789,7 +809,7 @@ module jfe_fold_decoder #(
   // ---------------------------------------------------------------------------
   // FD/ID register
   // ---------------------------------------------------------------------------
-  // A stop drops the micro-op waiting here, as it flushes ID.
+  // Empty while the core is stopped
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       uop_valid <= 1'b0;

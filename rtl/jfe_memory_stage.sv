@@ -30,7 +30,17 @@ module jfe_memory_stage
   output logic               flush,
   output logic               running,
   output logic               start,
-  output logic [31:0]        boot_pc,
+  output logic [31:0]        start_pc,
+
+  // Stop point sources
+  input  logic               fd_uop_valid,
+  input  logic               fd_expanding,
+  input  logic               trap_busy,
+  input  logic               nat_valid,
+  input  logic [31:0]        nat_pc,
+  input  logic [12:0]        window_pc,
+  output logic               stop_requested,
+  output logic               stop_taken,
 
   // Bypass sources
   output logic               mem_fwd_valid,
@@ -226,8 +236,12 @@ module jfe_memory_stage
   // ---------------------------------------------------------------------------
   logic        halted;
   logic        ebreak_seen;
+  logic [31:0] boot_pc;
   logic        ring_busy;
   logic [31:0] instret;
+  logic        stop_valid;
+  logic        stop_java;
+  logic [31:0] stop_pc;
 
   // ---------------------------------------------------------------------------
   // MEM occupancy
@@ -404,19 +418,44 @@ module jfe_memory_stage
   logic        write_core_ctrl;
   logic        halt_event;
   logic        enter_event;
+  logic        ring_stop;
+  logic        ring_run;
+  logic        restart;
+  logic        resume_java;
 
   assign m_offset        = m_addr[11:0];
   assign ctrl_write      = mem_leave && m_store && m_region == REGION_CTRL;
   assign write_core_ctrl = ctrl_write && m_offset == REG_CORE_CTRL;
 
+  // The program's own stop flushes; the ring's only requests a stop
   assign halt_event  = (mem_leave & m_ebreak) |
-                       (write_core_ctrl & ~m_wdata[0] & running);
+                       (write_core_ctrl & ~m_wdata[0] & running & ~m_ring);
+  assign ring_stop   = write_core_ctrl & m_ring & ~m_wdata[0] & running;
   assign enter_event = ctrl_write && m_offset == REG_JAVA_ENTER && running && !m_ring;
-  assign start       = write_core_ctrl & m_ring & m_wdata[0] & ~running;
   assign flush       = halt_event | enter_event;
 
-  assign java_enter    = enter_event;
-  assign java_enter_pc = m_wdata[12:0];
+  // Start at BOOT_PC, or resume at the stop point when one is valid
+  assign ring_run    = write_core_ctrl & m_ring & m_wdata[0] & ~running;
+  assign restart     = ring_run & (~m_wdata[1] | stop_valid);
+  assign resume_java = ring_run & m_wdata[1] & stop_valid & stop_java;
+  assign start       = restart & ~resume_java;
+  assign start_pc    = m_wdata[1] ? stop_pc : boot_pc;
+
+  // A JAVA_ENTER store never comes from the ring, so m_ring marks a resume
+  assign java_enter    = enter_event | resume_java;
+  assign java_enter_pc = m_ring ? stop_pc[12:0] : m_wdata[12:0];
+
+  // ---------------------------------------------------------------------------
+  // Ring stop
+  // ---------------------------------------------------------------------------
+  // Every condition comes from a register. In native mode the stop waits for
+  // an instruction in ID, so the stop point is never a read still in flight.
+  logic        drained;
+  logic [31:0] stop_point;
+
+  assign drained    = ~fd_uop_valid & ~ex_valid & ~m_valid & ~fd_expanding & ~trap_busy & (java_mode | nat_valid);
+  assign stop_taken = stop_requested & drained;
+  assign stop_point = java_mode ? {19'd0, window_pc} : nat_pc;
 
   assign ring_status_clear_we = ctrl_write && m_offset == REG_RING_STATUS;
   assign ring_status_clear    = m_wdata[2:0];
@@ -426,12 +465,19 @@ module jfe_memory_stage
   // Control register reads
   // ---------------------------------------------------------------------------
   logic [31:0] ctrl_read;
+  logic [31:0] chip_id;
+
+  jfe_chip_id u_chip_id (
+    .id (chip_id)
+  );
 
   always_comb begin
     case (m_offset)
       REG_CORE_CTRL:    ctrl_read = {31'd0, running};
-      REG_CORE_STATUS:  ctrl_read = {28'd0, ebreak_seen, halted, java_mode, running};
+      REG_CORE_STATUS:  ctrl_read = {25'd0, stop_java, stop_valid, stop_requested, ebreak_seen, halted, java_mode, running};
       REG_BOOT_PC:      ctrl_read = boot_pc;
+      REG_STOP_PC:      ctrl_read = stop_pc;
+      REG_CHIP_ID:      ctrl_read = chip_id;
       REG_RING_STATUS:  ctrl_read = {29'd0, ring_status};
       REG_BIST_STATUS:  ctrl_read = {16'd0, bist_fail_mask, 5'd0, bist_fail, bist_done, bist_busy};
       REG_CNT_INSTRET:  ctrl_read = instret;
@@ -655,11 +701,11 @@ module jfe_memory_stage
       ring_busy   <= 1'b0;
       instret     <= '0;
     end else begin
-      if (start) begin
+      if (restart) begin
         running     <= 1'b1;
         halted      <= 1'b0;
         ebreak_seen <= 1'b0;
-      end else if (halt_event) begin
+      end else if (halt_event | stop_taken) begin
         running <= 1'b0;
         halted  <= 1'b1;
       end
@@ -678,6 +724,39 @@ module jfe_memory_stage
         instret <= '0;
       end else if (w_valid && !w_java && !w_ring) begin
         instret <= instret + 32'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stop request and stop point
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_requested <= 1'b0;
+      stop_valid     <= 1'b0;
+      stop_java      <= 1'b0;
+      stop_pc        <= '0;
+    end else begin
+      if (halt_event | stop_taken) begin
+        stop_requested <= 1'b0;
+      end else if (ring_stop) begin
+        stop_requested <= 1'b1;
+      end
+
+      if (halt_event | stop_taken) begin
+        stop_valid <= 1'b1;
+      end else if (restart | bist_start) begin
+        stop_valid <= 1'b0;
+      end
+
+      // A store or ebreak carries its own address plus 4 as its result
+      if (halt_event) begin
+        stop_java <= 1'b0;
+        stop_pc   <= m_result;
+      end else if (stop_taken) begin
+        stop_java <= java_mode;
+        stop_pc   <= stop_point;
       end
     end
   end

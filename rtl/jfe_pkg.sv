@@ -34,6 +34,8 @@ package jfe_pkg;
   localparam logic [11:0] REG_TRAP_NEXT_PC      = 12'h034;
   localparam logic [11:0] REG_BIST_CTRL         = 12'h040;
   localparam logic [11:0] REG_BIST_STATUS       = 12'h044;
+  localparam logic [11:0] REG_STOP_PC           = 12'h048;
+  localparam logic [11:0] REG_CHIP_ID           = 12'h04C;
   localparam logic [11:0] REG_CNT_CYCLES        = 12'h080;
   localparam logic [11:0] REG_CNT_UOPS          = 12'h084;
   localparam logic [11:0] REG_CNT_ISSUE_CYCLES  = 12'h088;

@@ -549,6 +549,8 @@ module jfe_stack_cache #(
   assign su_control_write = su_exec & su_write & su_offset[11];
   assign counters_clear   = su_control_write & (su_offset[7:0] == REG_CNT_CLEAR[7:0]);
 
+  // A stop in Java mode leaves its stop point here in the next cycle, while
+  // Java mode is still on and RUN is already 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       jpc <= '0;
@@ -556,6 +558,8 @@ module jfe_stack_cache #(
       jpc <= java_enter_pc;
     end else if (fd_trap) begin
       jpc <= fd_trap_pc;
+    end else if (java_mode & ~core_running) begin
+      jpc <= window_pc;
     end else if (su_control_write & (su_offset[7:0] == REG_JPC[7:0])) begin
       jpc <= su_data[12:0];
     end

@@ -19,6 +19,7 @@ module jfe_trap_unit (
   input  logic [15:0] ht_rdata,
   output logic        trap_redirect,
   output logic [15:0] trap_handler_pc,
+  output logic        trap_busy,
   input  logic        id_native_first,
   output logic [12:0] trap_pc,
   output logic [31:0] trap_bytes,
@@ -46,9 +47,10 @@ module jfe_trap_unit (
   assign ht_addr         = fd_trap ? fd_trap_bytes[7:0] : trap_bytes[7:0];
   assign trap_redirect   = (state == TRAP_LOOKUP) & ht_rvalid;
   assign trap_handler_pc = ht_rdata;
+  assign trap_busy       = state != TRAP_IDLE;
 
-  // A stop abandons a lookup in progress, so a restart never sees its
-  // redirect.
+  // A stop waits for the lookup, so the reset to idle acts only on a core
+  // that is already stopped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= TRAP_IDLE;
@@ -75,14 +77,16 @@ module jfe_trap_unit (
   // ---------------------------------------------------------------------------
   // Java mode
   // ---------------------------------------------------------------------------
-  // A trap or a stop leaves Java mode; the queue then drops its bytes.
+  // A trap or a stop leaves Java mode; the queue then drops its bytes. A
+  // resume in Java mode enters in the cycle its write leaves MEM, while RUN
+  // is still 0, so the entry comes first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       java_mode <= 1'b0;
-    else if (fd_trap | ~core_running)
-      java_mode <= 1'b0;
     else if (java_enter)
       java_mode <= 1'b1;
+    else if (fd_trap | ~core_running)
+      java_mode <= 1'b0;
   end
 
   // ---------------------------------------------------------------------------
@@ -104,8 +108,8 @@ module jfe_trap_unit (
   // Trap latency
   // ---------------------------------------------------------------------------
   // The trap cycle counts as one, the cycle the handler's first instruction
-  // sits in ID is the last one counted. A trap cut short by a stop is not
-  // recorded.
+  // sits in ID is the last one counted. A stop waits for the entry, so only
+  // a core reset cuts a trap short.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       measuring   <= 1'b0;

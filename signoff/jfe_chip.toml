@@ -11,6 +11,31 @@ def   = "build/flow/5_3_eco.def"
 gds   = "build/flow/jfe_chip.gds"
 
 # ------------------------------------------------------------------------------
+# Stop testbench
+# ------------------------------------------------------------------------------
+# The second testbench top: ring stops and resumes at chosen cycles of its
+# cases, compared with the model and with the run without a stop
+# (specification section 18.1). make stop-sweep runs every cycle of its
+# windows outside sign-off.
+[[extra_bench]]
+top       = "jfe_stop_tb"
+files     = ["tb/jfe_stop_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=stop_java", "+test=stop_native", "+test=stop_random", "+test=stop_resets", "+test=stop_traps"]
+
+# ------------------------------------------------------------------------------
+# Chip identification
+# ------------------------------------------------------------------------------
+# The main testbench's run for CHIP_ID (ring READs and native loads, in
+# mid-traffic and around core and ring resets). design.json already holds
+# the twelve runs that a bench may have, so the run stands here.
+[[extra_bench]]
+top       = "jfe_tb"
+files     = ["tb/jfe_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=chip_id"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]

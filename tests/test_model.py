@@ -136,7 +136,7 @@ def test_native_arithmetic_and_memory():
     assert word(model, 0x10000008) == 0xFFFFFF80
     assert word(model, 0x1000000C) == 0x0000FFF8
     assert model.counts()[4] == 12
-    assert model.status_word() == 0xC
+    assert model.status_word() == 0x2C
 
 
 def test_wrong_expectation_is_detected():
@@ -336,6 +336,31 @@ h_get:  li   s0, CTRL
     assert word(model, 0x10000008) == 4
 
 
+def test_chip_id_reads_and_ignores_writes():
+    model = run_source("""
+        li   s0, 0xF000004C
+        li   s1, 0x10000000
+        lw   t0, 0(s0)
+        sw   t0, 0(s1)
+        li   t1, 0x12345678
+        sw   t1, 0(s0)
+        sb   t1, 1(s0)
+        lw   t2, 0(s0)
+        sw   t2, 4(s1)
+        lh   t3, 2(s0)
+        sw   t3, 8(s1)
+        lw   t4, 4(s0)
+        sw   t4, 12(s1)
+        ebreak
+    """)
+    assert jfe_model.CHIP_ID == 0x4A460300
+    assert word(model, 0x10000000) == 0x4A460300
+    assert word(model, 0x10000004) == 0x4A460300
+    assert word(model, 0x10000008) == 0x4A460300
+    assert word(model, 0x1000000C) == 0
+    model.ring_write(0xF000004C, 0xFFFFFFFF)
+    assert word(model, 0xF000004C) == 0x4A460300
+
 def test_background_fill_race_is_not_predicted():
     source = BOOT_JAVA.replace("        li   t0, jstart", "".join(
         "        sw   zero, R_PUSH(s0)\n" for _ in range(20)) + "        li   t0, jstart")
@@ -370,3 +395,101 @@ def test_check_detects_a_changed_case(tmp_path):
                              "--out", str(copy)], capture_output=True, text=True)
     assert result.returncode == 1
     assert "differs: " in result.stdout
+
+
+# ------------------------------------------------------------------------------
+# Ring stop and resume
+# ------------------------------------------------------------------------------
+
+def stop_source(name):
+    import gen_cases
+    return [source for source in gen_cases.program_sources() if source.name == name][0]
+
+
+def stopped_run(name, stops, depth=15, faulty_resume=False):
+    """End state of a program with ring stops at the given boundaries."""
+    source = stop_source(name)
+    program = jfe_asm.assemble(source.text, base_dir=PROGRAMS)
+    model = jfe_model.Model(depth=depth)
+    model.load(jfe_asm.load_list(program))
+    if faulty_resume:
+        # A resume one group early repeats the group before the stop point
+        resume = model.resume
+        starts = []
+
+        def early(point):
+            mode, address = point
+            earlier = [start for start in starts if start < address]
+            resume((mode, max(earlier)) if mode and earlier else point)
+        model.resume = early
+        step = model.java_step
+
+        def java_step():
+            starts.append(model.jpc)
+            step()
+        model.java_step = java_step
+    model.run(stops)
+    for _ in range(source.resumes):
+        model.resume(model.stop_point())
+        model.proceed(stops)
+    return model
+
+
+@pytest.mark.parametrize("name", ["stop_java", "stop_native"])
+def test_stop_at_every_boundary_keeps_the_end_state(name):
+    plain = stopped_run(name, [])
+    reference = plain.end_state()
+    ring_stops = 0
+    for boundary in range(1, plain.boundaries):
+        model = stopped_run(name, [boundary])
+        assert model.end_state() == reference, boundary
+        assert set(model.stop_points) <= plain.points
+        ring_stops += len(model.stop_points)
+
+    # A ring stop at the boundary of the program's own stop is that stop
+    assert ring_stops == plain.boundaries - len(plain.program_stops)
+    model = stopped_run(name, range(1, plain.boundaries, 3))
+    assert model.end_state() == reference
+
+
+def test_stop_points_of_each_kind():
+    model = stopped_run("stop_java", [])
+    modes = {mode for mode, address in model.points}
+    assert modes == {0, 1}
+    native = stopped_run("stop_native", [])
+    assert len(native.program_stops) == 3
+    assert native.status_word() == 0x2C
+    assert native.read_back(0xF0000048) == (native.program_stops[-1][1], True)
+
+
+def test_repeated_group_on_resume_is_detected():
+    plain = stopped_run("stop_java", [])
+    reference = plain.end_state()
+    differs = 0
+    for boundary in range(1, plain.boundaries, 5):
+        try:
+            model = stopped_run("stop_java", [boundary], faulty_resume=True)
+            differs += model.end_state() != reference
+        except jfe_model.ModelError:
+            differs += 1
+    assert differs > 0
+
+
+def test_external_sram_transfers_by_size():
+    model = run_source("""
+        li   t0, 0x40000010
+        li   t1, 0x11223344
+        sw   t1, 0(t0)
+        sb   t1, 5(t0)
+        sh   t1, 10(t0)
+        lbu  t2, 5(t0)
+        lw   t3, 0(t0)
+        ebreak
+    """)
+    assert model.traffic == [
+        (1, 8, 0, 0x3344, True), (1, 9, 0, 0x1122, True),
+        (1, 10, 1, 0x4400, True),
+        (1, 13, 0, 0x3344, True),
+        (0, 10, 1, 0, True),
+        (0, 8, 0, 0, True), (0, 9, 0, 0, True),
+    ]
