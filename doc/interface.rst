@@ -573,7 +573,7 @@ Offset  Name                    Access  Reset        Function
 0x044   ``BIST_STATUS``         RO      0x0000_0000  BIST result
 0x048   ``STOP_PC``             RO      0x0000_0000  Stop point
 0x04C   ``CHIP_ID``             RO      none         Part number and revision,
-                                                     0x4A46_0300 in release 1.3
+                                                     0x4A46_0400 in release 2.0 (0x4A46_0300 in release 1.3)
 0x080   ``CNT_CYCLES``          RO      0x0000_0000  Core cycles while running
 0x084   ``CNT_UOPS``            RO      0x0000_0000  Micro-ops issued
 0x088   ``CNT_ISSUE_CYCLES``    RO      0x0000_0000  Java issue cycles
@@ -879,11 +879,11 @@ with. It is read only and holds the same value from power-up on. Its fields
 are given in the following table.
 
 =====  ==============  ===========  ===================================================
-Bits   Name            Release 1.3  Function
+Bits   Name            Release 2.0  Function
 =====  ==============  ===========  ===================================================
 31:16  part            0x4A46       Part number of Enkhuizen-JFE (ASCII ``JF``)
-15:8   base_revision   0x03         Set of base layers. Releases 1.1, 1.2 and 1.3 each
-                                    have their own, and release 1.3 has the third.
+15:8   base_revision   0x04         Set of base layers. Releases 1.1, 1.2 and 1.3 each
+                                    have their own, and release 2.0 has the fourth.
 7:0    metal_revision  0x00         Metal revision on these base layers
 =====  ==============  ===========  ===================================================
 
@@ -922,7 +922,8 @@ READ of 0xF000_004C                          Conclusion
 ===========================================  ==========================================
 ``ok`` set, bits 31:16 = 0x4A46              Release 1.3 or later. Bits 15:8 and 7:0
                                              name the base layers and the metal
-                                             revision, 0x03 and 0x00 in release 1.3.
+                                             revision, 0x04 and 0x00 in release 2.0
+                                             (0x03 and 0x00 in release 1.3).
 ``ok`` set, data 0                           Release 1.1 or 1.2
 ``dropped`` set, data 0                      None. The core was not ready or was
                                              reset during the transfer. The host

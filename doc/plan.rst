@@ -1277,8 +1277,8 @@ the 10 ns cycle for logic behind it (section 16.2).
 6.1 Identification register
 ---------------------------
 
-``CHIP_ID`` reads 0x4A46_0300 in release 1.3: part number 0x4A46, base-layer
-revision 0x03 and metal revision 0x00. Its fields, the rule by which later
+``CHIP_ID`` reads 0x4A46_0400 in release 2.0: part number 0x4A46, base-layer
+revision 0x04 and metal revision 0x00. Its fields, the rule by which later
 releases raise the two revisions, and the outcome of a read during a reset
 are specified in the interface specification (section 5.7). Releases 1.1
 and 1.2 read 0 at offset 0x04C. The register adds no flip-flop. Its word is
@@ -1293,10 +1293,10 @@ from one tie cell to another in metal. The cells are given in the following
 table, with ``I`` counting from 0.
 
 ==================  ==================================================  ===============================
-Bits                Instances                                           Cells in release 1.3
+Bits                Instances                                           Cells in release 2.0
 ==================  ==================================================  ===============================
-31:8 (bit ``I`` +   ``g_fixed[I].g_high.u_tie`` for a 1,                8 ``sg13g2_tiehi``,
-8)                  ``g_fixed[I].g_low.u_tie`` for a 0, ``I`` = 0 to    16 ``sg13g2_tielo``
+31:8 (bit ``I`` +   ``g_fixed[I].g_high.u_tie`` for a 1,                7 ``sg13g2_tiehi``,
+8)                  ``g_fixed[I].g_low.u_tie`` for a 0, ``I`` = 0 to    17 ``sg13g2_tielo``
                     23
 7:0 (bit ``I``)     ``g_metal[I].u_tie_high`` and                       8 ``sg13g2_tiehi``,
                     ``g_metal[I].u_tie_low``, ``I`` = 0 to 7            8 ``sg13g2_tielo``
@@ -1306,7 +1306,7 @@ Total                                                                   40 cells
 The part number and the base-layer revision have one cell a bit, because
 they change only with the base layers. Each metal-revision bit has both a
 tie-high and a tie-low cell, placed side by side in one row. The bit's net
-is on one of them (the tie-low cell of every bit in release 1.3), and the
+is on one of them (the tie-low cell of every bit in release 2.0), and the
 other's output has no load. A metal-only change flips the bit by moving the
 net's loads from one output to the other, a short wire on Metal1 or Metal2
 with its vias (integration notes, section 9.2). The cells carry a keep
@@ -2540,7 +2540,7 @@ Run                                 Content
 ==================================  ==========================================================
 Identification register run         Testbench run ``chip_id`` of ``jfe_tb``. ``CHIP_ID`` is
                                     read over the ring and by native loads and compared with
-                                    0x4A46_0300 and with the reference model, and written
+                                    0x4A46_0400 and with the reference model, and written
                                     over the ring and by native stores, with the cases
                                     listed below the table.
 Stop testbench, trap path           The ``stop_traps`` run stops seven traps (``imul``,
@@ -2586,7 +2586,7 @@ Rebuild of releases 1.1 and 1.2     The release run rebuilds both from the same 
 The identification register run covers the following cases.
 
 - Ring READs after power-up, with address bits 1:0 set, and in the region's
-  next copy, each compared with 0x4A46_0300 and with the reference model's
+  next copy, each compared with 0x4A46_0400 and with the reference model's
   value. The ten offsets one bit away from 0x04C must not read the value.
 - Ring WRITE and WRITE_NEXT, and native word and byte stores, leave it
   unchanged. Native word, byte and half-word loads return the whole word.

@@ -34,8 +34,8 @@ Release 1.3 adds a chip identification register, spare cells for
 metal-only fixes and setup margin, as an ECO on the routed release 1.2
 database. Releases 1.1 and 1.2 differ at the ring, and nothing on them says
 which release a chip is; `CHIP_ID` (control register 0x04C, interface
-section 5.7) reads 0x4A46_0300 (part number 0x4A46, base-layer revision
-0x03, metal revision 0x00), where releases 1.1 and 1.2 read 0. Every bit
+section 5.7) reads 0x4A46_0300 in release 1.3 and 0x4A46_0400 at the head
+(release 2.0's base layers), where releases 1.1 and 1.2 read 0. Every bit
 comes from a kit tie cell, and each metal-revision bit has a tie-high and a
 tie-low cell side by side, so that a metal-only change raises the metal
 revision in metal and vias alone. Release 1.2 had no spare cells, so any fix
@@ -207,7 +207,7 @@ ci` in `runs/runs.rst`.
 | External SRAM port, 4.5 ns out, 5.0 ns in against sram_clk | met | worst port path +0.534 ns (enable of `sram_dq[0]`) | Release |
 | Reset release, recovery and removal | slack >= 0 | recovery +6.25 ns slow, removal +0.52 ns fast | Release |
 | Eight chains within 5%, one group each, lockup at crossings | 8 chains, no spare in a chain | 524 to 536 flops (2.24% apart), 2 chains a group, 1 lockup latch, 143 spare flip-flops in none; shift simulation passes | Own |
-| `CHIP_ID` at 0x04C | 0x4A46_0300, read-only, tie cells | ring READs and native loads read 0x4A46_0300, writes leave it; the hand-off's tie cells spell it | Release (bench runs), Hand-off |
+| `CHIP_ID` at 0x04C | 0x4A46_0400 (release 2.0), read-only, tie cells | ring READs and native loads read 0x4A46_0400, writes leave it; the hand-off's tie cells spell it | Release (bench runs), Hand-off |
 | Spare cells | a spare of each of six types within 150 um of every function cell | 143 islands of 9 cells; worst distance 132.8 um (flip-flop); inputs tied, outputs open | Own |
 | Hold buffers | < 8% of cell area | 1.56% (1,257 cells, 9,458 um2) | Own |
 | Utilization, core less keep-out | 52% +/- 1 | 52.79% with the spare cells, 52.19% without | Own |
