@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco_layout.tcl : functional ECO on the routed release layout
+# eco_layout.tcl : netlist edits on the routed release layout
 # ------------------------------------------------------------------------------
 # The procs and settings of the route stage come with it; ROUTE_STAGE eco
 # runs neither of its stages.

@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------------------
 # stop_sweep.py : ring stop and resume at every cycle of the stop cases
 # ------------------------------------------------------------------------------
-"""Builds the patched copy's RTL with the stop testbench and runs it over
+"""Builds the RTL with the stop testbench and runs it over
 windows of cycles, several windows at a time. Each window is one run of the
 testbench's sweep, which stops the case once at every cycle of the window,
 resumes it and compares its end state and external SRAM traffic with the
@@ -59,8 +59,8 @@ def windows(java_cycles, native_cycles):
 # ------------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Sweep ring stops over the stop cases.")
-    parser.add_argument("--src", default="build/eco/src", help="patched copy (default build/eco/src)")
-    parser.add_argument("--out", default="build/eco/stop_sweep", help="build and log folder")
+    parser.add_argument("--src", default=".", help="project root whose design.json, tb/ and tests/cases are run (default .)")
+    parser.add_argument("--out", default="build/stop_sweep", help="build and log folder")
     parser.add_argument("--jobs", type=int, default=4, help="runs at a time")
     parser.add_argument("--java-cycles", type=int, default=900, help="cycles of stop_java to sweep")
     parser.add_argument("--native-cycles", type=int, default=330,
