@@ -133,9 +133,14 @@ RELEASE_COMMIT ?= 22c16a5
 RELEASE_TARGET ?= r13-gds
 RELEASE_DIR     = build/release_$(RELEASE_COMMIT)
 
+# The release's make sees none of the settings that this make exports
+RELEASE_CLEAN_ENV = $(foreach name,MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES DESIGN_TOP STACK_CACHE_DEPTH FLOW_DIR \
+                    RTL_FILES SLOW_LIBS TECH_LEF CELL_LEFS FLOW_THREADS STDCELL_LIB_REVISION STDCELL_LIB_DIR \
+                    SYNTH_DIR SYNTH_SDC HANDOFF_DIR HANDOFF_WORK HANDOFF_MODES,-u $(name))
+
 release-rebuild:
 	[ -d $(RELEASE_DIR) ] || git worktree add --detach $(RELEASE_DIR) $(RELEASE_COMMIT)
-	$(MAKE) -C $(RELEASE_DIR) --no-print-directory FLOW_THREADS=$(FLOW_THREADS) $(RELEASE_TARGET)
+	cd $(RELEASE_DIR) && env $(RELEASE_CLEAN_ENV) $(MAKE) --no-print-directory FLOW_THREADS=$(FLOW_THREADS) $(RELEASE_TARGET)
 
 clean:
 	rm -rf build/flow build/eco build/handoff build/handoff_bad build/signoff_* build/depths build/stop_sweep
