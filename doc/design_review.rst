@@ -166,17 +166,18 @@ sections alone (``doc/plan.rst`` sections 5.2 and 5.3, ``doc/interface.rst``
 section 5 and ``doc/integration.rst`` section 6.4). The first five rows were
 found in the statement of the change and are avoided by its design. The
 other rows were found in the draft specification. The runs named in the last
-column are runs of the stop testbench (``tb/jfe_stop_tb.sv`` in the ECO's
-patch, specification section 18.1), which the ECO's sign-off runs, and
-``make eco-stop-sweep``, which sweeps every cycle of each window outside
-sign-off.
+column are runs of the stop testbench (``tb/jfe_stop_tb.sv``, specification
+section 18.6), which the sign-off runs, and ``make stop-sweep``, which
+sweeps every cycle of each window outside sign-off. Rows S-2 and S-3 concern
+the ECO of release 1.2 on the routed release 1.1 database, and their
+checks ran at its release commit, ``00562e6`` (``runs/release_1_2.rst``).
 
 =====  ============================================  ========  =============================================  ==============================================
 ID     Failing case                                  Severity  Fix                                            Covered by
 =====  ============================================  ========  =============================================  ==============================================
 S-1    A stop inside a stack bytecode's expansion,   High      A started stack bytecode is one unit: FD       ``stop_java`` run (stops at every step of
        resumed, runs the bytecode again:                       issues its remaining pass micro-ops before     each stack bytecode in case ``stop_java``),
-       ``dup_x1`` stopped after step 2 ends with               the stop takes effect (section 5.3.1).         ``make eco-stop-sweep``
+       ``dup_x1`` stopped after step 2 ends with               the stop takes effect (section 5.3.1).         ``make stop-sweep``
        ``JSP`` one too high.
 S-2    An ECO base taken from another commit         High      The release 1.1 RTL, testbench, model,         CI (``make eco-bench`` applies the patches to
        cannot be rebuilt from a checkout without               constraints and flow stay in the checkout;     a clean checkout and runs the testbench on
@@ -188,7 +189,7 @@ S-3    A chip laid out again cannot pass             High      The ECO is two sc
                                                                cell locked. A target that three attempts
                                                                miss is listed open.
 S-4    A trap lookup abandoned by a stop has         High      A raised trap completes its entry, and the     ``stop_java`` run (a stop at each cycle of the
-       already loaded ``TRAP_PC``, ``TRAP_BYTES``,             stop point is the handler's first              trap path), ``make eco-stop-sweep``
+       already loaded ``TRAP_PC``, ``TRAP_BYTES``,             stop point is the handler's first              trap path), ``make stop-sweep``
        ``TRAP_NEXT_PC`` and ``CNT_TRAPS``.                     instruction, in native mode.
 S-5    A resume or a second ring stop is assumed     Medium    The ring's frame spacing keeps the next        Section 5.3.5 (derivation and margin),
        to reach the core while a stop drains.                  access out for at least 3,340 ns, against      ``stop_native`` and ``stop_java`` runs (the
@@ -235,7 +236,14 @@ spare cells, so its changed sections are reviewed as the plan was
 sections 2.3, 2.4, 5.1 and 5.7 and ``doc/integration.rst`` section 9). The
 rows C-1 to C-5 were found in the statement of the change and are avoided
 by its design. The reset cases are those of the identification register run
-(specification, section 18.6).
+(specification, section 18.6). Release 1.3 was an ECO on the routed release
+1.2 database, and the parts of the plan that served that ECO alone (the
+patched copy, the islands in free sites of the routed layout, the spares'
+clocks on tree leaves, the frozen table and its targets) now stand in
+``runs/release_1_3.rst``, section 11. Rows C-2, C-3, C-5, C-12, C-13 and
+C-17 concern them, and their checks ran at the release commit, ``22c16a5``.
+Section 6 gives how the source that follows lays out the spares from the
+RTL.
 
 =====  ============================================  ========  =============================================  ==============================================
 ID     Failing case                                  Severity  Fix                                            Covered by
@@ -337,11 +345,61 @@ C-16   Nothing said what follows metal revision      Low       The metal revisio
        metal-revision bit as a constant that the               identification tie cells serve ``CHIP_ID``
        next revision needs.                                    alone (interface, section 5.7, integration
                                                                notes, sections 9.3 and 9.5).
-C-17   The target for cells added was given only as  Low       Section 14.5.8 of the specification gives      ECO targets of ``signoff/jfe_chip_r13.toml``
-       a formula and the target for cells moved not            1,400 cells added (1,287 spare and tie cells,  in the sign-off (cells added and cells moved)
-       at all, and section 2.4 of the interface                86 identification cells, at most 27 repair
-       described when each ``alive`` rises in two              cells) and 16 cells moved. Section 2.4 of the
-       ways.                                                   interface states once when each side raises
-                                                               ``alive``.
+C-17   The target for cells added was given only as  Low       The ECO's plan gives 1,400 cells added (1,287  ECO targets of ``signoff/jfe_chip_r13.toml``
+       a formula and the target for cells moved not            spare and tie cells, 86 identification cells,  in the sign-off (cells added and cells moved)
+       at all, and section 2.4 of the interface                at most 27 repair cells) and 16 cells moved
+       described when each ``alive`` rises in two              (``runs/release_1_3.rst``, section 11.3).
+       ways.                                                   Section 2.4 of the interface states once when
+                                                               each side raises ``alive``.
 =====  ============================================  ========  =============================================  ==============================================
 
+6 Release 2.0 source review
+===========================
+
+The source of release 2.0 folds releases 1.2 and 1.3 into the RTL, the
+model and the testbench, places the spares and the identification cells by
+the flow from the RTL, completes the testbench before it is held fixed for
+the power work, and gets a baseline layout from the RTL. The statement of
+that change was reviewed as the plan was, from the requirements and the
+statement alone, and the rows below were found in it. Each is avoided by
+the design, and the baseline sign-off run and the testbench runs named in
+the last column cover it.
+
+=====  ============================================  ========  =============================================  ==============================================
+ID     Failing case                                  Severity  Fix                                            Covered by
+=====  ============================================  ========  =============================================  ==============================================
+B-1    The mutant bar of 26 of 30 was met only with  High      The bars of 26 of 30 and 14 of 20 are met by   Mutants of the main testbench alone, on the
+       the stop testbench counted, which a release             the main testbench's runs alone before the     default draw and on two further ``--seed``
+       run leaves out. The power work rewrites                 testbench is held fixed. Each survivor that a  draws, before ``tb/`` and ``tests/cases/``
+       every register bank's enable, so its                    test at the pins can catch gets its test, and  are held fixed
+       mutants are drawn again while no test can               the others are listed with the reason
+       be added.                                               (specification, section 18.4).
+B-2    Spare flip-flops clocked from the core clock  High      Each spare flip-flop's clock pin goes onto     Baseline sign-off run (fanout, slew,
+       multiplexer's net lose their tree, because              the group root of its island's region, after   capacitance and constraint checks), and the
+       the clock tree stage takes every buffer off             the group assignment and before the clock      spare-cell check on the layout from RTL
+       that net and leaves the multiplexer driving             tree is built, so that the tree balances it
+       one load for each island across the core. A             with its neighbours. No spare clock is tied
+       tied clock instead leaves an unclocked                  (specification, section 14.5.5).
+       register.
+B-3    ``chip_id`` folded into ``design.json``       Medium    ``chip_id`` stays an extra run of ``jfe_tb``   ``design`` and ``bench`` checks of the
+       gives ``jfe_tb`` thirteen runs, one more                in the sign-off configuration, and the         sign-off, and the measured time of each
+       than a bench may have, and the time of the              specification says which run carries each      bench's runs
+       stop runs was not measured after                        test (section 18.6). The time of each
+       ``stop_traps`` and the register-file                    bench's runs is measured against the 40 s
+       compares were added.                                    that all runs may take together.
+B-4    The reference model is not cycle-exact, so    Medium    Stop cases whose programs leave the memory     The stop sweep's trace (``make stop-sweep``)
+       it cannot show why a stop at a trap-path                stage idle around each trap. Where a pair of   and the new stop cases
+       cycle is never reached through a trap case.             trap cycle and trap case stays unreached, the
+                                                               reason comes from the RTL, by a trace of the
+                                                               stop sweep that gives the cycle at which the
+                                                               stop write reaches the memory stage beside
+                                                               the trap cycle.
+B-5    The baseline layout fails the ``record``      Medium    The baseline runs with ``--record`` and        Baseline sign-off run with ``--record``, and
+       check without ``--record``, because power               commits the ``jfe_chip`` rows of               the README's release table
+       and cell area move by more than 2% from                 ``runs/signoff.csv``. A release is defined by
+       release 1.1's figures, and with                         its row in the README's release table, not by
+       ``--record`` it would be a release by the               a commit that carries a record, and the
+       README's definition of a release as the                 baseline has no row there.
+       commit that carries the record of its own
+       layout.
+=====  ============================================  ========  =============================================  ==============================================

@@ -21,7 +21,7 @@ These notes serve the engineer who places the die in a package and on a
 board and brings it up. The behaviour of every pin and register is specified
 in ``doc/interface.rst``, and the design, floorplan, clocking and budgets in
 ``doc/plan.rst``. The state of sign-off and every measured figure are kept
-in the README (sections Status and Targets and results), in ``runs/`` and in
+in the README (sections Releases and Targets and results), in ``runs/`` and in
 ``signoff/pending``, and are not repeated here.
 
 2 Pads and package
@@ -320,8 +320,8 @@ high during the first bit. A start-up follows the steps below.
    READ (command 0x02). A READ response starts within 8 ring cycles of the
    request's last bit. Status bit 0 (``ok``) shows that the access was done.
 5. Read ``CHIP_ID`` (0xF000_004C). With ``ok`` set its bits 31:16 read the
-   part number 0x4A46 on release 1.3 and later (0x4A46_0400 on release
-   2.0, 0x4A46_0300 on release 1.3), and the word reads 0 on releases 1.1 and 1.2. A READ with
+   part number 0x4A46 on release 1.3 and later, and the whole word reads
+   0x4A46_0400 on release 2.0 and 0 on releases 1.1 and 1.2. A READ with
    ``dropped`` set reads 0 too and says nothing about the release, so it is
    repeated once ``core_ready`` is 1 (``doc/interface.rst``, section 5.7).
 
@@ -366,12 +366,10 @@ and ``ebreak``.
 6.4 Stopping and resuming the core
 ----------------------------------
 
-This section describes releases 1.2 and 1.3 (README, Status), which stop
-and resume alike; ``make handoff`` writes the views of release 1.3. A
-release 1.1 chip stops as the last paragraph of this section says. A host
-tells the releases apart by ``CHIP_ID`` (section 5.7 of
-``doc/interface.rst``). A stop over the ring is precise.
-The core finishes every instruction and
+The chip stops and resumes as releases 1.2 and 1.3 do. A release 1.1 chip
+stops as the last paragraph of this section says, and a host tells the
+releases apart by ``CHIP_ID`` (``doc/interface.rst``, section 5.7). A stop
+over the ring is precise. The core finishes every instruction and
 every bytecode before the stop point and nothing after it, so a stopped
 applet or native program can be resumed where it stopped. A stop and resume
 follow the steps below.
@@ -511,16 +509,12 @@ constraints hold ``scan_en`` constant in each mode.
 8.1 Views
 ---------
 
-``make handoff`` writes the views of release 1.3 in the following table
-into ``build/r13/handoff``, every one from the routed layout that release
-1.3's sign-off reads (``build/r13/flow``, its ``5_3_eco.def`` and its GDS).
-``make handoff-release-1.2`` writes those of release 1.2 into
-``build/eco/handoff`` from ``build/eco/flow``, and ``make
-handoff-release-1.1`` those of release 1.1 into ``build/handoff`` from
-``build/flow``. Each builds its layout first if it is missing or out of
-date. The views are build products and are not kept in the repository. The
-paths below name the release 1.1 folder; those of release 1.2 lie under
-``build/eco/`` and those of release 1.3 under ``build/r13/``.
+``make handoff`` writes the views in the following table into
+``build/handoff``, every one from the routed layout that the sign-off reads
+(``build/flow``, its ``5_3_eco.def`` and its GDS), and builds the layout
+first if it is missing or out of date. The views are build products and are
+not kept in the repository. The views of an earlier release are made at
+its release commit, whose record gives them.
 
 ==================================  ======================================  ======================================
 File                                Content                                 How it is made
@@ -546,10 +540,10 @@ File                                Content                                 How 
                                     stagger, strobes and test protocol
 ``scan_chains.txt``                 Every chain element in shift order      Copy of the stitch step's listing
 ``readback.txt``                    Read-back summary, one block a view     ``scripts/handoff_check.py``
-``spare_map.csv``                   Spare cells, one row a cell (release    Copy of the layout stage's
-                                    1.3, section 9.4)                       ``reports/spare_map.csv``
-``chip_id_ties.csv``                Tie cells of ``CHIP_ID``, one row a     Copy of the layout stage's
-                                    cell (release 1.3, section 9.5)         ``reports/chip_id_ties.csv``
+``spare_map.csv``                   Spare cells, one row a cell (section    Copy of the flow's
+                                    9.4)                                    ``reports/spare_map.csv``
+``chip_id_ties.csv``                Tie cells of ``CHIP_ID``, one row a     Copy of the flow's
+                                    cell (section 9.5)                      ``reports/chip_id_ties.csv``
 ==================================  ======================================  ======================================
 
 The scan description is written from the stitch step's listing, the
@@ -594,8 +588,8 @@ Scan description          Parsed as TOML and cross-checked against the netlist. 
                           the scan inputs from its last flip-flop back to its scan-in pad,
                           with the described length, first flip-flop, lockup latch and
                           order, and forward from its last flip-flop to its scan-out pad.
-Spare-cell map and tie    Release 1.3 only: each row held to the routed DEF and the netlist
-list                      (section 9.5).
+Spare-cell map and tie    Each row held to the routed DEF and the netlist (section 9.5).
+list
 ========================  ==================================================================
 
 The summary in ``build/handoff/readback.txt`` holds one block a view and can
@@ -613,8 +607,8 @@ judges timing, and its figures stand in the README and ``runs/``.
 copy of the views whose slow Liberty view is cut short, and another whose
 scan description names, as the last flip-flop of chain 0, an instance that
 the netlist lacks. It passes only if both reads fail with the expected
-message. For release 1.3 it also reads a spare-cell map with one cell moved
-and a tie list with one row left out, each of which must fail.
+message. It also reads a spare-cell map with one cell moved and a tie list
+with one row left out, each of which must fail.
 
 8.3 What the views leave out
 ----------------------------
@@ -626,24 +620,19 @@ The views carry the layout and its timing with the limits below.
   are given by their SDC files. Timing exceptions with a ``-to`` or
   ``-through`` point cannot be carried into a timing model, so the views
   lack the 20 ns bound from ``rst_n`` to ``sram_dq``, and a view can be
-  tighter than the sign-off. The release 1.1 views also keep the checks of
-  the scan data pins, which the functional constraints cut with false paths
-  to the pins: the chain-7 scan-in path from ``sram_dq[7]`` through two
-  buffers to ``u_core.u_stack_cache.lv_offset[5]`` gives that pin a setup of
-  0.72 ns in the slow view, which reads -0.240 ns at the board. That is no
-  functional path. The views of release 1.2 disable the clock-to-SCD checks
-  of every scan flip-flop before the model is written
-  (``eco/handoff_liberty.tcl``), so the functional views keep only
-  functional arcs. In the release 1.2 slow view, ``sram_dq[7]`` reads
-  +1.272 ns at the board, through its pad to
-  ``u_core.u_xsram_ctrl.dq_in_q[7]``, against +1.324 ns in flat timing of
-  the same layout and parasitics; the data inputs read +1.18 to +1.27 ns,
-  and the worst pin of the view is the output ``sram_dq[0]`` at +0.493 ns
-  (``runs/release_1_2.rst``, section 6). The views of release 1.3, which
-  ``make handoff`` writes, are made in the same way: in the slow view
-  ``sram_dq[7]`` reads +1.284 ns at the board against +1.337 ns in flat
-  timing, and the worst pin is the output ``sram_dq[0]`` at +0.485 ns
-  (``runs/release_1_3.rst``, section 9).
+  tighter than the sign-off. The views also keep the checks of the scan
+  data pins, which the functional constraints cut with false paths to the
+  pins, because a timing model cannot carry an exception to an internal
+  pin. In release 1.1's slow view the chain-7 scan-in path from
+  ``sram_dq[7]`` through two buffers to
+  ``u_core.u_stack_cache.lv_offset[5]`` gave that pin a setup of 0.72 ns,
+  which read -0.240 ns at the board (``runs/release_1_2.rst``, section 6).
+  That is no functional path. The views of releases 1.2 and 1.3 were
+  written with the clock-to-SCD checks of every scan flip-flop disabled
+  (``eco/handoff_liberty.tcl``, which the ECO stage's views still use), and
+  read +1.284 ns on ``sram_dq[7]`` in release 1.3 against +1.337 ns in flat
+  timing (``runs/release_1_3.rst``, section 9). The flow's own view step
+  (``flow/handoff.tcl``) keeps those checks.
 - The timing views' voltage map gives IOVDD the core voltage of the corner,
   not the I/O supply.
 - The board's driving cells are left out of the constraints that the timing
@@ -671,7 +660,7 @@ The views carry the layout and its timing with the limits below.
 9 Metal-only changes
 ====================
 
-Release 1.3 carries spare cells and a metal-programmable revision, so that a
+The chip carries spare cells and a metal-programmable revision, so that a
 later fix can be made on its base layers in metal and vias alone. The
 spare-cell plan is section 14.5 of the specification (``doc/plan.rst``), and
 the identification register its section 6.1. A metal-only change adds,
@@ -691,10 +680,10 @@ Layers                                       In a metal-only change
 Metal1 to Metal5, TopMetal1, TopMetal2       May change. Signals stay on Metal1 to Metal5,
                                              and Metal1 keeps the cells' own shapes.
 Via1 to Via4, TopVia1, TopVia2               May change
-Activ, GatPoly, NWell, the implants (pSD,    Stay as in release 1.3, with the contacts of
-nSD), Cont                                   every cell
-Fill on Activ and GatPoly                    Stays as in release 1.3. Only the metal fill
-                                             is made again.
+Activ, GatPoly, NWell, the implants (pSD,    Stay as in the released base layers, with
+nSD), Cont                                   the contacts of every cell
+Fill on Activ and GatPoly                    Stays as in the released base layers. Only
+                                             the metal fill is made again.
 ===========================================  ==============================================
 
 A new wire to a spare gate's input that breaks the antenna rule is mended by
@@ -717,9 +706,9 @@ a change after that needs new base layers (``doc/interface.rst``, section
    to the output of ``u_core.u_memory_stage.u_chip_id.g_metal[I].u_tie_high``.
    A bit that goes from 1 to 0 moves the other way. The two cells stand side
    by side, so the new wire is a few micrometres on Metal1 or Metal2.
-3. Raise ``METAL_REV`` of ``jfe_chip_id`` in a patch of the change's own,
-   with the value in the reference model and the testbench, so that
-   equivalence and the identification register run hold the new value.
+3. Raise ``METAL_REV`` of ``jfe_chip_id`` in the change's RTL, with the
+   value in the reference model and the testbench, so that equivalence and
+   the identification register run hold the new value.
 4. Route the touched nets incrementally, extract, time every mode, prove
    equivalence, run DRC, LVS and the antenna check, and make the metal fill
    and the GDS again.
@@ -728,8 +717,9 @@ a change after that needs new base layers (``doc/interface.rst``, section
 ------------
 
 A fix of the logic takes spare gates and spare flip-flops with the steps
-below. The fix itself is made as a patch of the RTL and a change of the
-routed netlist, as release 1.3 was made on release 1.2.
+below. The fix itself is made as a change of the RTL and a change of the
+routed netlist, which the ECO stage of ``eco/`` lays onto a copy of the
+routed database of the release.
 
 1. Take each cell from the island nearest the cells that it connects to,
    from the spare-cell map (section 9.4). Every function cell has a spare of
@@ -745,10 +735,11 @@ routed netlist, as release 1.3 was made on release 1.2.
    Inputs that the fix does not use stay on the tie net. A constant that the
    fix needs comes from an island's tie cell, never from the idle tie cell
    of a ``CHIP_ID`` metal-revision bit.
-3. A spare flip-flop keeps its clock pin on its leaf of the core clock
-   tree. Move RESET_B from ``spare_K_high`` to a buffer of the core reset
-   tree with fewer than 8 loads if the register must be reset. SCD and SCE
-   stay tied, and the flip-flop stays out of the chains. A spare flip-flop
+3. A spare flip-flop keeps its clock pin on the leaf of its group's clock
+   tree that the clock tree gave it. Move RESET_B from ``spare_K_high`` to
+   a buffer of the core reset tree with fewer than 8 loads if the register
+   must be reset. SCD and SCE stay tied, and the flip-flop stays out of the
+   chains. A spare flip-flop
    therefore serves only the core clock domain. A fix of the ring node's
    logic takes spare gates only, and a new register in the ring domain
    needs new base layers.
@@ -756,8 +747,8 @@ routed netlist, as release 1.3 was made on release 1.2.
    them with the hand-off's extraction and time every mode at the slow and
    fast corners, setup and hold. Judge the fix on this routed result, not
    on the layout tool's own extraction, which read release 1.2's worst paths
-   up to 0.3 ns off.
-5. Prove the edited netlist equal to the patched RTL, and run DRC, LVS, the
+   about 0.3 ns off (``runs/eco_stop_resume.rst``, section 4.1).
+5. Prove the edited netlist equal to the changed RTL, and run DRC, LVS, the
    antenna check, IR drop and the project's own checks. The spare-cell check
    holds the spares that the fix uses apart, by the names in the exceptions
    of the frozen table (step 6). It lists the function cells left without a
@@ -774,9 +765,9 @@ routed netlist, as release 1.3 was made on release 1.2.
 ------------------
 
 The hand-off carries the spare-cell map, a CSV file with one row for each
-cell of each island, the tie cells included. The layout stage writes it from
-the release 1.3 layout as ``build/r13/flow/reports/spare_map.csv``, and
-``make handoff`` copies it into the hand-off folder with the other views.
+cell of each island, the tie cells included. The flow writes it from the
+routed layout as ``build/flow/reports/spare_map.csv``, and ``make handoff``
+copies it into the hand-off folder with the other views.
 Its columns are given in the following table.
 
 ==========  ==================================================================
@@ -791,8 +782,8 @@ Column      Content
 ``y``       As ``x``
 ==========  ==================================================================
 
-The release 1.3 layout has 143 islands, so the map has 1,287 rows below
-its header (``doc/plan.rst``, section 14.5.3).
+The map has nine rows for each island below its header. The record of the
+layout gives the number of islands (``doc/plan.rst``, section 14.5.3).
 
 9.5 Identification register cells
 ---------------------------------
@@ -807,17 +798,18 @@ Instance                           Kit cell            Bits
 ``g_fixed[I].g_high.u_tie``        ``sg13g2_tiehi``    ``I`` = 0, 1, 9, 10, 14, 17, 19 and 22, so bits
                                                        8, 9, 17, 18, 22, 25, 27 and 30
 ``g_fixed[I].g_low.u_tie``         ``sg13g2_tielo``    The other 16 bits from 8 to 31
-``g_metal[I].u_tie_high``          ``sg13g2_tiehi``    Bit ``I`` from 0 to 7 when it is 1. In
-                                                       release 1.3 the cell stands with no load.
-``g_metal[I].u_tie_low``           ``sg13g2_tielo``    Bit ``I`` from 0 to 7 when it is 0, all in
-                                                       release 1.3
+``g_metal[I].u_tie_high``          ``sg13g2_tiehi``    Bit ``I`` from 0 to 7 when it is 1. At
+                                                       metal revision 0x00 the cell is unconnected.
+``g_metal[I].u_tie_low``           ``sg13g2_tielo``    Bit ``I`` from 0 to 7 when it is 0, all at
+                                                       metal revision 0x00
 =================================  ==================  =============================================
 
-In the release 1.3 layout the 40 tie cells stand beside the flip-flops of
-the write-back result register in the memory stage, each beside the
-flip-flop of its bit, and the two cells of each metal-revision bit abut.
-``chip_id_ties.csv`` in the hand-off gives each cell's centre, in um as in
-the spare-cell map, and the net that it drives.
+After global placement the flow moves the two cells of each metal-revision
+bit side by side in one row, the tie-high cell first, into the free sites
+nearest the placed tie-low cell, and fixes them there, so that the two
+abut. ``chip_id_ties.csv`` in the hand-off lists every one of the 40 cells,
+the eight unconnected tie-high cells included, with each cell's centre, in
+um as in the spare-cell map, and the net that it drives.
 
 ``make handoff`` reads both tables back (``scripts/handoff_maps_check.py``).
 Each row must match the routed DEF (kit cell, and the centre from the
@@ -838,8 +830,8 @@ run. The items that concern integration are the following.
 
 - Top layer. The sign-off's routing check counts each port's bond pad on
   TopMetal2 as a signal above Metal5. No signal wire runs above Metal5.
-- Mutants. Four mutants survive the testbench, within the limit. None
-  changes anything seen at the pins (``doc/plan.rst``, section 18.4).
+- Mutants. Four mutants survived release 1.3's draw, within the limit
+  only with the stop testbench counted (``doc/plan.rst``, section 18.4).
 
 The specification adds the following limitations.
 

@@ -573,7 +573,7 @@ Offset  Name                    Access  Reset        Function
 0x044   ``BIST_STATUS``         RO      0x0000_0000  BIST result
 0x048   ``STOP_PC``             RO      0x0000_0000  Stop point
 0x04C   ``CHIP_ID``             RO      none         Part number and revision,
-                                                     0x4A46_0400 in release 2.0 (0x4A46_0300 in release 1.3)
+                                                     0x4A46_0400 in release 2.0
 0x080   ``CNT_CYCLES``          RO      0x0000_0000  Core cycles while running
 0x084   ``CNT_UOPS``            RO      0x0000_0000  Micro-ops issued
 0x088   ``CNT_ISSUE_CYCLES``    RO      0x0000_0000  Java issue cycles

@@ -23,22 +23,39 @@ timing across a hierarchy of hardened blocks. Every pin and every
 software-visible register is specified in the interface specification
 (``doc/interface.rst``).
 
-This specification describes release 1.3. Release 1.2 makes every stop of
-the core precise and adds a resume over the ring (section 5.3). Field
-devices stop a running applet over the ring to reconfigure the device or
-read its state, and then continue it, which the imprecise stop of release
-1.1 does not allow. Release 1.1 differs only in the stop, as section 5.3.10
-states.
-
-Release 1.3 adds a chip identification register (section 6.1), because a
-host, a tester or a field device otherwise cannot tell the releases apart,
-though they differ at the ring. It also spreads spare gates and flip-flops
+This specification describes the source of release 2.0, which holds the
+function of release 1.3 and the identification of release 2.0's base
+layers. The function has a precise ring stop and a resume over the ring
+(section 5.3), so that field devices can stop a running applet to
+reconfigure the device or read its state and then continue it, and a chip
+identification register (section 6.1), so that a host, a tester or a field
+device can tell the releases apart. Spare gates and flip-flops are spread
 over the core (section 14.5), so that a fix found after the base layers are
-made can be made in metal and vias alone, and it brings the functional setup
-margin at the slow corner back from +0.024 ns to at least +0.10 ns. Release
-1.3 is an ECO on the routed release 1.2 layout, and its function differs
-from release 1.2 only in the identification register. No target, limit,
-margin, uncertainty or derate changes, and the outline stays.
+made can be made in metal and vias alone. The spares and the identification
+register's cells are placed by the flow from the RTL.
+
+A release is defined by its row in the README's release table, which gives
+its commit and the verdict of its sign-off, and its layout is rebuilt from
+that commit. The releases differ as the following table gives.
+
+=======  ============  =============================================  ==================================
+Release  Commit        Function against the one before                Layout
+=======  ============  =============================================  ==================================
+1.0      ``a3a3839``   First release                                  From RTL
+1.1      ``d21a547``   None. Timed with the kit's standard-cell       From RTL
+                       Liberty of revision 0.1.4
+1.2      ``00562e6``   Precise ring stop and resume                   Functional ECO on the routed
+                                                                      release 1.1 database
+1.3      ``22c16a5``   ``CHIP_ID`` (0x4A46_0300), spare cells and a   ECO on the routed release 1.2
+                       setup repair                                   database
+2.0      Not released  ``CHIP_ID`` reads 0x4A46_0400 (section 6.1)    From RTL, with the spares and the
+                                                                      identification cells placed by
+                                                                      the flow
+=======  ============  =============================================  ==================================
+
+Releases 1.1 and 1.2 read 0 at the offset of ``CHIP_ID`` (section 6.1),
+and release 1.1 also differs in the stop, as section 5.3.10 states. The
+outline is the same in every release.
 
 The RTL units are listed in the following table, one module per file under
 ``rtl/``.
@@ -63,7 +80,7 @@ Module                   Function
 ``jfe_memory_stage``     Load and store unit, address decode, control
                          registers, arbitration
 ``jfe_chip_id``          Identification word of ``CHIP_ID`` from kit tie
-                         cells (release 1.3)
+                         cells
 ``jfe_xsram_ctrl``       16-bit port to the external SRAM
 ``jfe_ring_node``        Ring receiver and transmitter (ring clock)
 ``jfe_ring_agent``       Ring accesses in the core clock domain
@@ -1171,14 +1188,8 @@ of FD against ``JSP`` - ``JLV`` - (``STACK_CACHE_DEPTH`` - 4), which FD forms
 from the stack cache's registers as it forms the window's own bounds, and
 its wait for the fill uses FD's existing fill request. It adds no flip-flop.
 
-Release 1.2 is made as a functional ECO on the routed layout of release 1.1.
-The RTL change is a patch in ``eco/``, and the 35 flip-flops are scan
-flip-flops stitched into the existing chains of 524 and 525 flip-flops. A
-chain may take at most 25 of them to keep every chain within 5% of the
-shortest (550 against 524). All 35 in the two chains of one shift group,
-18 and 17, give 543, 3.6% above the shortest. The layout stage shares them
-out over the chains whose group's clock leaves lie near them, and no chain
-takes more than 12 (536 against 524, 2.3%).
+The 35 flip-flops are scan flip-flops, and the flow stitches them into the
+chains of their regions with every other register (section 12.1).
 
 5.3.10 Release 1.1
 ~~~~~~~~~~~~~~~~~~
@@ -1284,13 +1295,14 @@ are specified in the interface specification (section 5.7). Releases 1.1
 and 1.2 read 0 at offset 0x04C. The register adds no flip-flop. Its word is
 one more case of the offset decode in the control-register read multiplexer
 of ``jfe_memory_stage``, on the path from the offset register to the load
-result register, which the release 1.3 timing stage times with the rest.
+result register, and is timed with the rest.
 
 Every bit comes from a kit tie cell in ``jfe_chip_id``, instance
 ``u_chip_id`` of the memory stage, so that neither synthesis nor layout
 folds the value into the logic that reads it, and so that a bit can be moved
-from one tie cell to another in metal. The cells are given in the following
-table, with ``I`` counting from 0.
+from one tie cell to another in metal. The cells are instantiated in the
+RTL, and a keep attribute on each carries it through synthesis. The cells
+are given in the following table, with ``I`` counting from 0.
 
 ==================  ==================================================  ===============================
 Bits                Instances                                           Cells in release 2.0
@@ -1305,13 +1317,17 @@ Total                                                                   40 cells
 
 The part number and the base-layer revision have one cell a bit, because
 they change only with the base layers. Each metal-revision bit has both a
-tie-high and a tie-low cell, placed side by side in one row. The bit's net
-is on one of them (the tie-low cell of every bit in release 2.0), and the
-other's output has no load. A metal-only change flips the bit by moving the
-net's loads from one output to the other, a short wire on Metal1 or Metal2
-with its vias (integration notes, section 9.2). The cells carry a keep
-attribute through synthesis, and the layout marks them and their nets
-``dont_touch``, so that no repair removes, resizes or buffers them. The
+tie-high and a tie-low cell. After global placement the flow moves the two
+side by side in one row, the tie-high cell first, into the free sites
+nearest the placed tie-low cell, and fixes them there. The bit's net is on
+one of them (the tie-low cell of every bit at metal revision 0x00), and the
+other stays unconnected, with no net on its output. The hand-off's tie list
+names every one of the 40 cells, the unconnected ones included (integration
+notes, section 9.5). A metal-only change flips the bit by moving the net's
+loads from one output to the other, a short wire on Metal1 or Metal2 with
+its vias (integration notes, section 9.2). The layout marks the cells and
+their nets ``dont_touch``, and every repair stage holds them as it holds the
+macros, so that no repair removes, resizes, moves or buffers them. The
 identification cells serve ``CHIP_ID`` alone. A logic fix never takes the
 idle tie cell of a metal-revision bit as a constant, because the next
 revision may need it, and takes its constants from an island's tie cells
@@ -1326,11 +1342,12 @@ identification register run compares in all 32 bits with the
 specification's value (section 18.6). The coverage and mutant results of
 ``jfe_chip_id`` are given below.
 
-No mutant was drawn in ``jfe_chip_id`` or in the new decode in the run of
-the release 1.3 patched copy (``make r13-function``). It caught 26 of 30
-mutants, one more proved equivalent, and 19 of 20 control mutants, with the
-four survivors in release 1.2 logic. Line coverage was 98.9% and branch
-coverage 98.3%, with no exclusion for ``jfe_chip_id``.
+In the coverage and mutant run of release 1.3's RTL, which differs from this
+RTL only in the base-layer revision, no mutant was drawn in ``jfe_chip_id``
+or in its decode (``runs/release_1_3.rst``, section 11.1). The draw caught
+26 of 30 mutants, one more proved equivalent, and 19 of 20 control mutants,
+with the four survivors in logic that release 1.2 already had. Line coverage
+was 98.9% and branch coverage 98.3%, with no exclusion for ``jfe_chip_id``.
 
 7 Configuration ring
 ====================
@@ -1514,7 +1531,8 @@ registers, so neither the chip nor the external SRAM drives the scan-in pads.
 
 Every register is a scan flip-flop in one of four shift groups, except the
 stagger select, which must not change during shift, and the spare
-flip-flops of section 14.5 (``spare_K_dff``), which stay out of every chain.
+flip-flops of section 14.5 (``spare_K_dff``), which scan insertion and the
+chain order leave out.
 A group is a region of the core holding a quarter of the flip-flops, with
 two chains and its own clock root. The groups are placed as in the
 following table.
@@ -1644,6 +1662,8 @@ The clock structure in ``jfe_clock_reset`` is as follows.
    delayed test clocks. Each output is the root of one shift group's tree.
    The RTL clocks every core register from group root 0, and the flow moves
    each flip-flop's clock pin to its region's root after global placement.
+   The spare flip-flops, which the flow adds, take the root of their
+   island's region in the same step (section 14.5.5).
 5. The ring clock multiplexer selects ``ring_clk``, or group root 0 in test
    mode, for every ring-domain register.
 
@@ -1662,8 +1682,9 @@ The core is sized from the macro area and the standard-cell area after scan,
 at 52% utilization over the core less the fuse keep-out. Utilization counts
 the standard cells of the routed design (clock tree and repair buffers
 included, fill and decap excluded) and the macros, and must come to 52% within
-one point. From release 1.3 on, the standard cells include the spare cells of
-section 14.5. The outline is fixed at RTL freeze from the measured routed area.
+one point. The standard cells include the spare cells of section 14.5 and
+the identification register's cells of section 6.1. The outline is fixed
+at RTL freeze from the measured routed area.
 The derivation is given in the following table.
 
 =================================  ============================================  ================
@@ -1771,20 +1792,21 @@ again where the path meets timing with margin.
 14.5 Spare cells
 ----------------
 
-Release 1.3 places islands of spare cells over the core, so that a logic
-fix found after the base layers are made can be wired in metal and vias
-alone (integration notes, section 9). The islands are added by the layout
-ECO and do not stand in the RTL. Their cells serve no function until a later
-change connects them, and no figure of the function includes them (section
-14.5.8).
+Islands of spare cells are spread over the core, so that a logic fix found
+after the base layers are made can be wired in metal and vias alone
+(integration notes, section 9). The islands do not stand in the RTL. The
+flow adds them as fixed cells ahead of global placement, on a grid that the
+floorplan script derives (section 14.5.3). Their cells serve no function
+until a later change connects them, and no figure of the function includes
+them (section 14.5.8).
 
 14.5.1 Cell mix
 ~~~~~~~~~~~~~~~
 
 The mix follows the design's own cells and the fixes that metal-only
 changes usually need. The most common cell types of the routed release 1.2
-netlist are given in the following table, with the spare that can take the
-place of each.
+netlist (``runs/release_1_2.rst``) are given in the following table, with
+the spare that can take the place of each.
 
 ===========  ==========  =====================================================
 Cell type    Cells       Spare
@@ -1808,8 +1830,8 @@ or a slow net repaired, and a signal delayed or held for a cycle. An
 inverter, a two-input NAND and NOR, an AND-OR-invert gate, a buffer and a
 flip-flop cover them. The gates have drive 1, like most of the logic they
 would stand beside. The buffer has drive 2, so that it can take over a load
-such as the 96 fF on the release ``buf_1`` at the end of release 1.2's worst
-path. The flip-flop is the design's scan flip-flop with reset, so that a
+such as the 96 fF that a ``buf_1`` drove at the end of release 1.2's worst
+path (``runs/release_1_2.rst``, section 5). The flip-flop is the design's scan flip-flop with reset, so that a
 register added by a fix has the reset, the clock-to-output time and the
 footprint of the others. Each island holds one cell of each type, because a
 fix takes a few cells in one place. A fix that needs two cells of one type
@@ -1904,74 +1926,70 @@ Cell that feeds the spare               Drive        Largest distance  Fix at 15
 ``sg13g2_o21ai_1``                      10.6 ns/pF   119 um            0.56 ns
 ======================================  ===========  ================  ==============
 
-The plan keeps 150 um as an accepted limitation. The utilization headroom
-allows at most 195 islands (section 14.5.3), and a distance of 115 um would
-need about 1.8 times the 143 islands of the release 1.3 layout. A fix fed
-by an ``a22oi_1`` or an ``o21ai_1`` from farther than its distance in the
-table therefore puts the spare buffer or inverter of the island nearest the
-feeding cell in front of the long wire, or takes its spare gate from an
-island nearer the feeding cell. Where neither serves, the fix needs a path
-with up to 0.56 ns of slack.
+The plan keeps 150 um as an accepted limitation. A distance of 115 um
+would need about 1.8 times as many islands. Release 1.3's 143 islands took
+17,903 um2, 0.60% of the core less keep-out, so 1.8 times as many would
+take about 1.08%, and with release 1.3's function cells at 52.19% the
+utilization would pass the 53.0% that section 14.1 allows
+(``runs/release_1_3.rst``, section 5). A fix fed by an ``a22oi_1`` or an
+``o21ai_1`` from farther than its distance in the table therefore puts the
+spare buffer or inverter of the island nearest the feeding cell in front of
+the long wire, or takes its spare gate from an island nearer the feeding
+cell. Where neither serves, the fix needs a path with up to 0.56 ns of
+slack.
 
 14.5.3 Islands and area
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The islands stand on a nominal square grid of 125 um pitch over the core
-rows, 14 points a side, centred on the core and 63.5 um and 64.5 um from
-its edges. No point inside the grid lies farther than 125 um from a grid
-point (half a pitch in x plus half a pitch in y), and no point of the core
-farther than 128 um, at its corners. At least 22 um of the 150 um therefore
-remain for placing an island in the free sites next to its grid point. A
-grid point on a macro, its 20 um halo or the fuse keep-out is dropped. The
-layout then adds an island beside every function cell that lies more than
-125 um from each island's point, which keeps 25 um of the 150 um for the
-spread of an island's own cells.
+The islands stand on a square grid of 125 um pitch over the core, 14 points
+a side, centred on the core and 63.5 um and 64.5 um from its edges. No
+point inside the grid lies farther than 125 um from a grid point (half a
+pitch in x plus half a pitch in y), and no point of the core farther than
+128 um, at its corners. The floorplan script derives the grid from the rows
+after it has placed the macros and cut the rows. It drops every point that
+has no room for an island next to it, which are the points on a macro, its
+20 um halo, the fuse keep-out or a pad-side channel. The pad-side channels
+are the rows within 40 um of each core edge, which hold the SRAM port's
+registers, their pad gates and the scan-out multiplexers (section 14.4).
+The script then samples the middle of every row every 10 um and adds
+islands one at a time wherever a sample lies farther than 125 um from every
+island, as in the 120 um channels between facing macros and the strips
+beside the halos and the keep-out. Function cells stand only in rows, so
+every function cell then lies within 125 um of an island's point wherever
+placement puts it. That keeps 25 um of the 150 um for the spread of an
+island's own cells and the spacing of the samples.
 
-The cells of an island stand in two neighbouring rows, in the free sites
-nearest its point. One row holds the flip-flop and two tie cells (20.6 um),
-and the other the five gates and the third tie cell (12.5 um). Every cell of
-an island therefore lies within about 11 um of the island's middle. Release
-cells keep their places. The free sites of the routed release 1.2 layout
-hold decap and fill cells, and every one taken out to make room is listed
-in the run record. The spare-cell check of the release 1.3 layout measures
-132.8 um as the largest distance from a function cell to its nearest spare
-of one type, for the flip-flop, below the 150 um.
+The cells of an island stand in two neighbouring rows at its point. One row
+holds the flip-flop and two tie cells (20.6 um), and the other the five
+gates and the third tie cell (12.5 um). Every cell of an island therefore
+lies within about 11 um of the island's middle. The islands are placed and
+fixed before global placement, which places the function's cells around
+them. The spare-cell check measures, on the routed layout, the largest
+distance from a function cell to its nearest spare of each type, and fails
+above 150 um (section 18.5).
 
-The count and area are given in the following table. The estimates were
-made from the macro outlines of the floorplan of section 14.3, and the
-release 1.3 layout gives the figures that stand.
+The count and area are given in the following table. The count follows
+from the grid and the floorplan, and the record of the layout gives it.
 
 ==========================================  =======================================  ==============
 Quantity                                    Arithmetic                               Value
 ==========================================  =======================================  ==============
 Grid points over the core                   14 x 14 (1,752.00 um / 125 um)           196
-Grid points kept, estimate                  196 less those on a macro, a halo or     about 130
-                                            the keep-out
-Islands added, estimate                     Mostly in the three 120 um channels      about 9
-                                            between facing macros, whose rows lie
-                                            between two halos
-Islands on the grid, measured               Release 1.3 layout                       121
-Islands added, measured                     Release 1.3 layout                       22
-Islands, measured                           121 + 22                                 143
+Grid points kept                            196 less those on a macro, a halo, the   Record of the
+                                            keep-out or a pad-side channel           layout
+Islands added                               Where a row sample lies farther than     Record of the
+                                            125 um from every island                 layout
+Island cells                                One of each of the six types and three   9
+                                            tie cells
 Island area                                 33.12 um of cells x 3.78 um              125.2 um2
-Spare cells, measured                       143 x 9                                  1,287
-Spare area, measured                        143 x 125.2 um2                          17,902.7 um2
-Identification register cells               40 tie cells (section 6.1), 290 um2,     830 um2
-                                            and 46 cells of its decode, select
-                                            and tap buffers and merge gates,
-                                            539 um2
-Headroom to 53.0%                           0.53 x 2,982,868 um2 - 1,555,622 um2     25,300 um2
-Largest count in the headroom               (25,300 - 830) um2 / 125.2 um2           195
-Left for the setup repair                   25,300 - 17,903 - 830 um2                6,570 um2
-Utilization before the setup repair         (1,555,622 + 17,903 + 830) um2 /         52.78%
-                                            2,982,868 um2
 ==========================================  =======================================  ==============
 
 The utilization of section 14.1 counts the spare cells, since they take
-rows, and must stay within 53.0% with the spares, the identification
-register and the setup repair together. More islands were added than
-estimated, because an island is added wherever a function cell lies more
-than 125 um from every island's point, not 150 um.
+rows, and must come to 52% within one point with them. The layout report
+gives it with and without the spares. For comparison, release 1.3 had 143
+islands, 121 on the grid and 22 added, whose 1,287 cells took 17,903 um2,
+0.60% of the core less keep-out (``runs/release_1_3.rst``, sections 5 and
+7).
 
 14.5.4 Tie-offs
 ~~~~~~~~~~~~~~~
@@ -1980,8 +1998,8 @@ Every spare input is tied, through the island's own tie cells, to the value
 that keeps the cell's output steady. The flip-flop's reset is inactive and
 its scan enable low. The inputs reach the supplies only through tie cells,
 as every constant input of the design does, and a later fix cuts one pin
-from its tie net in metal alone. The tie-offs are given in the following
-table.
+from its tie net in metal alone. The flip-flop's clock pin is not tied
+(section 14.5.5). The tie-offs are given in the following table.
 
 ======================  ============================  ===========  ===================  ======================
 Cell                    Inputs                        Tied to      Net                  Output
@@ -2005,22 +2023,38 @@ power-up until the first clock edge loads its tied D, and nothing reads it.
 14.5.5 Clock of the spare flip-flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock pin of each spare flip-flop is on the nearest leaf of the core
-clock's group trees that drives fewer than 8 loads, Liberty's fanout limit,
-with one spare flip-flop to a leaf.
-A tied clock was the first choice, since it adds no sink to the tree that
-release 1.3 keeps from release 1.2 and takes no clock power. It leaves every
-spare flip-flop an unclocked register, however, which the sign-off's
-constraint check reports as a fault of the timing setup. On a leaf the
-flip-flop is timed like any other register, and a later fix needs no clock
-wiring to use it. Each spare adds one sink and a short wire to a leaf that
-had room, and the frozen table excepts the spare flip-flops by name as new
-sinks of the clock tree. Its D, SCD and SCE stay tied low, so that Q goes
-to 0 at the first clock edge, and its reset stays inactive.
+The clock pin of each spare flip-flop is on the root of the shift group
+whose region holds its island (section 12.1). The flow connects it after
+it has assigned the function's flip-flops to their groups and before the
+clock tree is built, so that the tree takes the spare as one more sink of
+its group and balances it with its neighbours. The flip-flop is then timed
+like any other register, and a later fix needs no clock wiring to use it.
+In test mode the root carries the group's delayed test clock, and the
+spare, which is in no chain, shifts nothing. Its D, SCD and SCE stay tied
+low, so that Q goes to 0 at the first clock edge, and its reset stays
+inactive.
+
+Two other connections are ruled out, for the following reasons.
+
+- The core clock multiplexer's net, ahead of the group roots. Its own loads
+  are the four group multiplexers and the macro clock gate beside it, and
+  the clock tree stage takes every buffer off that net (``flow/cts.tcl``)
+  to keep the SRAM port's output paths (section 16.3). The multiplexer
+  alone would then drive one more load for every island, spread over the
+  whole core, far above Liberty's fanout limit of 8.
+- A tied clock. It adds no sink and takes no clock power, but it leaves
+  every spare flip-flop an unclocked register, which the sign-off's
+  constraint check reports as a fault of the timing setup.
+
+The clock pin of a spare flip-flop toggles in every cycle although the
+flip-flop holds. In release 1.3, whose 143 spare flip-flops stood on leaves
+of the core clock tree, they added 0.48 mW of sequential power and
+0.10 mW of clock power to the workload (``runs/release_1_3.rst``, section
+5).
 
 A later fix that uses a spare flip-flop must do the following.
 
-1. Keep CLK on its leaf.
+1. Keep CLK on the leaf of its group's tree that the clock tree gave it.
 2. Move RESET_B from ``spare_K_high`` to a buffer of the core reset tree
    with fewer than 8 loads, if the register must be reset.
 3. Leave SCD and SCE tied, so that the flip-flop stays out of the chains.
@@ -2029,7 +2063,7 @@ A later fix that uses a spare flip-flop must do the following.
    outside the chains.
 
 A spare flip-flop serves only a fix in the core clock domain, because it is
-clocked from a leaf of the core clock tree and takes its reset, when a fix
+clocked from a root of the core clock and takes its reset, when a fix
 needs one, from the core reset tree. A fix of the ring node's logic
 therefore takes spare gates only, and a new register in the ring domain
 needs new base layers.
@@ -2037,28 +2071,33 @@ needs new base layers.
 14.5.6 Scan
 ~~~~~~~~~~~
 
-No spare is in a scan chain. The eight chains, their groups and their
-lengths stay as in release 1.2 (524 to 536 flip-flops, 2.24% apart), and no
-lockup latch is added. A spare flip-flop in a chain would change the
-chains' lengths and their shift order, and the spare would have to be taken
-out again when a fix gives it a clock. The chain rule of section 12.1 and
-the layout report's chain check name the spare flip-flops apart by
-``spare_*_dff``, and the check still fails on any other scan flip-flop
-outside a chain.
+No spare is in a scan chain. Scan insertion and the chain order leave the
+spare flip-flops out, so that the eight chains hold the function's
+flip-flops alone and stay within 5% of each other in their four groups,
+with a lockup latch only where section 12.1 puts one. A spare flip-flop in
+a chain would change the chains' lengths and their shift order, and the
+spare would have to be taken out again when a fix uses it. The chain rule
+of section 12.1 and the layout report's chain check name the spare
+flip-flops apart by ``spare_*_dff``, and the check still fails on any other
+scan flip-flop outside a chain. The record of the layout gives the chains'
+lengths.
 
 14.5.7 Names and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every spare and tie instance of an island is named ``spare_K_TYPE`` and
 every tie net ``spare_K_low_a``, ``spare_K_low_b`` or ``spare_K_high``,
-where ``K`` is the island's number in the spare-cell map (integration
-notes, section 9.4). A later metal-only ECO's frozen table can therefore
-list them by ``spare_*``, and the spare-cell map gives each one's type and
-place. The layout stage places the islands as fixed and marks every spare
-instance and tie net ``dont_touch``, so that no later stage removes,
-resizes, moves, buffers or uses them. A repair connects no cell that it did
-not make, and only a change made by hand, as in the integration notes,
-takes a spare.
+where ``K`` is the island's number in the spare-cell map (integration notes,
+section 9.4). The flow places the islands as fixed cells and marks every
+spare instance and tie net ``dont_touch``, the spare flip-flops once the
+clock tree has taken them as sinks, because the tree builder takes no
+``dont_touch`` sink. Every repair, resizing, buffering and hold repair of
+the flow, at placement, at the clock tree and after routing, holds them as
+it holds the macros, so that none removes, resizes, moves, buffers or uses
+them. A repair connects no cell that it did not make, and only a metal-only
+change made by the steps of the integration notes takes a spare. The frozen
+table of such a change can therefore list the spares by ``spare_*``, and the
+spare-cell map gives each one's type and place.
 
 The spare-cell check of a later release holds the spares that its fix uses
 apart, by the names in the exceptions of its frozen table. Their inputs may
@@ -2069,29 +2108,13 @@ its nearest one, is listed and reported by the check, and does not fail it.
 14.5.8 Figures reported apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout report and the run record give the function's cell count and
-area without the spare cells, and the spare cells by type apart. No figure
-of the function includes them. Utilization counts them (section 14.5.3).
-The hold-buffer share of section 16.1 is taken of the function's cell
-area, so that the spares do not lower it. The frozen table of release 1.3
-excepts every ``spare_*`` instance by name as an added cell, with the spare
-plan as its reason.
-
-The release 1.3 configuration sets at most 1,400 cells added and 16 cells
-moved, above the 1,000 cells added and none moved of release 1.2. The
-cells added are given in the following table.
-
-==============================================  ============
-Cells added                                     Count
-==============================================  ============
-Spare and tie cells, 143 islands x 9            1,287
-Identification cells (section 14.5.3)           86
-Setup repair                                    27 at most
-Total                                           1,400
-==============================================  ============
-
-A release cell moves only when the setup repair gives it a larger size that
-needs the free sites beside it, and at most 16 do.
+The layout report and the record of the layout give the function's cell
+count and area without the spare cells, and the spare cells by type apart.
+No figure of the function includes them. Utilization is given with and
+without them (section 14.5.3). The hold-buffer share of section 16.1 is
+taken of the function's cell area, so that the spares do not lower it. The
+identification register's cells are cells of the function, since the RTL
+holds them.
 
 15 Power grid
 =============
@@ -2384,6 +2407,11 @@ Sign-off runs the testbench on the RTL, on the synthesized netlist and on the
 final netlist, and measures line and branch coverage over all runs against
 its limit of 90%, which the runs meet.
 
+The sign-off configuration adds two extra benches of the same chip: the
+stop testbench (``tb/jfe_stop_tb.sv``) with its five runs, and the
+``chip_id`` run of ``jfe_tb``, which would be a thirteenth run in
+``design.json``. Section 18.6 gives both.
+
 18.2 Depth runs
 ---------------
 
@@ -2452,12 +2480,25 @@ hold MEM at varying phases, instead of reproducing the trace.
 18.4 Mutants
 ------------
 
-Sign-off draws mutants from the RTL and requires the runs to catch them. In
-the last sign-off run (``signoff run signoff/jfe_chip.toml --only
-lock,design,bench,coverage,mutants -j 4``) the draw over all modules caught
-26 of 30 (one more was proved equivalent), which meets its limit of 26. The
-draw over control logic caught 19 of 20 against its limit of 14. No mutant is
-drawn inside ``jfe_clock_delay``, whose delays are its function.
+Sign-off draws mutants from the RTL and requires the runs to catch them,
+26 of 30 of the draw over all modules and 14 of 20 of the draw over control
+logic. No mutant is drawn inside ``jfe_clock_delay``, whose delays are its
+function. The results are given in the following table.
+
+=================================================  ============  =============
+Run                                                All modules   Control logic
+=================================================  ============  =============
+Release 1.0 sign-off (``runs/release_1_0.rst``)    26 of 30      19 of 20
+Release 1.2 RTL, main testbench alone              25 of 30      19 of 20
+(``runs/eco_stop_resume.rst``, section 2)
+Release 1.3 sign-off (``runs/release_1_3.rst``,    26 of 30      19 of 20
+section 5), stop testbench counted
+=================================================  ============  =============
+
+The sign-off counts the extra benches of its configuration for mutants and
+coverage, and the release 1.3 figure meets the bar of 26 only with the stop
+testbench counted. The survivors below were found in the draw before
+release 1.0.
 
 The two directed checks of section 18.1 catch two mutants that no case
 reaches. With the second stage of the ring agent's request synchronizer
@@ -2524,64 +2565,73 @@ The project's own scripts cover the following.
   netlist.
 - ``scripts/check_floorplan.py`` and ``scripts/layout_report.py``: the
   placed and routed layout against the floorplan, scan, hold-buffer and
-  routing-layer targets.
+  routing-layer targets. The chain check counts the spare flip-flops apart
+  and is seen to fail on a copy of the layout with one scan flip-flop that
+  is not a spare taken out of its chain, and with a spare put into one.
+- ``scripts/spare_check.py``: the spare cells of the routed layout. Every
+  function cell of the core has a spare of each of the six types within
+  150 um (section 14.5.2), every spare input is on its island's tie net, no
+  spare output drives a net, and no spare is in a chain. It is seen to fail
+  on the layout with one island taken out, naming the cells left without a
+  spare. A later release holds the spares of its fix apart (section
+  14.5.7).
+- ``scripts/handoff_maps_check.py``: the spare-cell map and the
+  identification register's tie list of the hand-off, read back against
+  the routed DEF and the hand-off netlist (integration notes, section 9.5).
+- The proof of the routed netlist against the RTL, with ``scan_en`` and
+  ``test_mode`` at 0, beside the sign-off's own, and seen to fail on a copy
+  of the netlist with one gate changed.
 - ``make model``: the protocol models of section 18.3.
 
-18.6 Release 1.3 runs
----------------------
+18.6 Stop and identification runs
+---------------------------------
 
-Release 1.3 adds the runs in the following table. Its testbench changes are
-patches of their own, applied after those of release 1.2 to the patched
-copy, and release 1.2's configuration keeps running its own patches. Their
-results are given in the release 1.3 run record.
+The precise stop and resume of section 5.3 and the identification register
+of section 6.1 are tested by the runs in the following table. The stop
+testbench (``tb/jfe_stop_tb.sv``) drives the chip's pins as the main
+testbench does, stops a case over the ring at a chosen core cycle, resumes
+it and compares the end state with the run without a stop and with the
+reference model. The sign-off runs it as an extra bench beside the main
+testbench, and runs ``chip_id`` as an extra bench of ``jfe_tb``, because
+``design.json`` already holds the twelve runs that a bench may have.
 
 ==================================  ==========================================================
 Run                                 Content
 ==================================  ==========================================================
-Identification register run         Testbench run ``chip_id`` of ``jfe_tb``. ``CHIP_ID`` is
-                                    read over the ring and by native loads and compared with
-                                    0x4A46_0400 and with the reference model, and written
-                                    over the ring and by native stores, with the cases
-                                    listed below the table.
-Stop testbench, trap path           The ``stop_traps`` run stops seven traps (``imul``,
-                                    ``iastore``, ``iaload``, both ``checkcast`` cases and
-                                    ``return`` of ``stop_java``, ``invokestatic`` of
-                                    ``stop_native``) at every core cycle from the last stop
-                                    at the trapping bytecode to the first stop behind the
-                                    handler's first instruction, and requires the outcome of
-                                    section 5.2 at each. The stop write reaches all of trap
-                                    cycles 2 to 5 for the two ``checkcast`` cases. For the
-                                    other five it reaches cycle 1 and two of cycles 2 to 5,
-                                    since older work in MEM moves the write's arrival by
-                                    more than a cycle, and the pins do not show which two.
-                                    Every stop testbench run compares the register file
-                                    entry by entry with the run without a stop and with the
-                                    reference model, as memory, Java state and external SRAM
-                                    traffic already are.
-Coverage and mutants                On the release 1.3 patched copy, in ``make signoff`` and
-                                    in CI, where they take the place of those of the frozen
-                                    ``jfe_chip`` configuration, so that a survivor in the new
-                                    decode shows in CI. The results for ``jfe_chip_id`` are
-                                    given in section 6.1.
-Spare-cell check                    The project's own check of the routed release 1.3 layout,
-                                    run by ``make signoff``. Every function cell of the core
-                                    has a spare of each of the six types within 150 um
-                                    (section 14.5.2), every spare input is on its island's
-                                    tie net, no spare output drives a net, and no spare is in
-                                    a chain. It is seen to fail on a copy of the layout with
-                                    one island taken out, naming the cells left without a
-                                    spare. A later release holds the spares of its fix apart
-                                    (section 14.5.7).
-Layout report, chains               The chain check of section 12.1 on the release 1.3
-                                    layout, with the spare flip-flops counted apart, and seen
-                                    to fail on a copy with one scan flip-flop that is not a
-                                    spare taken out of its chain.
-Rebuild of releases 1.1 and 1.2     The release run rebuilds both from the same checkout and
-                                    compares the SHA-256 of their routed DEFs with their run
-                                    records. Release 1.2's build applies its own three
-                                    patches alone, and the release 1.3 patches stand in a
-                                    folder of their own.
+``stop_java``, ``stop_native``      Ring stops over the Java and native stop cases at cycles
+                                    spread over each run, every fourth cycle of the first
+                                    round's stack bytecodes, Java state written while
+                                    stopped, and stops next to the program's own stops. The
+                                    memory contents, Java state and external SRAM traffic
+                                    are compared with the run without a stop and with the
+                                    reference model.
+``stop_traps``                      Stops seven traps (``imul``, ``iastore``, ``iaload``,
+                                    both ``checkcast`` cases and ``return`` of
+                                    ``stop_java``, ``invokestatic`` of ``stop_native``) at
+                                    every core cycle from the last stop at the trapping
+                                    bytecode to the first stop behind the handler's first
+                                    instruction, and requires the outcome of section 5.2 at
+                                    each. The stop write reaches all of trap cycles 2 to 5
+                                    for the two ``checkcast`` cases. For the other five it
+                                    reaches cycle 1 and two of cycles 2 to 5, since older
+                                    work in MEM moves the write's arrival by more than a
+                                    cycle, and the pins do not show which two.
+``stop_random``                     Several stops a run at random cycles of the workload
+``stop_resets``                     Core and ring resets during the drain, and BIST while
+                                    stopped
+``chip_id`` of ``jfe_tb``           ``CHIP_ID`` read over the ring and by native loads and
+                                    compared with 0x4A46_0400 and with the reference model,
+                                    and written over the ring and by native stores, with
+                                    the cases listed below the table
 ==================================  ==========================================================
+
+Every stop run compares the register file entry by entry with the run
+without a stop and with the reference model, as it does the memory, the
+Java state and the external SRAM traffic. ``make stop-sweep``
+(``scripts/stop_sweep.py``) runs the stop testbench outside sign-off over
+windows of cycles, and stops the two stop cases once at every cycle of
+their runs, with random stops over eleven further cases and resets during
+the drain.
 
 The identification register run covers the following cases.
 

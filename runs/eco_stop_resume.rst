@@ -22,6 +22,15 @@ three attempts. A fourth, a timing repair stage on the routed functional
 layout (section 4.1), meets it: +0.024 ns at the sign-off. The release run
 of both configurations is recorded in ``runs/release_1_2.rst``.
 
+The patches, ``eco/hooks.py``, the patched-copy rules and
+``signoff/jfe_chip_eco.toml`` named here stand at the release commit
+``00562e6``. Later commits hold the patched function in ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` themselves. ``make eco-stop-sweep`` of this
+record is ``make stop-sweep`` there, run on that source, and
+``eco/eco_layout.tcl``, ``eco/eco_timing.tcl`` and
+``eco/eco_parasitics.tcl`` stay as the general stages of a metal-only
+change.
+
 2 Function of the patched copy
 ==============================
 

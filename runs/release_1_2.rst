@@ -98,6 +98,13 @@ applies to a copy under ``build/eco/src``. The stop-and-resume tests, the
 netlist patch and the functional layout stage are recorded in
 ``runs/eco_stop_resume.rst``.
 
+The ECO's files (the patches, ``eco/hooks.py``, the patched-copy and
+netlist-edit rules, ``signoff/jfe_chip_eco.toml`` and its frozen table)
+stand at the release commit, whose make rebuilds this layout. Later
+commits hold release 1.2's function in ``rtl/``, ``tb/``, ``model/`` and
+``tests/`` themselves, and ``make stop-sweep`` runs the stop sweep of
+``make eco-stop-sweep`` on that source.
+
 3 The ECO
 =========
 
@@ -158,6 +165,14 @@ Router DRC, antennas                        0, 0 after each stage
 Goals of ``jfe_chip_eco.toml``              cells added at most 1,000,
                                             cells moved 0: met
 ==========================================  ============================
+
+The 35 new flip-flops are scan flip-flops stitched into the existing
+chains of 524 and 525 flip-flops. A chain may take at most 25 of them to
+keep every chain within 5% of the shortest (550 against 524). All 35 in the
+two chains of one shift group, 18 and 17, would give 543, 3.6% above the
+shortest. The functional stage therefore shares them out over the chains
+whose group's clock leaves lie near them, and no chain takes more than 12
+(536 against 524, 2.3%).
 
 The functional stage missed setup at slow by 0.136 ns on four endpoints
 after three attempts (``runs/eco_stop_resume.rst``, section 4). The timing

@@ -599,3 +599,142 @@ and ``-digits 3``, and for flat timing the first nine lines of
   touches no protocol state of the stack cache) and ``make eco-stop-sweep``
   (release 1.2's patches are unchanged since its run).
 
+
+
+11 Plan of the ECO
+==================
+
+The specification, the integration notes and the README of the release
+commit gave the plan of the ECO that this record measures. The source that
+followed holds release 1.3's function in ``rtl/``, ``tb/``, ``model/`` and
+``tests/`` and places the spares and the identification cells by the flow
+from the RTL, so the parts of that plan that belong to the ECO on the
+routed release 1.2 database stand here.
+
+The patches ``eco/release_1_3/0004`` to ``0007``, the layout stage
+``eco/release_1_3/eco13_layout.tcl``, the frozen-table generator
+``eco/release_1_3/frozen_table13.py``, ``eco/hooks.py`` and the
+configuration ``signoff/jfe_chip_r13.toml`` stand at the release commit,
+``22c16a5``. Later commits rebuild this layout with ``make
+release-rebuild RELEASE_COMMIT=22c16a5``, which makes a worktree of the
+release commit under ``build/`` and runs that commit's own make. The
+worktree has no locked limits beside it, so no sign-off runs there, and
+this record's sign-off stands.
+
+11.1 Patches and checks of the patched copy
+-------------------------------------------
+
+The release 1.3 testbench changes were patches of their own, applied after
+those of release 1.2 to the patched copy under ``build/r13/src``, and
+release 1.2's configuration kept running its own three patches alone. The
+release 1.3 patches stood in a folder of their own, which release 1.2's
+patch wildcard does not reach. Coverage and mutants ran on the release 1.3
+patched copy, in ``make signoff`` and in CI, in place of those of the
+frozen ``jfe_chip`` configuration, so that a survivor in the new decode
+would show in CI. In the ``make r13-function`` run of the patched copy no
+mutant was drawn in ``jfe_chip_id`` or in the new decode. The draw caught
+26 of 30 mutants, one more proved equivalent, and 19 of 20 control
+mutants, with the four survivors in release 1.2 logic. Line coverage was
+98.9% and branch coverage 98.3%, with no exclusion for ``jfe_chip_id``.
+The release run rebuilt releases 1.1 and 1.2 from the same checkout and
+compared the SHA-256 of their routed DEFs with their run records (section
+3).
+
+11.2 Islands
+------------
+
+The islands stood on a nominal square grid of 125 um pitch over the core
+rows, 14 points a side. A grid point on a macro, its 20 um halo or the fuse
+keep-out was dropped, and the stage then added an island beside every
+function cell that lay more than 125 um from each island's point. The
+cells of an island stood in two neighbouring rows, in the free sites
+nearest its point, and release cells kept their places. The free sites of
+the routed release 1.2 layout held decap and fill cells, and every one
+taken out to make room is listed in the stage's
+``reports/eco13_fill_removed.txt`` (section 3). More islands were added
+than estimated, because an island was added wherever a function cell lay
+more than 125 um from every island's point, not 150 um.
+
+The count and area of the plan are given in the following table. The
+estimates were made from the macro outlines of the floorplan, and the
+measured figures are those of this record's run.
+
+==========================================  =======================================  ==============
+Quantity                                    Arithmetic                               Value
+==========================================  =======================================  ==============
+Grid points over the core                   14 x 14 (1,752.00 um / 125 um)           196
+Grid points kept, estimate                  196 less those on a macro, a halo or     about 130
+                                            the keep-out
+Islands added, estimate                     Mostly in the three 120 um channels      about 9
+                                            between facing macros, whose rows lie
+                                            between two halos
+Islands on the grid, measured               Release 1.3 layout                       121
+Islands added, measured                     Release 1.3 layout                       22
+Islands, measured                           121 + 22                                 143
+Island area                                 33.12 um of cells x 3.78 um              125.2 um2
+Spare cells, measured                       143 x 9                                  1,287
+Spare area, measured                        143 x 125.2 um2                          17,902.7 um2
+Identification register cells               40 tie cells, 290 um2, and 46 cells of   830 um2
+                                            its decode, select and tap buffers and
+                                            merge gates, 539 um2
+Headroom to 53.0%                           0.53 x 2,982,868 um2 - 1,555,622 um2     25,300 um2
+Largest count in the headroom               (25,300 - 830) um2 / 125.2 um2           195
+Left for the setup repair                   25,300 - 17,903 - 830 um2                6,570 um2
+Utilization before the setup repair         (1,555,622 + 17,903 + 830) um2 /         52.78%
+                                            2,982,868 um2
+==========================================  =======================================  ==============
+
+The utilization counted the spare cells and had to stay within 53.0% with
+the spares, the identification register and the setup repair together.
+1,555,622 um2 is the cell and macro area of the routed release 1.2 layout
+(``runs/runs.rst``, the row of ``eco_stop_resume.rst``, timing).
+
+11.3 Clock, scan and protection of the spares
+---------------------------------------------
+
+The clock pin of each spare flip-flop was put on the nearest leaf of the
+core clock's group trees that drove fewer than 8 loads, Liberty's fanout
+limit, with one spare flip-flop to a leaf. A tied clock was the first
+choice, since it added no sink to the tree that release 1.3 kept from
+release 1.2 and took no clock power, but it left every spare flip-flop an
+unclocked register, which the sign-off's constraint check reports. Each
+spare added one sink and a short wire to a leaf that had room, and the
+frozen table excepted the spare flip-flops by name as new sinks of the
+clock tree.
+
+No spare went into a scan chain. The eight chains, their groups and their
+lengths stayed as in release 1.2 (524 to 536 flip-flops, 2.24% apart), and
+no lockup latch was added. The layout stage placed the islands as fixed and
+marked every spare instance and tie net ``dont_touch``.
+
+The frozen table excepted every ``spare_*`` instance by name as an added
+cell, with the spare plan as its reason. The release 1.3 configuration set
+at most 1,400 cells added and 16 cells moved, above the 1,000 cells added
+and none moved of release 1.2. The cells added are given in the following
+table. A release cell was to move only when the setup repair gave it a
+larger size that needed the free sites beside it.
+
+==============================================  ============
+Cells added                                     Count
+==============================================  ============
+Spare and tie cells, 143 islands x 9            1,287
+Identification cells (section 11.2)             86
+Setup repair                                    27 at most
+Total                                           1,400
+==============================================  ============
+
+11.4 Identification cells and hand-off
+--------------------------------------
+
+The identification register's word was one more case of the offset decode
+in the control-register read multiplexer, which the layout stage timed with
+the rest. The 40 tie cells stood beside the flip-flops of the write-back
+result register in the memory stage, each beside the flip-flop of its bit,
+and the two cells of each metal-revision bit abutted.
+
+``make handoff`` wrote the release 1.3 views into ``build/r13/handoff``
+from ``build/r13/flow``, ``make handoff-release-1.2`` those of release 1.2
+into ``build/eco/handoff`` and ``make handoff-release-1.1`` those of
+release 1.1 into ``build/handoff``. The layout stage wrote the spare-cell
+map as ``build/r13/flow/reports/spare_map.csv``, 1,287 rows for the 143
+islands.
