@@ -27,7 +27,7 @@ gds: flow-gds flow-routed-picture
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci: libraries libraries-bad cases-check model-test function depths flow-place check-floorplan equiv early
+ci: libraries libraries-bad cases-check model-test function depths flow-place check-floorplan spare-check-placed equiv early
 	@echo "ci: all steps passed"
 
 # ------------------------------------------------------------------------------
@@ -61,7 +61,7 @@ STOP_SWEEP_DIR  ?= build/stop_sweep
 STOP_SWEEP_JOBS ?= 4
 
 stop-sweep:
-	$(PYTHON) scripts/stop_sweep.py --src . --out $(STOP_SWEEP_DIR) --jobs $(STOP_SWEEP_JOBS)
+	$(PYTHON) scripts/stop_sweep.py --src . --out $(STOP_SWEEP_DIR) --jobs $(STOP_SWEEP_JOBS) --trace
 
 depths:
 	bash scripts/run_depths.sh 8 13 16 24

@@ -86,16 +86,8 @@ include tools/eco_equiv.mk
 # ------------------------------------------------------------------------------
 # Hand-off views of the ECO's layout
 # ------------------------------------------------------------------------------
-# The flow's view rules run in the ECO's folder, and the timing views cut the
-# scan data pins (eco/handoff_liberty.tcl). The rule below replaces the
-# flow's, so its target and prerequisites stay the same.
+# The flow's view rules run in the ECO's folder
 ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
-
-ifeq ($(FLOW_DIR),$(ECO_FLOW_DIR))
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc
-	HANDOFF_STEP=liberty FLOW_CORNERS=$(firstword $(subst _, ,$*)) \
-	    $(LAYOUT) -log $(HANDOFF_WORK)/liberty_$*.log eco/handoff_liberty.tcl
-endif
 
 eco-handoff: eco-gds
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \

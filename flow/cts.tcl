@@ -4,6 +4,8 @@
 source flow/setup.tcl
 set start [stage_clock]
 load_stage 3_place
+source flow/spares.tcl
+hold_spare_cells 0
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -50,6 +52,9 @@ if {[llength $trunk_buffers]} {
 }
 puts "cts: [llength $trunk_buffers] buffers taken off the core clock multiplexer's net"
 repair_clock_nets
+
+# The spare flip-flops are sinks of the tree now, and are held from here on
+hold_spare_cells 1
 
 # Port budgets follow the tree, so the constraints are read again. Reading
 # them again keeps the estimates of the insertion delay and of the forwarded

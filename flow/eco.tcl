@@ -5,6 +5,8 @@ source flow/setup.tcl
 set start [stage_clock]
 set ::clock_tree_built 1
 load_stage $::env(ECO_FROM)
+source flow/spares.tcl
+hold_spare_cells 1
 
 # Parasitics of the routed wires: the sign-off run's, one file a corner, or
 # the stage's own extraction
@@ -43,6 +45,10 @@ detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -bottom_routing_layer M
 check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
 
 save_stage $::env(ECO_TO)
+
+# Spare-cell map and identification tie list of the saved layout
+file mkdir $flow_dir/reports
+write_spare_maps $flow_dir/reports
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set report_name eco

@@ -242,6 +242,16 @@ foreach row [$block getRows] {
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 
 # ------------------------------------------------------------------------------
+# Spare cells and identification cells
+# ------------------------------------------------------------------------------
+# The islands are FIXED ahead of global placement, on a grid derived from the
+# rows, so that every site where a function cell can stand has a spare of
+# each type within reach.
+source flow/spares.tcl
+chip_id_nets
+place_spare_islands
+
+# ------------------------------------------------------------------------------
 # Power grid and scan flip-flops
 # ------------------------------------------------------------------------------
 source flow/scan.tcl

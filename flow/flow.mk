@@ -59,22 +59,22 @@ $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(STDCELL_LIBS),$(DESIGN_TOP) $(STACK_CACHE_DEPTH))
 
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(CONSTRAINTS),)
+	$(call stamp,$< flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/2_floorplan.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/place.tcl flow/port_registers.tcl flow/pad_drive.tcl flow/reset_tree.tcl flow/scan.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/2_floorplan.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/place.tcl flow/port_registers.tcl flow/pad_drive.tcl flow/reset_tree.tcl flow/scan.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/3_place.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/cts.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/3_place.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/cts.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/4_cts.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/route.tcl flow/antenna.tcl flow/report.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/4_cts.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/route.tcl flow/antenna.tcl flow/report.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_1_grt.def flow/setup.tcl $(STDCELL_LIBS) flow/route.tcl flow/report.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/5_1_grt.def flow/setup.tcl $(STDCELL_LIBS) flow/route.tcl flow/report.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_2_route.def flow/setup.tcl $(STDCELL_LIBS) flow/eco.tcl flow/port_hold.tcl flow/report.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/5_2_route.def flow/setup.tcl $(STDCELL_LIBS) flow/eco.tcl flow/port_hold.tcl flow/report.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(FLOW_DIR)/5_3_eco.def scripts/finish_gds.py,)
@@ -164,10 +164,11 @@ $(HANDOFF_SPEFS) &: $(FLOW_DIR)/5_3_eco.odb flow/handoff.tcl flow/setup.tcl
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_STEP=parasitics FLOW_CORNERS=slow $(EXTRACT) -log $(HANDOFF_WORK)/parasitics.log flow/handoff.tcl
 
-# Timing views, one corner a session
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc
+# Timing views, one corner a session, with the scan data checks cut
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc \
+                                    flow/handoff_liberty.tcl
 	HANDOFF_STEP=liberty FLOW_CORNERS=$(firstword $(subst _, ,$*)) \
-	    $(LAYOUT) -log $(HANDOFF_WORK)/liberty_$*.log flow/handoff.tcl
+	    $(LAYOUT) -log $(HANDOFF_WORK)/liberty_$*.log flow/handoff_liberty.tcl
 
 $(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(FLOW_DIR)/$(DESIGN_TOP).gds
 	@mkdir -p $(HANDOFF_DIR)

@@ -5,6 +5,8 @@ source flow/setup.tcl
 set start [stage_clock]
 load_stage 2_floorplan
 source flow/scan.tcl
+source flow/spares.tcl
+hold_spare_cells 1
 file mkdir $flow_dir/reports
 
 # ------------------------------------------------------------------------------
@@ -20,12 +22,16 @@ set density 0.40
 global_placement -density $density -pad_left 1 -pad_right 1
 report_stage_time global_place $start
 
+# Metal-revision tie pairs side by side, where the placer put each bit's cell
+chip_id_pairs
+
 # ------------------------------------------------------------------------------
 # Shift groups and chains
 # ------------------------------------------------------------------------------
 set step [stage_clock]
 source flow/port_registers.tcl
 scan_assign_groups
+spare_clock_hookup
 scan_stitch $flow_dir/scan_chains.txt
 report_stage_time stitch $step
 
@@ -68,5 +74,6 @@ check_supplies
 set report_name place
 source flow/report.tcl
 
+free_spare_flops
 save_stage 3_place
 report_stage_time place $start

@@ -18,6 +18,10 @@ foreach port [get_ports {sram_dq[*]}] {
             break
         }
         set gate_pin [get_property [lindex [get_property $path points] 1] pin]
+        # A held cell (spare, identification tie, reset tree) takes no new net
+        if {[[[sta::sta_to_db_pin $gate_pin] getInst] isDoNotTouch]} {
+            break
+        }
         set setup [lindex [find_timing_paths -corner slow -path_delay max -through $gate_pin] 0]
         if {$setup ne "" && [get_property $setup slack] < $port_setup_margin} {
             break

@@ -2,6 +2,7 @@
 # route.tcl : global route, antenna repair and detailed route
 # ------------------------------------------------------------------------------
 source flow/setup.tcl
+source flow/spares.tcl
 set start [stage_clock]
 set route_stage $::env(ROUTE_STAGE)
 
@@ -52,6 +53,7 @@ proc global_route_overflow {report_file} {
 # ------------------------------------------------------------------------------
 if {$route_stage eq "global"} {
     load_stage 4_cts
+    hold_spare_cells 1
     routing_resources
 
     # The SRAMs' abstracts carry no antenna areas, so a net across a macro's
@@ -106,6 +108,7 @@ if {$route_stage eq "global"} {
 # once the keep-out corner has no fill.
 if {$route_stage eq "detailed"} {
     load_stage 5_1_grt
+    hold_spare_cells 1
     routing_resources
     read_guides $flow_dir/5_1_grt.guide
 

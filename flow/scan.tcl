@@ -116,10 +116,13 @@ proc inst_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Spare flip-flops are scan cells too, but stay out of the groups and chains
 proc scan_flops {} {
     set flops {}
     foreach inst [[scan_block] getInsts] {
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend flops $inst }
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+            lappend flops $inst
+        }
     }
     return $flops
 }
@@ -267,11 +270,21 @@ proc scan_assign_groups {} {
         }
         incr count [lindex $entry 3]
     }
+
+    # Region bounds, halfway between the last run of one group and the first
+    # of the next, for the cells that join a group by place (spare flip-flops)
+    set ::group_bounds [dict create x [expr {([lindex $west end 0] + [lindex $east 0 0]) / 2}]]
     set moved [dict create 0 $fixed 1 0 2 0 3 0]
-    foreach {half south_group north_group south_size} [list $west 1 0 [lindex $targets 1] $east 2 3 [lindex $targets 2]] {
+    foreach {half south_group north_group south_size side} [list $west 1 0 [lindex $targets 1] west $east 2 3 [lindex $targets 2] east] {
         set count 0
+        set last_south {}
         foreach entry [lsort -integer -index 1 $half] {
             set group [expr {$count < $south_size ? $south_group : $north_group}]
+            if {$group == $south_group} {
+                set last_south [lindex $entry 1]
+            } elseif {![dict exists $::group_bounds $side]} {
+                dict set ::group_bounds $side [expr {$last_south eq "" ? [lindex $entry 1] : ($last_south + [lindex $entry 1]) / 2}]
+            }
             set run [dict get $runs [lindex $entry 2]]
             if {$group != 0} {
                 set net [pin_net [lindex $roots $group] X]
@@ -285,7 +298,7 @@ proc scan_assign_groups {} {
             dict incr moved $group [llength $run]
         }
     }
-    puts "scan: group sizes $moved"
+    puts "scan: group sizes $moved, region bounds $::group_bounds (database units)"
 }
 
 # Group of a scan flip-flop: the root its clock comes from, root 0 for any

@@ -13,7 +13,7 @@ STAGE    ?=
 STAGE_ARG = $(if $(STAGE),--stage $(STAGE))
 
 .PHONY: scan-sim scan-sim-bad shift-activity workload-activity xcheck xcheck-bad bist-netlist layout-report \
-        layout-report-bad spare-check spare-check-bad ir-shift ir-shift-bad antenna-strict antenna-strict-bad
+        layout-report-bad spare-check spare-check-placed spare-check-bad ir-shift ir-shift-bad antenna-strict antenna-strict-bad
 
 scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/scan_sim --threads $(THREADS)
@@ -50,11 +50,16 @@ layout-report:
 layout-report-bad:
 	$(PYTHON) scripts/layout_report.py $(FLOW_DIR) $(STAGE_ARG) --bad-input
 
-# Spare-cell islands of the ECO layout, 5_3_eco unless STAGE names another
+# Spare-cell islands of the routed layout, 5_3_eco unless STAGE names another
 spare-check:
 	$(PYTHON) scripts/spare_check.py $(FLOW_DIR) $(STAGE_ARG)
 
-# The layout with one island taken out must fail
+# The islands of the placed layout, the last stage that CI builds
+spare-check-placed:
+	$(PYTHON) scripts/spare_check.py $(FLOW_DIR) --stage 3_place
+
+# The layout with one island taken out, and with a spare flip-flop's clock on
+# the core clock multiplexer's net, must fail
 spare-check-bad:
 	$(PYTHON) scripts/spare_check.py $(FLOW_DIR) $(STAGE_ARG) --bad-input
 

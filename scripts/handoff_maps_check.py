@@ -2,10 +2,11 @@
 # ------------------------------------------------------------------------------
 # handoff_maps_check.py : read-back of the spare-cell map and the tie list
 # ------------------------------------------------------------------------------
-"""Reads back the two tables that go with the release 1.3 hand-off views:
-spare_map.csv (every spare cell: island, type, master, centre in um) and
-chip_id_ties.csv (the identification register's tie cells: master, centre
-and the register bit's net).
+"""Reads back the two tables that go with the hand-off views, which the
+flow's 5_3_eco stage writes: spare_map.csv (every spare cell: island, type,
+master, centre in um) and chip_id_ties.csv (the identification register's
+tie cells: master, centre and the register bit's net, empty for the idle
+cell of a metal-revision pair).
 
 Each row is held to the routed DEF (master, and the centre from its origin
 and the LEF size) and to the hand-off netlist (master, and for a tie cell
@@ -16,8 +17,9 @@ abutted in one row with exactly one of them on the bit's net, and the ties
 must spell the specification's CHIP_ID value.
 
 Exit 0 when every rule is met, 1 with one line per miss, or on anything it
-cannot read. --bad-input moves one spare cell of the map by 5 um and drops
-one tie row, and exits 0 only if the check then fails on each.
+cannot read. --bad-input moves one spare cell of the map by 5 um, drops one
+tie row, and parts the tie cells of metal-revision bit 0 by one site in both
+the layout and the list, and exits 0 only if the check then fails on each.
 """
 
 import argparse
@@ -41,6 +43,7 @@ SPARE_HEADER = ["island", "cell", "type", "master", "x", "y"]
 TIE_HEADER = ["cell", "master", "x", "y", "net"]
 TIE_OUTPUT = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 TOLERANCE_UM = 0.0015
+SITE_UM = 0.48
 BIT_NET = re.compile(r"^u_core\.u_memory_stage\.chip_id\[(\d+)\]$")
 
 
@@ -222,15 +225,26 @@ def main():
         moved[0]["x"] = f"{float(moved[0]['x']) + 5.0:.3f}"
         misses_moved, _, _ = run(moved, ties, components, sizes, netlist)
         misses_dropped, _, _ = run(spares, ties[1:], components, sizes, netlist)
+        high = "u_core.u_memory_stage.u_chip_id.g_metal[0].u_tie_high"
+        parted = [dict(row) for row in ties]
+        shifted = dict(components)
+        for row in parted:
+            if row["cell"] == high and high in shifted:
+                row["x"] = f"{float(row['x']) - SITE_UM:.3f}"
+                master, status, x, y, orient = shifted[high]
+                shifted[high] = (master, status, x - SITE_UM, y, orient)
+        misses_parted, _, _ = run(spares, parted, shifted, sizes, netlist)
+        misses_parted = [miss for miss in misses_parted if "not abutted" in miss]
         for label, misses in ((f"{spares[0]['cell']} moved by 5 um in the map", misses_moved),
-                              (f"the row of {ties[0]['cell']} dropped", misses_dropped)):
+                              (f"the row of {ties[0]['cell']} dropped", misses_dropped),
+                              (f"{high} one site away from its pair", misses_parted)):
             for miss in misses[:3]:
                 print(f"{TOOL}: MISS: {miss}")
             if not misses:
                 print(f"{TOOL}: FAIL: the check passes with {label}")
                 return 1
             print(f"{TOOL}: bad input fails as it must: {label}")
-        print(f"{TOOL}: PASS: both bad inputs fail")
+        print(f"{TOOL}: PASS: all three bad inputs fail")
         return 0
 
     misses, islands, value = run(spares, ties, components, sizes, netlist)

@@ -40,8 +40,8 @@ SIGNAL_LAYERS        = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1"
 HOLD_NAME    = re.compile(r"^(port_)?hold\d+$")
 HOLD_MASTERS = re.compile(r"^sg13g2_(buf|dlygate)")
 
-# Spare cells of the layout ECO, by their names. The spare flip-flops are
-# scan flip-flops that belong in no chain.
+# Spare cells, by their names. The spare flip-flops are scan flip-flops that
+# belong in no chain.
 SPARE_NAME = re.compile(r"^spare_")
 SPARE_FLOP = re.compile(r"^spare_\d+_dff$")
 

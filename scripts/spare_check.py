@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# spare_check.py : spare-cell islands of a routed layout
+# spare_check.py : spare-cell islands of a placed or routed layout
 # ------------------------------------------------------------------------------
-"""Holds a flow folder's routed layout to the specification's spare-cell plan:
-the cells of each island, their tie-offs and open outputs, no spare in a scan
-chain, and a spare of each type within reach of every standard cell.
+"""Holds a flow folder's layout to the specification's spare-cell plan: the
+cells of each island, their tie-offs and open outputs, each spare flip-flop
+clocked from a shift group's root (through the clock tree once it is built),
+no spare in a scan chain, and a spare of each type within reach of every
+standard cell.
 
 Exit 0 when every rule is met, 1 with one line per miss, or on anything it
-cannot read. --bad-input takes one island out of the layout in memory and
-exits 0 only if the check then fails.
+cannot read. --bad-input takes one island out of the layout in memory, and
+moves one spare flip-flop's clock pin onto the core clock multiplexer's net,
+and exits 0 only if the check then fails on each.
 """
 
 import argparse
@@ -40,9 +43,13 @@ SPARES = {
     "dff":   ("sg13g2_sdfrbpq_1", {"D": "low_b", "SCD": "low_b", "SCE": "low_b", "RESET_B": "high"}),
 }
 
-# Clock pins, each on a leaf of the clock tree
+# Clock pins, each on a shift group's root, through the tree's buffers once
+# the layout has a clock tree, never on the core clock multiplexer or a tie
 CLOCKED = {"dff": "CLK"}
-LEAF_DRIVER = re.compile(r"^clkbuf_leaf_")
+TREE_BUFFER = re.compile(r"^clkbuf_")
+BUFFER_MASTER = re.compile(r"^sg13g2_buf_")
+GROUP_ROOT = re.compile(r"^u_core\.u_clock_reset\.g_group\[(\d)\]\.u_mux\.")
+CORE_MUX = "u_core.u_clock_reset.u_core_mux.u_cell"
 
 # Tie cells: master, output pin and the net that it drives
 TIES = {
@@ -58,9 +65,9 @@ NOT_FUNCTION = re.compile(r"^(RM_IHPSG13|sg13g2_antennanp)")
 # ------------------------------------------------------------------------------
 # Readers
 # ------------------------------------------------------------------------------
-def read_lef_pins(paths, masters):
-    """Signal input and output pins of the given masters."""
-    pins = {master: {"INPUT": set(), "OUTPUT": set()} for master in masters}
+def read_lef_pins(paths):
+    """Signal input and output pins of every master."""
+    pins = {}
     macro = pin = direction = None
     for path in paths:
         with open(path, errors="replace") as lef:
@@ -68,6 +75,7 @@ def read_lef_pins(paths, masters):
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     macro, pin = words[1], None
+                    pins.setdefault(macro, {"INPUT": set(), "OUTPUT": set()})
                 elif macro in pins and len(words) >= 2 and words[0] == "PIN":
                     pin, direction = words[1], None
                 elif pin and len(words) >= 2 and words[0] == "DIRECTION":
@@ -104,6 +112,24 @@ def read_nets(path):
     return int(components.group(1)), nets
 
 
+def clock_source(net, nets, pin_net, components, lef_pins):
+    """The cells that drive a clock net, from its driver back through buffers
+    to the first other cell: [driver, .., source], or [] for no driver."""
+    path = []
+    while net is not None and len(path) < 64:
+        driver = None
+        for cell, pin in nets.get(net, []):
+            if cell in components and pin in lef_pins.get(components[cell][0], {}).get("OUTPUT", ()):
+                driver = cell
+        if driver is None:
+            break
+        path.append(driver)
+        if not BUFFER_MASTER.match(components[driver][0]):
+            break
+        net = pin_net.get((driver, "A"))
+    return path
+
+
 # ------------------------------------------------------------------------------
 # Islands
 # ------------------------------------------------------------------------------
@@ -121,12 +147,13 @@ def islands_of(components, misses):
     return islands
 
 
-def island_misses(islands, components, nets, lef_pins):
+def island_misses(islands, components, nets, lef_pins, roots=None):
     misses = []
     pin_net = {}
     for net, pins in nets.items():
         for pin in pins:
             pin_net[pin] = net
+    tree = any(TREE_BUFFER.match(name) for name in components)
     for number, cells in sorted(islands.items()):
         prefix = f"spare_{number}"
 
@@ -180,9 +207,15 @@ def island_misses(islands, components, nets, lef_pins):
                 net = pin_net.get((name, pin))
                 kind = ties.get(pin)
                 if pin == clock:
-                    drivers = [cell for cell, _ in nets.get(net, []) if LEAF_DRIVER.match(cell)] if net else []
-                    if not drivers:
-                        misses.append(f"{name} {pin} is on {net or 'no net'}, not on a clock-tree leaf")
+                    path = clock_source(net, nets, pin_net, components, lef_pins) if net else []
+                    root = GROUP_ROOT.match(path[-1]) if path else None
+                    if not root:
+                        misses.append(f"{name} {pin} is on {net or 'no net'}, driven from "
+                                      f"{path[-1] if path else 'nothing'}, not from a shift group's root")
+                    elif tree and not TREE_BUFFER.match(path[0]):
+                        misses.append(f"{name} {pin} is on {net}, driven by {path[0]}, not by a clock-tree buffer")
+                    elif roots is not None:
+                        roots.setdefault(int(root.group(1)), []).append((name, len(path) - 1))
                     continue
                 if net is None:
                     misses.append(f"{name} {pin} is on no net")
@@ -317,9 +350,9 @@ def check(args):
     sim.require([def_path, chains_path] + lefs)
     sizes = floorplan.read_lef_sizes(lefs)
     masters = {master for master, _ in SPARES.values()} | {master for master, _, _ in TIES.values()}
-    lef_pins = read_lef_pins(lefs, masters)
+    lef_pins = read_lef_pins(lefs)
     for master in sorted(masters):
-        if master not in sizes or not lef_pins[master]["OUTPUT"]:
+        if master not in sizes or not lef_pins.get(master, {}).get("OUTPUT"):
             raise sim.SimulationError(f"no LEF size or output pin for {master}")
     design = floorplan.read_def(def_path)
     components = design["components"]
@@ -351,7 +384,12 @@ def check(args):
         print(f"{TOOL}:   {role:<8} {len(names):4d} cells, {role_area:8.1f} um2")
     print(f"{TOOL}: spare cells {sum(len(c) for c in islands.values())}, {area:.1f} um2"
           + (f", {area / len(islands):.1f} um2 an island" if islands else ""))
-    misses += island_misses(islands, components, nets, lef_pins)
+    roots = {}
+    misses += island_misses(islands, components, nets, lef_pins, roots)
+    for group in sorted(roots):
+        levels = [level for _, level in roots[group]]
+        print(f"{TOOL}: group root {group}: {len(levels)} spare flip-flops, {min(levels)} to {max(levels)} "
+              f"buffers between root and clock pin")
 
     # Scan chains
     in_chains = [(number, name.replace("\\", "")) for number, chain in chains.items() for _, name in chain["members"]
@@ -372,14 +410,38 @@ def check(args):
     return misses
 
 
+def clock_bad_input(islands, components, nets, lef_pins):
+    """Moves the clock pin of one spare flip-flop onto the core clock
+    multiplexer's net, ahead of the group roots. The clock rule must name it."""
+    flop = next((cells["dff"] for _, cells in sorted(islands.items()) if "dff" in cells), None)
+    core_net = next((net for net, pins in nets.items() if (CORE_MUX, "X") in pins), None)
+    if flop is None or core_net is None:
+        print(f"{TOOL}: FAIL: no spare flip-flop or no net on {CORE_MUX}")
+        return False
+    moved = {net: [pin for pin in pins if pin != (flop, "CLK")] for net, pins in nets.items()}
+    moved[core_net].append((flop, "CLK"))
+    misses = [miss for miss in island_misses(islands, components, moved, lef_pins)
+              if miss.startswith(f"{flop} CLK ")]
+    for miss in misses:
+        print(f"{TOOL}: MISS: {miss}")
+    print(f"{TOOL}: {'PASS: the clock rule fails' if misses else 'FAIL: the clock rule passes'} "
+          f"with {flop} CLK on {core_net}")
+    return bool(misses)
+
+
 def bad_input(islands, components, nets, sizes, lef_pins):
     """Takes out the island that holds the only spare within reach of the
     most cells. Each of those cells must then be named, and no other rule
-    may find a miss that it did not find before."""
+    may find a miss that it did not find before. A spare flip-flop's clock
+    on the core clock multiplexer's net must fail too."""
     if not islands:
         print(f"{TOOL}: FAIL: no island to take out")
         return 1
     misses = island_misses(islands, components, nets, lef_pins)
+    if misses:
+        print(f"{TOOL}: FAIL: the island rules fail before the change: {misses[0]}")
+        return 1
+    clock_caught = clock_bad_input(islands, components, nets, lef_pins)
     _, far_before, sole = distance_misses(components, sizes, islands, REACH_UM, [])
     if not sole:
         print(f"{TOOL}: FAIL: every cell has two spares of each type within reach, so no single island can be taken out")
@@ -395,7 +457,7 @@ def bad_input(islands, components, nets, sizes, lef_pins):
         print(f"{TOOL}: MISS: {miss}")
     caught = orphans <= far_after and far_after > far_before and set(misses_after) <= set(misses)
     print(f"{TOOL}: {'PASS: the layout without the island fails' if caught else 'FAIL: the layout without the island was not caught'}")
-    return 0 if caught else 1
+    return 0 if caught and clock_caught else 1
 
 
 def main():

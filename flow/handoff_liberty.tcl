@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# handoff_liberty.tcl : functional timing view of the ECO's layout
+# handoff_liberty.tcl : functional timing view with scan data cut
 # ------------------------------------------------------------------------------
 # The flow's view step, with the scan data pins cut. Their setup checks carry
 # no condition on scan enable, and the functional constraints cut them with
