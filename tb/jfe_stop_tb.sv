@@ -1391,9 +1391,21 @@ module jfe_stop_tb;
   // and a later one stops behind that instruction. The window runs one stop
   // at every cycle from the last that stops at the bytecode to the first that
   // stops behind the handler's first instruction.
+  //
+  // Where nothing older is left in ID, EX or MEM around the trap, the write
+  // enters MEM in the cycle in which the agent offers it and cannot move the
+  // trap, so each cycle of the window moves the request by one trap cycle and
+  // exactly four stops land in the entry (entries = 4). Elsewhere the write
+  // holds older micro-ops in EX and ID and may delay the trap, and any
+  // nonzero count is accepted (entries = 0).
   int trap_windows = 0;
 
-  task automatic trap_path(input int first, input int last, input logic [31:0] bytecode);
+  // The sign-off's run of the new cases stops in trap cycles 1 to 3 alone,
+  // 2 and 3 being the cycles that the older cases never reach, to keep the
+  // bench's runs within their time; the stop sweep runs each whole window
+  int entry_only = 0;
+
+  task automatic trap_path(input int first, input int last, input logic [31:0] bytecode, input int entries);
     logic [31:0] word;
     logic [31:0] handler;
     logic [7:0]  opcode;
@@ -1412,7 +1424,7 @@ module jfe_stop_tb;
 
     phase       = 0;
     entry_stops = 0;
-    for (int cycle = first; cycle <= last; cycle++) begin
+    for (int cycle = first; cycle <= (entry_only ? first + 2 : last); cycle++) begin
       experiment(cycle + case_offset, 1, 0, ACTION_TRAP, 0, $sformatf("%s, stop at cycle %0d", what, cycle));
       if (experiment_ring_stops == 0) begin
         check(1'b0, $sformatf("%s: no ring stop at cycle %0d", what, cycle));
@@ -1454,7 +1466,16 @@ module jfe_stop_tb;
       $display("%s: cycle %0d stops at %s %08h (%s), CNT_CYCLES %0d", what, cycle,
                first_stop_java ? "Java" : "native", first_stop_pc, kind, first_stop_cycles);
     end
-    check(phase == 2 && entry_stops > 0, $sformatf("%s: window %0d to %0d does not cross the trap path", what, first, last));
+    if (entry_only)
+      check(entry_stops == 2, $sformatf("%s: %0d stops in the entry at cycles %0d and %0d, expected 2 (trap cycles 2 and 3)",
+                                        what, entry_stops, first + 1, first + 2));
+    else begin
+      check(phase == 2 && entry_stops > 0, $sformatf("%s: window %0d to %0d does not cross the trap path", what, first,
+                                                     last));
+      check(entries == 0 || entry_stops == entries,
+            $sformatf("%s: %0d stops in the entry, expected %0d, one in each of trap cycles 2 to 5", what, entry_stops,
+                      entries));
+    end
     $display("%s: %0d stops in the entry between the bytecode and the handler's second instruction", what, entry_stops);
     trap_windows++;
   endtask
@@ -1521,15 +1542,30 @@ module jfe_stop_tb;
       "stop_traps": begin
         baseline("stop_java");
         calibrate();
-        trap_path(128, 131, 32'h7F);
-        trap_path(199, 202, 32'h84);
-        trap_path(251, 254, 32'h87);
-        trap_path(307, 312, 32'h88);
-        trap_path(328, 333, 32'h8B);
-        trap_path(712, 715, 32'hA7);
+        trap_path(128, 131, 32'h7F, 0);
+        trap_path(199, 202, 32'h84, 0);
+        trap_path(251, 254, 32'h87, 0);
+        trap_path(307, 312, 32'h88, 0);
+        trap_path(328, 333, 32'h8B, 0);
+        trap_path(712, 715, 32'hA7, 0);
         baseline("stop_native");
         calibrate();
-        trap_path(294, 297, 32'h08);
+        trap_path(294, 297, 32'h08, 0);
+        check(trap_windows == 7, $sformatf("%0d trap windows run, expected 7", trap_windows));
+      end
+      // The same seven traps at branch targets, with MEM idle around each:
+      // one stop in each of trap cycles 1 to 5 and one behind the entry
+      "stop_trap_path": begin
+        entry_only = plus_int("entry_only", 0);
+        baseline("stop_trap_path");
+        calibrate();
+        trap_path(43, 48, 32'h09, 4);
+        trap_path(122, 127, 32'h14, 4);
+        trap_path(182, 187, 32'h1D, 4);
+        trap_path(250, 255, 32'h27, 4);
+        trap_path(271, 276, 32'h2A, 4);
+        trap_path(300, 305, 32'h34, 4);
+        trap_path(353, 358, 32'h40, 4);
         check(trap_windows == 7, $sformatf("%0d trap windows run, expected 7", trap_windows));
       end
       // Several stops a run at random cycles
