@@ -13,7 +13,7 @@ EARLY_DIR ?= build/signoff_early
 include flow/flow.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
--include scripts/function.mk
+include scripts/function.mk
 include eco/eco.mk
 include tools/routed_equiv.mk
 
@@ -27,7 +27,7 @@ gds: flow-gds flow-routed-picture
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci: libraries libraries-bad cases-check model-test function depths flow-place check-floorplan spare-check-placed equiv early
+ci: libraries libraries-bad cases-check model-test function chip-id-bad depths flow-place check-floorplan spare-check-placed equiv early
 	@echo "ci: all steps passed"
 
 # ------------------------------------------------------------------------------

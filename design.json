@@ -81,9 +81,9 @@
       "+test=applet_conflict",
       "+test=native",
       "+test=random",
-      "+test=ring",
+      "+test=ring,chip_id",
       "+test=resets",
-      "+test=bist",
+      "+test=bist,collisions,stop_resume",
       "+test=shift"
     ]
   },

@@ -68,6 +68,12 @@ module sg13g2_IOPadInOut16mA (inout pad, input c2p, input c2p_en, output p2c);
   assign pad = c2p_en ? c2p : 1'bz;
   assign p2c = pad;
 endmodule
+module sg13g2_tiehi (output L_HI);
+  assign L_HI = 1'b1;
+endmodule
+module sg13g2_tielo (output L_LO);
+  assign L_LO = 1'b0;
+endmodule
 module sg13g2_IOPadVdd; endmodule
 module sg13g2_IOPadVss; endmodule
 module sg13g2_IOPadIOVdd; endmodule

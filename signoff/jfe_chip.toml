@@ -21,19 +21,36 @@ gds   = "build/flow/jfe_chip.gds"
 top       = "jfe_stop_tb"
 files     = ["tb/jfe_stop_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=stop_java", "+test=stop_native", "+test=stop_random", "+test=stop_resets", "+test=stop_traps"]
+plusargs  = ["+test=stop_java", "+test=stop_native", "+test=stop_random", "+test=stop_resets",
+             "+test=stop_trap_path +entry_only=1"]
 
 # ------------------------------------------------------------------------------
-# Chip identification
+# Coverage
 # ------------------------------------------------------------------------------
-# The main testbench's run for CHIP_ID (ring READs and native loads, in
-# mid-traffic and around core and ring resets). design.json already holds
-# the twelve runs that a bench may have, so the run stands here.
-[[extra_bench]]
-top       = "jfe_tb"
-files     = ["tb/jfe_tb.sv"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=chip_id"]
+[[coverage.exclude]]
+module = "jfe_decode"
+text   = ["UOP_STORE: begin"]
+reason = "the fold decoder issues no UOP_STORE micro-op: a store to a local outside the window is an ALU micro-op whose write-back goes to the stack memory"
+
+[[coverage.exclude]]
+module = "jfe_trap_unit"
+text   = ["state <= ht_gnt ? TRAP_LOOKUP : TRAP_REQUEST;", "TRAP_REQUEST: begin", "if (ht_gnt)"]
+reason = "the memory stage grants the handler table port to a trap in every cycle in which it asks (ht_gnt is ht_req), so the trap unit never waits in TRAP_REQUEST"
+
+[[coverage.exclude]]
+module = "jfe_stack_cache"
+text   = ["end else if (~wb_memory) begin", "end else if ((count != 5'd0) & (pending == 2'd0)) begin"]
+reason = "a stack unit access reaches SU_EXEC at least two cycles after it enters MEM, which it holds alone, so WB holds no write-back then; and between two stack unit accesses the engine is idle for a cycle, in which a background fill starts whenever the window is empty and JSP is above 0, so a pop or top read never finds the window empty with no fill in flight"
+
+[[coverage.exclude]]
+module = "jfe_ring_agent"
+text   = ["default: begin"]
+reason = "the three states of the handshake are the only codes that the state register takes"
+
+[[coverage.exclude]]
+module = "jfe_xsram_ctrl"
+text   = ["default:    state_next = IDLE;"]
+reason = "the seven states of the port are the only codes that the state register takes"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -187,6 +187,7 @@ module jfe_tb;
   int   earliest_start = 0;
   int   last_bit_cycle = 0;
   int   ring_gap       = 1;
+  event first_bit_driven;
   event last_bit_driven;
 
   // First bit driven after a falling edge, sampled on the next rising edge
@@ -197,6 +198,8 @@ module jfe_tb;
     for (int i = length - 1; i >= 0; i--) begin
       ring_rx_sync = (i == length - 1);
       ring_rx_data = bits[i];
+      if (i == length - 1)
+        -> first_bit_driven;
       if (i == 0)
         -> last_bit_driven;
       @(negedge ring_clk);
@@ -388,6 +391,7 @@ module jfe_tb;
   logic [15:0] sram_read_value = 16'h0;
   int          sram_reads = 0;
   int          sram_writes = 0;
+  real         sram_write_ns = 0.0;
 
   initial begin : external_sram
     bit          read_now;
@@ -435,6 +439,7 @@ module jfe_tb;
           if (sram_bw_n[1] == 1'b0)
             xsram[sram_addr][15:8] = sram_dq[15:8];
           sram_writes++;
+          sram_write_ns = $realtime;
         end
         if (read_now) begin
           check(!$isunknown(sram_addr), "SRAM read with unknown address");
@@ -1316,11 +1321,15 @@ module jfe_tb;
     program_length    = 16;
   endtask
 
-  task automatic start_id_traffic();
+  // The traffic program, or the program of load blocks
+  task automatic start_id_program(input bit blocks);
     @(negedge clk);
     core_reset(200.0);
-    wait_core_ready("before the CHIP_ID traffic program");
-    build_id_traffic_program();
+    wait_core_ready("before a CHIP_ID program");
+    if (blocks)
+      build_id_block_program();
+    else
+      build_id_traffic_program();
     load_program(NATIVE_BASE);
     ring_write(ID_RESULTS, CHIP_ID_VALUE);
     ring_write_next(32'h0);
@@ -1343,6 +1352,296 @@ module jfe_tb;
     check(data > id_passes, $sformatf("%s: %0d passes of the CHIP_ID traffic program, %0d before", what, data,
                                       id_passes));
     id_passes = data;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CHIP_ID READ against core and ring resets
+  // ---------------------------------------------------------------------------
+  // A core reset asserts on the second rising clk edge after rst_n falls. Its
+  // phase in the READ's handshake is taken from that edge's time, counted from
+  // the ring_clk edge that samples the frame's last bit (interface section
+  // 2.4, specification section 7): P1 before that edge, P2 until the next
+  // ring_clk edge raises req (+100 ns), P3 until the agent takes the request
+  // on the third clk edge after that (+125 ns), P4 to P6 until the response's
+  // first bit, P7 during the response. The pins do not show where P4 ends and
+  // P5 and P6 begin, so that span must give both outcomes.
+  int id_phase_hits [1:7];
+  int id_late_ok;
+  int id_late_dropped;
+
+  task automatic id_read_core_reset(input real offset_ns, input real low_ns);
+    logic [7:0]  status;
+    logic [31:0] data;
+    bit          received;
+    real         sample_ns;
+    real         fall_ns;
+    real         assert_ns;
+    real         rise_ns;
+    int          assert_cycle;
+    int          phase;
+    bit          must_serve;
+    bit          must_drop;
+    string       what;
+
+    stickies_seen = 2'b00;
+    sample_ns     = 0.0;
+    assert_ns     = 0.0;
+    rise_ns       = 0.0;
+    assert_cycle  = 0;
+
+    fork
+      begin
+        @(first_bit_driven);
+        sample_ns = $realtime + 50.0 + 3900.0;
+        #(sample_ns + offset_ns - $realtime);
+        rst_n   = 1'b0;
+        fall_ns = $realtime;
+        @(posedge clk);
+        @(posedge clk);
+        assert_ns    = $realtime;
+        assert_cycle = ring_cycle;
+        if (fall_ns + low_ns > $realtime)
+          #(fall_ns + low_ns - $realtime);
+        rst_n   = 1'b1;
+        rise_ns = $realtime;
+      end
+      ring_request(CMD_READ, A_CHIP_ID, status, data, received);
+    join
+
+    // Phase of the assertion
+    if (assert_ns < sample_ns)
+      phase = 1;
+    else if (assert_ns < sample_ns + 100.0)
+      phase = 2;
+    else if (assert_ns < sample_ns + 125.0)
+      phase = 3;
+    else if (!received || assert_cycle < last_bit_cycle + server_latency)
+      phase = 4;
+    else
+      phase = 7;
+    id_phase_hits[phase]++;
+    what = $sformatf("core reset asserted %0.0f ns from the last bit of a READ of CHIP_ID (phase %s)",
+                     assert_ns - sample_ns, phase == 4 ? "P4 to P6" : $sformatf("P%0d", phase));
+
+    // Outcome: served with the value, or dropped with 0 (interface section 5.7)
+    must_serve = (phase == 1 && rise_ns <= sample_ns - 400.0) || phase == 7;
+    must_drop  = (phase == 1 && assert_ns < sample_ns - 100.0 && rise_ns > sample_ns - 100.0) || phase == 3;
+    check(received, {what, ": no response, the ring domain must answer"});
+    check(!received || (status == 8'h01 && data == CHIP_ID_VALUE) || (status == 8'h02 && data == 32'h0),
+          $sformatf("%s: status %02h data %08h, expected 01 with %08h or 02 with 0", what, status, data,
+                    CHIP_ID_VALUE));
+    if (must_serve)
+      check(status == 8'h01, $sformatf("%s: status %02h, the READ must be served", what, status));
+    if (must_drop)
+      check(status == 8'h02, $sformatf("%s: status %02h, the READ must be dropped", what, status));
+    $display("%s: status %02h data %08h", what, status, data);
+    if (phase == 4 && status == 8'h01)
+      id_late_ok++;
+    if (phase == 4 && status == 8'h02)
+      id_late_dropped++;
+
+    // Report of the drop, and the next READ
+    earliest_start = ring_cycle + 2;
+    wait_core_ready({what, ": recovery"});
+    check(stickies_seen[1] == (status == 8'h02),
+          $sformatf("%s: STATUS dropped bit %0b after a response with status %02h", what, stickies_seen[1], status));
+    #(1000.0);
+    expect_word(A_RING_STATUS, (status == 8'h02) ? 32'h2 : 32'h0, {what, ": RING_STATUS"});
+    expect_chip_id(A_CHIP_ID, {what, ": next READ"});
+    if (status == 8'h02)
+      ring_write(A_RING_STATUS, 32'h7);
+  endtask
+
+  task automatic id_core_reset_sweep();
+    real offsets [$];
+
+    for (int p = 1; p <= 7; p++)
+      id_phase_hits[p] = 0;
+    id_late_ok      = 0;
+    id_late_dropped = 0;
+    clear_ring_flags();
+
+    // Reset early in the frame and released 4 ring cycles ahead of its end,
+    // then one that covers the frame's end
+    id_read_core_reset(-2000.0, 300.0);
+    id_read_core_reset(-600.0, 1000.0);
+
+    // P2, P3, then every 20 ns through P4 to P6, then P7
+    // Core resets of three clk cycles in P3, too short for the node to see,
+    // are dropped as well (interface section 2.4)
+    id_read_core_reset(87.0, 3.0 * period_ns);
+    id_read_core_reset(97.0, 3.0 * period_ns);
+
+    offsets = '{20.0, 60.0, 87.0, 97.0};
+    for (int k = 0; k < 11; k++)
+      offsets.push_back(107.0 + 20.0 * k);
+    offsets.push_back(800.0);
+    offsets.push_back(2500.0);
+    foreach (offsets[k])
+      id_read_core_reset(offsets[k], 300.0);
+
+    $display("CHIP_ID READ with core resets: P1 %0d, P2 %0d, P3 %0d, P4 to P6 %0d (%0d served, %0d dropped), P7 %0d",
+             id_phase_hits[1], id_phase_hits[2], id_phase_hits[3], id_phase_hits[4], id_late_ok, id_late_dropped,
+             id_phase_hits[7]);
+    for (int p = 1; p <= 7; p++)
+      if (p < 5 || p == 7)
+        check(id_phase_hits[p] > 0, $sformatf("no core reset asserted in phase %0d of a READ of CHIP_ID", p));
+    check(id_late_ok > 0 && id_late_dropped > 0,
+          "core resets from P4 to P6 must give both a served and a dropped READ of CHIP_ID");
+  endtask
+
+  // Ring reset while the READ's response is sent: the response is cut off and
+  // discarded, ring_tx is 0 from the node's reset on, and the first frame
+  // after the reset reads the value.
+  task automatic id_ring_reset_in_response();
+    logic [7:0]  status;
+    logic [31:0] data;
+    bit          received;
+
+    for (int k = 0; k < 3; k++) begin
+      clear_ring_flags();
+      fork
+        begin
+          @(posedge ring_tx_sync);
+          repeat (2 + 16 * k) @(posedge ring_clk);
+          @(negedge ring_clk);
+          ring_rst_n = 1'b0;
+          @(posedge ring_clk);
+          @(posedge ring_clk);
+          for (int c = 0; c < 6; c++) begin
+            @(negedge ring_clk);
+            check(ring_tx_data == 1'b0 && ring_tx_sync == 1'b0,
+                  $sformatf("ring reset %0d in a CHIP_ID response: ring_tx_data %b ring_tx_sync %b in reset",
+                            k, ring_tx_data, ring_tx_sync));
+          end
+          ring_rst_n = 1'b1;
+        end
+        ring_request(CMD_READ, A_CHIP_ID, status, data, received);
+      join
+      check(!received, $sformatf("ring reset %0d in a CHIP_ID response: the cut-off response was taken as one (%02h %08h)",
+                                 k, status, data));
+      repeat (2) @(posedge ring_clk);
+      earliest_start = ring_cycle;
+      expect_chip_id(A_CHIP_ID, $sformatf("first READ after ring reset %0d in a CHIP_ID response", k));
+      ring_status(status, data, received);
+      check(received && status == 8'h01 && data == 32'h1,
+            $sformatf("STATUS after ring reset %0d in a CHIP_ID response: %02h %08h, expected 01 00000001", k, status,
+                      data));
+      expect_word(A_RING_STATUS, 32'h0, $sformatf("RING_STATUS after ring reset %0d in a CHIP_ID response", k));
+    end
+  endtask
+
+  // Loop of 26 native CHIP_ID loads back to back between two external SRAM
+  // stores, the markers at half-word addresses 0x10 and 0x12, then a check of
+  // every loaded value. A wrong value stores the pass count at ID_RESULTS + 8
+  // and stops the program.
+  localparam logic [16:0] MARK_BEFORE = 17'h00010;
+  localparam logic [16:0] MARK_AFTER  = 17'h00012;
+  localparam int          ID_LOADS    = 26;
+
+  function automatic logic [4:0] id_load_register(input int k);
+    return (k == 0) ? 5'd2 : 5'(6 + k);
+  endfunction
+
+  task automatic build_id_block_program();
+    int check_end;
+
+    check_end = 8 + 2 * ID_LOADS;
+    program_words[0] = rv_lui(1, 20'hF0000);
+    program_words[1] = rv_lui(3, 20'h10000);
+    program_words[2] = rv_lui(4, 20'h40000);
+    program_words[3] = rv_load(5, 3, 12'h100, F3_WORD);
+    program_words[4] = rv_addi(6, 0, 0);
+    program_words[5] = rv_addi(6, 6, 1);
+    program_words[6] = rv_store(6, 4, 12'h020, F3_WORD);
+    for (int k = 0; k < ID_LOADS; k++)
+      program_words[7 + k] = rv_load(id_load_register(k), 1, 12'h04C, F3_WORD);
+    program_words[7 + ID_LOADS] = rv_store(6, 4, 12'h024, F3_WORD);
+    for (int k = 0; k < ID_LOADS; k++)
+      program_words[8 + ID_LOADS + k] = rv_bne(id_load_register(k), 5, 12'(2 * (check_end + 2 - (8 + ID_LOADS + k))));
+    program_words[check_end]     = rv_store(6, 3, 12'h104, F3_WORD);
+    program_words[check_end + 1] = rv_jal(0, 20'(2 * (5 - (check_end + 1))));
+    program_words[check_end + 2] = rv_store(6, 3, 12'h108, F3_WORD);
+    program_words[check_end + 3] = RV_EBREAK;
+    program_length = check_end + 4;
+  endtask
+
+  // Time of the rising clk edge that starts an external SRAM write of the
+  // marker's lower half
+  task automatic wait_marker(input logic [16:0] half_address, output real edge_ns);
+    edge_ns = -1.0;
+    for (int c = 0; c < 1000 && edge_ns < 0.0; c++) begin
+      @(posedge clk);
+      #(period_ns * 0.5);
+      if (sram_ce_n == 1'b0 && sram_we_n == 1'b0 && sram_addr == half_address)
+        edge_ns = $realtime - period_ns * 0.5;
+    end
+    check(edge_ns >= 0.0, $sformatf("no external SRAM write of the marker at %05h in 1000 cycles", half_address));
+  endtask
+
+  // The ring domain leaves reset on the second rising ring_clk edge after
+  // ring_rst_n rises. Each reset is released so that this edge falls inside
+  // the block of loads, at a chosen parity of clk cycles from the block's
+  // start. Then the first clk cycle after the edge holds either a load's
+  // first cycle in MEM or its second, and both are reached.
+  task automatic id_loads_after_ring_reset();
+    real before_ns;
+    real after_ns;
+    real fall_ns;
+    real release_ns;
+    int  parity;
+    int  parity_hits [0:1];
+    int  blocks;
+
+    start_id_program(1'b1);
+    id_passes      = 32'h0;
+    parity_hits[0] = 0;
+    parity_hits[1] = 0;
+    #(2000.0);
+    check_id_traffic("CHIP_ID load blocks before the ring resets");
+
+    for (int k = 0; k < 4; k++) begin
+      wait_marker(MARK_AFTER, after_ns);
+      ring_rst_n = 1'b0;
+      fall_ns    = $realtime;
+      blocks     = 0;
+      release_ns = -1.0;
+      while (release_ns < 0.0 && blocks < 8) begin
+        wait_marker(MARK_BEFORE, before_ns);
+        blocks++;
+        release_ns = 50.0 + 100.0 * $ceil((before_ns + 150.0 - 50.0) / 100.0);
+        parity     = int'($floor((release_ns + 5.0 - before_ns) / period_ns + 0.5)) % 2;
+        if (parity != k % 2 || release_ns - 130.0 < fall_ns + 300.0)
+          release_ns = -1.0;
+      end
+      check(release_ns >= 0.0, $sformatf("ring reset %0d: no block of CHIP_ID loads at parity %0d", k, k % 2));
+      if (release_ns < 0.0) begin
+        ring_rst_n = 1'b1;
+        break;
+      end
+      #(release_ns - 130.0 - $realtime);
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      check($realtime == release_ns, $sformatf("ring reset %0d released at %0.1f ns, planned %0.1f ns", k,
+                                               $realtime, release_ns));
+      wait_marker(MARK_AFTER, after_ns);
+      check(release_ns >= before_ns + 60.0 && release_ns <= after_ns - 60.0,
+            $sformatf("ring reset %0d released at %0.1f ns, outside the loads between %0.1f and %0.1f ns", k,
+                      release_ns, before_ns, after_ns));
+      parity_hits[parity]++;
+
+      // The first frame after the reset reads CHIP_ID too
+      earliest_start = ring_cycle;
+      expect_chip_id(A_CHIP_ID, $sformatf("READ in the first frame after ring reset %0d", k));
+      check_id_traffic($sformatf("CHIP_ID loads across ring reset %0d", k));
+      expect_word(A_RING_STATUS, 32'h0, $sformatf("RING_STATUS after ring reset %0d with no transfer in flight", k));
+    end
+    check(parity_hits[0] > 0 && parity_hits[1] > 0,
+          $sformatf("ring resets released at %0d even and %0d odd cycles into the loads, both are needed",
+                    parity_hits[0], parity_hits[1]));
+    $display("CHIP_ID loads after ring resets: %0d and %0d releases at even and odd cycles of a block",
+             parity_hits[0], parity_hits[1]);
   endtask
 
   task automatic test_chip_id();
@@ -1393,7 +1692,7 @@ module jfe_tb;
 
     // Mid-traffic: native loads in a loop with external SRAM traffic, ring
     // READs of CHIP_ID among other ring reads and writes
-    start_id_traffic();
+    start_id_program(1'b0);
     id_passes = 32'h0;
     for (int i = 0; i < 6; i++) begin
       ring_write(DATA_BASE | (32'h0000_0200 + 4 * i), 32'h1D00_0000 + i);
@@ -1447,26 +1746,12 @@ module jfe_tb;
     check(data[2:0] == 3'b000, $sformatf("RING_STATUS %08h after a READ in the first ring cycle after a core reset",
                                          data));
 
-    // Ring resets alone while the traffic program runs. The reset ends at a
-    // later core cycle each time, so that the program's loads fall in each
-    // cycle after it, and the first frame after each reset reads CHIP_ID.
-    start_id_traffic();
-    id_passes = 32'h0;
-    #(2000.0);
-    check_id_traffic("traffic program before the ring resets");
-    for (int k = 0; k < 6; k++) begin
-      @(negedge ring_clk);
-      ring_rst_n = 1'b0;
-      #(300.0 + 10.0 * k);
-      ring_rst_n = 1'b1;
-      repeat (2) @(posedge ring_clk);
-      earliest_start = ring_cycle;
-      expect_chip_id(A_CHIP_ID, $sformatf("READ in the first frame after ring reset %0d", k));
-      check_id_traffic($sformatf("traffic program across ring reset %0d", k));
-      read_word(A_RING_STATUS, data);
-      check(data[2:0] == 3'b000, $sformatf("RING_STATUS %08h after ring reset %0d with no transfer in flight",
-                                           data, k));
-    end
+    // Resets in the handshake of a READ of CHIP_ID itself
+    id_core_reset_sweep();
+    id_ring_reset_in_response();
+
+    // Native loads of CHIP_ID in the first core cycles after ring resets alone
+    id_loads_after_ring_reset();
 
     // The traffic program is stopped over the ring
     ring_write(A_CORE_CTRL, 32'h0);
@@ -1759,6 +2044,412 @@ module jfe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: collisions of the crossing and the stack unit
+  // ---------------------------------------------------------------------------
+  // Ring reset while the agent's access is still in the memory stage: a ring
+  // WRITE of JSP spills a window of 12 pushed entries, one a cycle, and the
+  // node's reset asserts one ring cycle after req rises. The write is done
+  // completely and reported as dropped (interface section 2.4, P4).
+  task automatic ring_reset_in_long_write();
+    logic [7:0]  status;
+    logic [31:0] data;
+    bit          received;
+
+    ring_write(A_JSP, 32'd0);
+    for (int i = 0; i < 12; i++)
+      ring_write(A_STACK_PUSH, 32'h5B11_0000 + i);
+    expect_word(A_JSP, 32'd12, "JSP after 12 ring pushes");
+    clear_ring_flags();
+    fork
+      begin
+        @(last_bit_driven);
+        #(100.0);
+        ring_rst_n = 1'b0;
+        #(400.0);
+        ring_rst_n = 1'b1;
+      end
+      ring_write(A_JSP, 32'd0);
+    join
+    repeat (4) @(posedge ring_clk);
+    earliest_start = ring_cycle;
+    expect_word(A_JSP, 32'd0, "JSP after a ring reset in its WRITE");
+    for (int i = 0; i < 12; i++)
+      expect_word(STACK_BASE | 32'(4 * i), 32'h5B11_0000 + i,
+                  $sformatf("slot %0d spilled by a WRITE of JSP cut by a ring reset", i));
+    ring_status(status, data, received);
+    check(received && status == 8'h01 && data == 32'h1,
+          $sformatf("STATUS after a ring reset in a WRITE of JSP: %02h %08h, expected 01 00000001", status, data));
+    expect_word(A_RING_STATUS, 32'h2, "RING_STATUS after a ring reset in a WRITE of JSP, before its access was done");
+    ring_write(A_RING_STATUS, 32'h7);
+  endtask
+
+  // Core reset while the node's report of a bad command crosses: the report
+  // is sent again once the core is ready (interface section 2.1). The reset
+  // asserts from 60 ns before to 40 ns after the edge that samples the
+  // command's last bit, so the agent never takes the report.
+  task automatic core_reset_in_report();
+    for (int k = 0; k < 3; k++) begin
+      clear_ring_flags();
+      fork
+        begin
+          @(first_bit_driven);
+          #(50.0 + 700.0 - 70.0 + 50.0 * k);
+          core_reset(300.0);
+        end
+        ring_frame({64'd0, 8'hA5}, 8);
+      join
+      earliest_start = last_bit_cycle + 12;
+      wait_core_ready($sformatf("core reset %0d in a bad command's report", k));
+      #(2000.0);
+      expect_word(A_RING_STATUS, 32'h4, $sformatf("RING_STATUS after core reset %0d in a bad command's report", k));
+      ring_write(A_RING_STATUS, 32'h7);
+    end
+  endtask
+
+  // Ring stop of a native loop of byte stores to the external SRAM, timed
+  // from the pins so that edge S falls early in a pass. The stop takes effect
+  // within the drain bound, the stores before STOP_PC are done and none
+  // behind it, and the resume ends the program as the run without a stop
+  // does (specification sections 5.3.1, 5.3.4 and 5.3.6).
+  localparam int STOP_STORES      = 40;
+  localparam int STOP_PASSES      = 20;
+  localparam int DRAIN_CYCLES     = 2 * 15 + 15;
+  localparam int STOP_BYTE_OFFSET = 'h300;
+
+  task automatic test_native_stop();
+    logic [31:0] data;
+    logic [31:0] stop_pc;
+    real         pass_ns [$];
+    real         sample_ns;
+    real         start_ns;
+    int          boundary;
+    logic [7:0]  bytes [0:STOP_STORES - 1];
+    logic [7:0]  last;
+
+    // Program: x6 counts passes, each pass stores it to 40 bytes
+    program_words[0] = rv_lui(4, 20'h40000);
+    program_words[1] = rv_addi(6, 0, 0);
+    program_words[2] = rv_addi(8, 0, 12'(STOP_PASSES));
+    program_words[3] = rv_addi(6, 6, 1);
+    for (int k = 0; k < STOP_STORES; k++)
+      program_words[4 + k] = rv_store(6, 4, 12'(STOP_BYTE_OFFSET + k), F3_BYTE);
+    program_words[4 + STOP_STORES] = rv_bne(6, 8, 12'(2 * (3 - (4 + STOP_STORES))));
+    program_words[5 + STOP_STORES] = RV_EBREAK;
+    program_length = 6 + STOP_STORES;
+    load_program(NATIVE_BASE);
+    ring_write(A_CORE_CTRL, 32'h1);
+
+    // Pass period from the first store's write cycles
+    while (pass_ns.size() < 3) begin
+      @(posedge clk);
+      #(period_ns * 0.5);
+      if (sram_ce_n == 1'b0 && sram_we_n == 1'b0 && sram_addr == 17'(STOP_BYTE_OFFSET / 2) && sram_bw_n == 2'b10)
+        pass_ns.push_back($realtime - period_ns * 0.5);
+    end
+    check(pass_ns[2] - pass_ns[1] == pass_ns[1] - pass_ns[0],
+          $sformatf("native stop: passes of %0.0f and %0.0f ns, the loop must be regular", pass_ns[1] - pass_ns[0],
+                    pass_ns[2] - pass_ns[1]));
+
+    // The stop write's last bit sampled about 30 ns after a pass's first
+    // store, so that edge S falls some 20 cycles into the pass
+    start_ns = pass_ns[2];
+    while (start_ns - 7150.0 < $realtime + 200.0)
+      start_ns += pass_ns[2] - pass_ns[1];
+    #(start_ns - 7150.0 - 60.0 - $realtime);
+    fork
+      begin
+        @(last_bit_driven);
+        sample_ns = $realtime + 50.0;
+      end
+      ring_write(A_CORE_CTRL, 32'h0);
+    join
+    #(2000.0);
+    check(sram_write_ns <= sample_ns + 190.0 + 10.0 * DRAIN_CYCLES,
+          $sformatf("native stop: external SRAM write %0.0f ns after the stop write's last bit, the drain bound ends at %0.0f ns",
+                    sram_write_ns - sample_ns, 190.0 + 10.0 * DRAIN_CYCLES));
+    expect_word(A_CORE_STATUS, 32'h24, "CORE_STATUS after a ring stop of the native loop");
+    read_word(A_STOP_PC, stop_pc);
+    check(stop_pc >= 32'h0C && stop_pc <= 32'(4 * (4 + STOP_STORES)),
+          $sformatf("native stop: STOP_PC %08h outside the loop", stop_pc));
+
+    $display("native stop: STOP_PC %08h, last external SRAM write %0.0f ns after the stop write's last bit", stop_pc,
+             sram_write_ns - sample_ns);
+
+    // Stores older than the stop point done, none behind it
+    boundary = (int'(stop_pc) / 4) - 4;
+    if (boundary < 0)
+      boundary = 0;
+    for (int k = 0; k < STOP_STORES; k++) begin
+      logic [15:0] half;
+      half     = xsram[17'((STOP_BYTE_OFFSET + k) / 2)];
+      bytes[k] = ((STOP_BYTE_OFFSET + k) % 2 == 0) ? half[7:0] : half[15:8];
+    end
+    last = bytes[STOP_STORES - 1];
+    for (int k = 0; k < STOP_STORES; k++)
+      check(bytes[k] == ((k < boundary && boundary < STOP_STORES) ? last + 8'd1 : last),
+            $sformatf("native stop at %08h: byte %0d holds %0d, last byte %0d", stop_pc, k, bytes[k], last));
+
+    // Resume to the end
+    ring_write(A_CORE_CTRL, 32'h3);
+    wait_halted(100, "native loop resumed after a ring stop");
+    expect_word(A_CORE_STATUS, 32'h2C, "CORE_STATUS after ebreak in the resumed native loop");
+    for (int k = 0; k < STOP_STORES; k += 2)
+      check(xsram[17'((STOP_BYTE_OFFSET + k) / 2)] == {8'(STOP_PASSES), 8'(STOP_PASSES)},
+            $sformatf("native loop resumed: bytes %0d and %0d hold %04h", k, k + 1,
+                      xsram[17'((STOP_BYTE_OFFSET + k) / 2)]));
+    expect_word(CTRL_BASE | 32'(REG_CNT_INSTRET), 32'(4 + STOP_PASSES * (STOP_STORES + 2)),
+                "CNT_INSTRET of the native loop stopped and resumed");
+  endtask
+
+  // Ring stop of a Java loop and its resume: the loop ends with the result
+  // and the counters of the run without a stop (specification sections
+  // 5.3.6 and 5.3.7, interface section 5.6)
+  task automatic test_java_resume();
+    logic [31:0] counter_address [0:3];
+    logic [31:0] uninterrupted [0:3];
+    logic [31:0] data;
+    logic [31:0] stop_pc;
+
+    counter_address[0] = CTRL_BASE | 32'(REG_CNT_BYTECODES);
+    counter_address[1] = CTRL_BASE | 32'(REG_CNT_TRAPS);
+    counter_address[2] = CTRL_BASE | 32'(REG_TRAP_CYCLES);
+    counter_address[3] = CTRL_BASE | 32'(REG_CNT_INSTRET);
+
+    // Without a stop
+    load_java_loop(16'd300);
+    ring_write(A_BOOT_PC, 32'h0);
+    ring_write(A_CORE_CTRL, 32'h1);
+    wait_halted(100, "Java loop without a stop");
+    expect_word(STACK_BASE, 32'd300, "local 0 of the Java loop without a stop");
+    for (int k = 0; k < 4; k++)
+      read_word(counter_address[k], uninterrupted[k]);
+
+    // Stopped in the loop and resumed
+    @(negedge clk);
+    core_reset(200.0);
+    wait_core_ready("before the Java loop with a stop");
+    ring_write(A_BOOT_PC, 32'h0);
+    ring_write(A_CORE_CTRL, 32'h1);
+    #(3000.0);
+    ring_write(A_CORE_CTRL, 32'h0);
+    expect_word(A_CORE_STATUS, 32'h64, "CORE_STATUS after a ring stop of the Java loop");
+    read_word(A_STOP_PC, stop_pc);
+    expect_word(CTRL_BASE | 32'(REG_JPC), stop_pc, "JPC after a ring stop of the Java loop");
+    read_word(STACK_BASE, data);
+    check(data > 32'd0 && data < 32'd300, $sformatf("local 0 = %0d at the ring stop of the Java loop", data));
+    ring_write(A_CORE_CTRL, 32'h3);
+    wait_halted(100, "Java loop resumed");
+    expect_word(STACK_BASE, 32'd300, "local 0 of the resumed Java loop");
+    expect_word(A_STACK_TOP, 32'd85, "STACK_TOP of the resumed Java loop");
+    for (int k = 0; k < 4; k++)
+      expect_word(counter_address[k], uninterrupted[k], "counter of the resumed Java loop against the run without a stop");
+  endtask
+
+  task automatic test_stop_resume();
+    test_native_stop();
+    @(negedge clk);
+    core_reset(200.0);
+    wait_core_ready("before the Java loop");
+    test_java_resume();
+  endtask
+
+  // Ring READs of the handler table whose first cycle in MEM meets a trap's
+  // lookup: the READ waits for the port and returns its own entry
+  // (interface section 6.1). A Java loop traps on return (0xB1) in every
+  // pass, and the handler's first instruction, an external SRAM store,
+  // marks the trap at the pins. The READ is placed c cycles ahead of a
+  // marker, for c over the span that holds the trap cycle.
+  task automatic handler_read_in_trap();
+    real         marker_ns [$];
+    real         pass_ns;
+    real         target_ns;
+    real         first_ns;
+    logic [7:0]  status;
+    logic [31:0] data;
+    bit          received;
+
+    // Applet: return, goto back; boot enters Java at 0; handler marks and returns
+    ring_write(APPLET_BASE, 32'hFFFF_A7B1);
+    program_words[0] = rv_lui(1, 20'hF0000);
+    program_words[1] = rv_lui(4, 20'h40000);
+    program_words[2] = rv_store(0, 1, 12'(REG_JSP), F3_WORD);
+    program_words[3] = rv_store(0, 1, 12'(REG_JLV), F3_WORD);
+    program_words[4] = rv_store(0, 1, 12'(REG_JAVA_ENTER), F3_WORD);
+    program_words[5] = rv_jal(0, 20'h0);
+    program_length   = 6;
+    load_program(NATIVE_BASE);
+    program_words[0] = rv_store(0, 4, 12'h040, F3_WORD);
+    program_words[1] = rv_load(2, 1, 12'(REG_TRAP_NEXT_PC), F3_WORD);
+    program_words[2] = rv_store(2, 1, 12'(REG_JAVA_ENTER), F3_WORD);
+    program_words[3] = rv_jal(0, 20'h0);
+    program_length   = 4;
+    load_program(NATIVE_BASE | 32'h0000_0100);
+    ring_write(HANDLER_BASE | 32'(4 * 8'hB1), 32'h0000_0100);
+    ring_write(HANDLER_BASE | 32'(4 * 8'h10), 32'h0000_5A5A);
+    ring_write(A_BOOT_PC, 32'h0);
+    ring_write(A_CORE_CTRL, 32'h1);
+
+    for (int c = 3; c <= 12; c++) begin
+      // Pass period from three markers
+      marker_ns.delete();
+      while (marker_ns.size() < 3) begin
+        @(posedge clk);
+        #(period_ns * 0.5);
+        if (sram_ce_n == 1'b0 && sram_we_n == 1'b0 && sram_addr == 17'h00020)
+          marker_ns.push_back($realtime - period_ns * 0.5);
+      end
+      pass_ns = marker_ns[2] - marker_ns[1];
+      check(pass_ns == marker_ns[1] - marker_ns[0] && pass_ns > 0.0,
+            $sformatf("handler table READ: trap passes of %0.0f and %0.0f ns, the loop must be regular", pass_ns,
+                      marker_ns[1] - marker_ns[0]));
+
+      // A later marker whose trap cycle starts 5 ns after a ring_clk edge;
+      // the READ's last bit is sampled 135 ns ahead of it
+      target_ns = marker_ns[2];
+      for (int j = 0; j < 200; j++) begin
+        target_ns += pass_ns;
+        first_ns = target_ns - period_ns * c - 135.0 - 3900.0 - 50.0;
+        if (first_ns > $realtime + 300.0 && int'(first_ns) % 100 == 0)
+          break;
+      end
+      check(int'(first_ns) % 100 == 0,
+            $sformatf("handler table READ: no trap %0d cycles ahead of a marker on the ring_clk grid", c));
+      #(first_ns - 60.0 - $realtime);
+      ring_request(CMD_READ, HANDLER_BASE | 32'(4 * 8'h10), status, data, received);
+      check(received && status == 8'h01 && data == 32'h0000_5A5A,
+            $sformatf("handler table READ placed %0d cycles ahead of a trap's marker: %s status %02h data %08h, expected 01 with 00005a5a",
+                      c, received ? "response" : "no response", status, data));
+    end
+    ring_write(A_CORE_CTRL, 32'h0);
+    read_word(A_CORE_STATUS, data);
+    check(data == 32'h24 || data == 32'h64, $sformatf("CORE_STATUS %08h after a ring stop of the trap loop", data));
+  endtask
+
+  // Fill stalls: a ring write of JSP leaves the window empty at slot 40, and
+  // an applet of 20 pop2 drains it faster than the fill engine refills it,
+  // so FD waits for fills (CNT_STACK_STALLS) and each slot is filled once
+  task automatic fill_stalls();
+    logic [31:0] data;
+
+    @(negedge clk);
+    core_reset(200.0);
+    wait_core_ready("before the fill stall applet");
+    program_words[0] = rv_lui(1, 20'hF0000);
+    program_words[1] = rv_store(0, 1, 12'(REG_JLV), F3_WORD);
+    program_words[2] = rv_store(0, 1, 12'(REG_JAVA_ENTER), F3_WORD);
+    program_words[3] = rv_jal(0, 20'h0);
+    program_length   = 4;
+    load_program(NATIVE_BASE);
+    program_words[0] = rv_store(0, 1, 12'(REG_CORE_CTRL), F3_WORD);
+    program_words[1] = rv_jal(0, 20'h0);
+    program_length   = 2;
+    load_program(NATIVE_BASE | 32'h0000_0200);
+    ring_write(HANDLER_BASE | 32'(4 * 8'hB8), 32'h0000_0200);
+    ring_write(APPLET_BASE, 32'h5858_5858);
+    for (int i = 1; i < 5; i++)
+      ring_write_next(32'h5858_5858);
+    ring_write_next(32'h0000_00B8);
+    ring_write(A_JSP, 32'd40);
+    ring_write(A_BOOT_PC, 32'h0);
+    ring_write(A_CORE_CTRL, 32'h1);
+    wait_halted(20, "fill stall applet");
+    expect_word(A_JSP, 32'd0, "JSP after 20 pop2 from 40");
+    expect_word(CTRL_BASE | 32'(REG_CNT_STACK_ENTRIES), 32'd40, "CNT_STACK_ENTRIES after 40 slots were filled");
+    read_word(CTRL_BASE | 32'(REG_CNT_STACK_STALLS), data);
+    check(data > 32'd0, "CNT_STACK_STALLS is 0 after 20 pop2 that drain the window faster than its fill");
+    $display("fill stalls: %0d cycles for 40 filled slots", data);
+  endtask
+
+  // Locals 64 to 127, cached and not: the index byte's bit 6 in each window
+  // position that the folded loads and stores of an applet reach, with JLV 50
+  // and JSP 128. The boot waits for the background fill, so that locals 0x45
+  // to 0x48 lie in the cached window, and clears the counters.
+  task automatic high_locals();
+    logic [7:0]  bytes [0:23];
+    logic [31:0] slots [0:9];
+    logic [31:0] values [0:9];
+
+    bytes = '{8'h04, 8'h36, 8'h45, 8'h05, 8'h36, 8'h46, 8'h07, 8'h15, 8'h45, 8'h60, 8'h36, 8'h47,
+              8'h08, 8'h15, 8'h46, 8'h60, 8'h36, 8'h48, 8'h10, 8'h7F, 8'h36, 8'h7F, 8'hB8, 8'h00};
+    for (int i = 0; i < 6; i++) begin
+      if (i == 0)
+        ring_write(APPLET_BASE, {bytes[3], bytes[2], bytes[1], bytes[0]});
+      else
+        ring_write_next({bytes[4 * i + 3], bytes[4 * i + 2], bytes[4 * i + 1], bytes[4 * i]});
+    end
+    ring_write_next(32'h0);
+    program_words[0] = rv_lui(1, 20'hF0000);
+    program_words[1] = rv_addi(2, 0, 12'd128);
+    program_words[2] = rv_addi(3, 0, 12'd50);
+    program_words[3] = rv_store(2, 1, 12'(REG_JSP), F3_WORD);
+    program_words[4] = rv_store(3, 1, 12'(REG_JLV), F3_WORD);
+    program_words[5] = rv_addi(4, 0, 12'd40);
+    program_words[6] = rv_addi(4, 4, 12'hFFF);
+    program_words[7] = rv_bne(4, 0, 12'hFFE);
+    program_words[8] = rv_store(0, 1, 12'(REG_CNT_CLEAR), F3_WORD);
+    program_words[9] = rv_store(0, 1, 12'(REG_JAVA_ENTER), F3_WORD);
+    program_words[10] = rv_jal(0, 20'h0);
+    program_length   = 11;
+    load_program(NATIVE_BASE);
+
+    // Slots that a lost bit 6 would reach hold a mark
+    slots  = '{32'd55, 32'd56, 32'd57, 32'd58, 32'd113, 32'd119, 32'd120, 32'd121, 32'd122, 32'd177};
+    values = '{32'hEE00_0037, 32'hEE00_0038, 32'hEE00_0039, 32'hEE00_003A, 32'hEE00_0071,
+               32'd1, 32'd2, 32'd5, 32'd7, 32'd127};
+    for (int k = 0; k < 10; k++)
+      ring_write(STACK_BASE | (slots[k] << 2), (k < 5) ? values[k] : 32'hEE00_0000);
+    ring_write(A_BOOT_PC, 32'h0);
+    ring_write(A_CORE_CTRL, 32'h1);
+    wait_halted(20, "applet on locals 64 to 127");
+
+    // Four folded groups on the cached locals, then bipush and the store to
+    // local 0x7F, which lies outside the window and takes a micro-op of its
+    // own (interface section 5.6)
+    expect_word(CTRL_BASE | 32'(REG_CNT_UOPS), 32'd6, "CNT_UOPS of the applet on locals 64 to 127");
+    for (int k = 0; k < 10; k++)
+      expect_word(STACK_BASE | (slots[k] << 2), values[k], $sformatf("slot %0d after the applet on locals 64 to 127",
+                                                                        slots[k]));
+  endtask
+
+  task automatic test_collisions();
+    logic [31:0] entries;
+
+    // A read of STACK_TOP with 11 slots cached above a bottom of 29 needs no
+    // fill, and the window is above the background fill's start level
+    ring_write(A_JSP, 32'd40);
+    #(1000.0);
+    read_word(CTRL_BASE | 32'(REG_CNT_STACK_ENTRIES), entries);
+    read_word(A_STACK_TOP, entries);
+    read_word(CTRL_BASE | 32'(REG_CNT_STACK_ENTRIES), entries);
+    check(entries == 32'd11, $sformatf("CNT_STACK_ENTRIES %0d after a write of JSP 40, expected 11 slots filled", entries));
+    read_word(A_STACK_TOP, entries);
+    expect_word(CTRL_BASE | 32'(REG_CNT_STACK_ENTRIES), 32'd11, "CNT_STACK_ENTRIES after reads of STACK_TOP with 11 slots cached");
+
+    // Slot 0 filled from the stack memory with nothing in flight, after a
+    // reset and no start: JSP 1 over an empty window, then STACK_TOP
+    ring_write(A_JSP, 32'd0);
+    ring_write(STACK_BASE, 32'h5107_0000);
+    ring_write(A_JSP, 32'd1);
+    expect_word(A_STACK_TOP, 32'h5107_0000, "STACK_TOP at JSP 1, filled from slot 0");
+
+    // Stack registers at JSP 0, and JPC written while stopped
+    ring_write(A_JSP, 32'd0);
+    expect_word(A_STACK_TOP, 32'h0, "STACK_TOP at JSP 0");
+    expect_word(A_STACK_POP, 32'h0, "STACK_POP at JSP 0");
+    expect_word(A_JSP, 32'd0, "JSP after a STACK_POP at JSP 0");
+    ring_write(CTRL_BASE | 32'(REG_JPC), 32'h0000_0ABC);
+    expect_word(CTRL_BASE | 32'(REG_JPC), 32'h0000_0ABC, "JPC written over the ring while stopped");
+    ring_write(CTRL_BASE | 32'(REG_JPC), 32'hFFFF_E543);
+    expect_word(CTRL_BASE | 32'(REG_JPC), 32'h0000_0543, "JPC keeps bits 12:0 of a ring write");
+
+    ring_reset_in_long_write();
+    core_reset_in_report();
+    handler_read_in_trap();
+    fill_stalls();
+    high_locals();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: memory BIST
   // ---------------------------------------------------------------------------
   task automatic test_bist();
@@ -2006,27 +2697,30 @@ module jfe_tb;
   // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
-  initial begin
+  // +test= names one test or a comma-separated list, run in order, each from
+  // power-up
+  function automatic real test_watchdog_us(input string name);
+    case (name)
+      "resets":      return 8000.0;
+      "bist":        return 6000.0;
+      "shift":       return 600.0;
+      "ring":        return 3000.0;
+      "chip_id":     return 3000.0;
+      "collisions":  return 2000.0;
+      "stop_resume": return 2000.0;
+      default:       return 6000.0;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
     string cases;
     bit    watch;
     bit    figures;
 
-    void'($value$plusargs("test=%s", test_name));
-    $display("run %s, clk period %0.3f ns", test_name, period_ns);
-    case (test_name)
-      "resets": watchdog_us = 8000.0;
-      "bist":   watchdog_us = 6000.0;
-      "shift":  watchdog_us = 600.0;
-      "ring":   watchdog_us = 3000.0;
-      "chip_id": watchdog_us = 3000.0;
-      default:  watchdog_us = 6000.0;
-    endcase
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    power_up();
     cases   = "";
     watch   = 1'b0;
     figures = 1'b0;
-    case (test_name)
+    case (name)
       "workload": begin
         cases   = "workload";
         figures = 1'b1;
@@ -2050,19 +2744,51 @@ module jfe_tb;
       "handler_stack":
         cases = "handler_stack,proto_handler_push,proto_branch_stall";
       "cases":
-        cases = test_name;
+        cases = name;
       "ring": begin
         test_ring();
         cases = "native_rules";
       end
-      "resets": test_resets();
-      "chip_id": test_chip_id();
-      "bist":   test_bist();
-      "shift":  test_shift();
-      default:  check(1'b0, {"unknown run ", test_name});
+      "resets":     test_resets();
+      "chip_id":    test_chip_id();
+      "collisions": test_collisions();
+      "stop_resume": test_stop_resume();
+      "bist":       test_bist();
+      "shift":      test_shift();
+      default:      check(1'b0, {"unknown test ", name});
     endcase
     if (cases != "")
       run_case_list(cases, watch, figures);
+  endtask
+
+  initial begin
+    string list;
+    string tests [$];
+    int    first;
+
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > first)
+          tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    $display("run %s, clk period %0.3f ns", list, period_ns);
+    watchdog_us = 0.0;
+    foreach (tests[k])
+      watchdog_us += test_watchdog_us(tests[k]);
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    check(tests.size() > 0, "no test named by +test=");
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      $display("test %s", test_name);
+      power_up();
+      run_test(test_name);
+    end
+    test_name = list;
     finish_run();
   end
 
