@@ -235,7 +235,7 @@ spare cells, so its changed sections are reviewed as the plan was
 (``doc/plan.rst`` sections 6.1, 12.1, 14.5 and 18.6, ``doc/interface.rst``
 sections 2.3, 2.4, 5.1 and 5.7 and ``doc/integration.rst`` section 9). The
 rows C-1 to C-5 were found in the statement of the change and are avoided
-by its design. The reset cases are those of the identification register run
+by its design. The reset cases are those of the ``chip_id`` test
 (specification, section 18.6). Release 1.3 was an ECO on the routed release
 1.2 database, and the parts of the plan that served that ECO alone (the
 patched copy, the islands in free sites of the routed layout, the spares'
@@ -248,8 +248,8 @@ RTL.
 =====  ============================================  ========  =============================================  ==============================================
 ID     Failing case                                  Severity  Fix                                            Covered by
 =====  ============================================  ========  =============================================  ==============================================
-C-1    A ring read during a core reset is dropped,   High      Only a ring READ that completes with ``ok``    Testbench run ``chip_id`` of ``jfe_tb``, its
-       and a native load cannot run during a core              set and data 0 identifies release 1.1 or       reset cases (specification, section 18.6)
+C-1    A ring read during a core reset is dropped,   High      Only a ring READ that completes with ``ok``    Test ``chip_id`` of the run ``ring,chip_id``,
+       and a native load cannot run during a core              set and data 0 identifies release 1.1 or       its reset cases (specification, section 18.6)
        reset or in its first cycle. A host that                1.2. A dropped READ says nothing, and the
        reads at power-up before the core's reset               host repeats it once ``core_ready`` is 1
        has crossed gets data 0 and takes release               (interface, section 5.7).
@@ -280,23 +280,24 @@ ID     Failing case                                  Severity  Fix              
 =====  ============================================  ========  =============================================  ==============================================
 C-6    A READ of ``CHIP_ID`` has reached P5          High      The agent holds the word read in a register    ``resets`` run: core resets at each phase of a
        (``ack`` 1 in the node's synchronizer) when             without reset from the access until the        READ handshake, which accept only ``ok`` with
-       ``rst_n`` asserts and clears the pipeline.              handshake returns to zero, so a response with  the word read or ``dropped`` with 0. The same
-       The node sees ``ack`` before the core's                 ``ok`` set carries the word read (interface,   register carries a READ of ``CHIP_ID``, for
-       ``alive`` falls and sends ``ok``, but                   sections 2.4 and 5.7). The RTL already did     which no P5 case runs (specification, section
-       nothing said whether the word it sends                  so, and the documents now state it.            18.6).
-       survives the reset.
+       ``rst_n`` asserts and clears the pipeline.              handshake returns to zero, so a response with  the word read or ``dropped`` with 0. Test
+       The node sees ``ack`` before the core's                 ``ok`` set carries the word read (interface,   ``chip_id``: core resets from P4 to P6 of a
+       ``alive`` falls and sends ``ok``, but                   sections 2.4 and 5.7). The RTL already did     READ of ``CHIP_ID`` itself, each served
+       nothing said whether the word it sends                  so, and the documents now state it.            response carrying the value (specification,
+       survives the reset.                                                                                    section 18.6).
 C-7    A 3-cycle ``rst_n`` pulse at bit 5 of a READ  Medium    P1 and P2 drop the transfer only when the      ``resets`` run (core resets shorter than a
-       is served under section 2.3 of the                      node sees the core not ready as the transfer   ring cycle, as for DR-07), testbench run
-       interface, since the core is seen ready                 starts. A frame whose last bit comes at least  ``chip_id`` (a READ that starts in the first
-       again when the frame ends, while the P1 and             4 ring cycles after the release of ``rst_n``   ring cycle after a core reset)
-       P2 rows of section 2.4 said dropped without             is served (interface, section 2.4). The
-       condition.                                              behaviour is unchanged.
+       is served under section 2.3 of the                      node sees the core not ready as the transfer   ring cycle, as for DR-07), test ``chip_id``
+       interface, since the core is seen ready                 starts. A frame whose last bit comes at least  (core resets in P1 released 4 ring cycles
+       again when the frame ends, while the P1 and             4 ring cycles after the release of ``rst_n``   ahead of the frame's end, and a READ that
+       P2 rows of section 2.4 said dropped without             is served (interface, section 2.4). The        starts in the first ring cycle after a core
+       condition.                                              behaviour is unchanged.                        reset)
 C-8    A ring reset after the status byte of a READ  Medium    The host drives ``ring_rst_n`` and discards a  No test on the chip, since the discard is the
        response has gone out leaves ``ok`` set                 response in progress when it resets the ring.  host's rule. ``resets`` run (ring resets
-       followed by zeros, which a host that counts             The identification table is keyed on the part  during a READ handshake, as for DR-07).
-       bits takes for release 1.1 or 1.2.                      number in bits 31:16 (interface, sections 2.4
-                                                               and 5.7).
-C-9    The reset cases of section 18.6 were stated   Medium    Section 18.6 of the specification lists        Testbench run ``chip_id`` of ``jfe_tb``
+       followed by zeros, which a host that counts             The identification table is keyed on the part  during a READ handshake, as for DR-07), and
+       bits takes for release 1.1 or 1.2.                      number in bits 31:16 (interface, sections 2.4  test ``chip_id`` (ring resets during the
+                                                               and 5.7).                                      response of a READ of ``CHIP_ID``, whose
+                                                                                                              cut-off response is not taken as one).
+C-9    The reset cases of section 18.6 were stated   Medium    Section 18.6 of the specification lists        Test ``chip_id`` of the run ``ring,chip_id``
        without saying which ones the testbench                 exactly the cases that the testbench runs.
        runs, among them a READ in the first frame
        after the release of ``rst_n``, a native
@@ -381,19 +382,26 @@ B-2    Spare flip-flops clocked from the core clock  High      Each spare flip-f
        one load for each island across the core. A             with its neighbours. No spare clock is tied
        tied clock instead leaves an unclocked                  (specification, section 14.5.5).
        register.
-B-3    ``chip_id`` folded into ``design.json``       Medium    ``chip_id`` stays an extra run of ``jfe_tb``   ``design`` and ``bench`` checks of the
-       gives ``jfe_tb`` thirteen runs, one more                in the sign-off configuration, and the         sign-off, and the measured time of each
-       than a bench may have, and the time of the              specification says which run carries each      bench's runs
-       stop runs was not measured after                        test (section 18.6). The time of each
-       ``stop_traps`` and the register-file                    bench's runs is measured against the 40 s
-       compares were added.                                    that all runs may take together.
-B-4    The reference model is not cycle-exact, so    Medium    Stop cases whose programs leave the memory     The stop sweep's trace (``make stop-sweep``)
-       it cannot show why a stop at a trap-path                stage idle around each trap. Where a pair of   and the new stop cases
-       cycle is never reached through a trap case.             trap cycle and trap case stays unreached, the
-                                                               reason comes from the RTL, by a trace of the
-                                                               stop sweep that gives the cycle at which the
-                                                               stop write reaches the memory stage beside
-                                                               the trap cycle.
+B-3    ``chip_id`` folded into ``design.json``       Medium    ``chip_id`` moves into the main testbench's    ``design`` and ``bench`` checks of the
+       gives ``jfe_tb`` thirteen runs, one more                run ``+test=ring,chip_id``, since a run may    sign-off (twelve runs), and the measured time
+       than a bench may have, and the time of the              carry several tests, and ``collisions`` and    of each bench's runs (specification, section
+       stop runs was not measured after                        ``stop_resume`` into                           18.8)
+       ``stop_traps`` and the register-file                    ``+test=bist,collisions,stop_resume``, so
+       compares were added.                                    ``jfe_tb`` keeps twelve runs and has no extra
+                                                               bench. The specification gives which run
+                                                               carries each test (section 18.1) and the time
+                                                               of each bench's runs against the 40 s that
+                                                               all runs may take together (section 18.8).
+B-4    The reference model is not cycle-exact, so    Medium    The stop case ``stop_trap_path`` places each   The stop sweep's trace and its table of trap
+       it cannot show why a stop at a trap-path                of the seven traps at a branch target, with    pairs (``make stop-sweep``, all 35 pairs
+       cycle is never reached through a trap case.             nothing older in ID, EX or MEM, so that a      reached), and the ``stop_trap_path`` runs:
+                                                               stop reaches each of trap cycles 1 to 5. The   trap cycles 1 to 3 of each trap in the
+                                                               stop sweep's trace gives, from the RTL, the    sign-off, the whole windows in the sweep
+                                                               cycles at which each stop write meets the
+                                                               trap, and shows that the older cases miss
+                                                               trap cycles 2 and 3 because the stop write
+                                                               holds EX for two cycles and delays the trap
+                                                               (specification, section 18.6).
 B-5    The baseline layout fails the ``record``      Medium    The baseline runs with ``--record`` and        Baseline sign-off run with ``--record``, and
        check without ``--record``, because power               commits the ``jfe_chip`` rows of               the README's release table
        and cell area move by more than 2% from                 ``runs/signoff.csv``. A release is defined by

@@ -535,7 +535,9 @@ File                                Content                                 How 
                                     ``fast_1p32V_m40C``                     corner
 ``jfe_chip_CORNER.lib``             Timing of the chip's pins at one        ``write_timing_model``, one session a
                                     corner, functional mode                 corner, from the functional SDC and
-                                                                            the corner's SPEF
+                                                                            the corner's SPEF, with the scan data
+                                                                            checks disabled
+                                                                            (``flow/handoff_liberty.tcl``)
 ``jfe_chip_scan.toml``              Scan chains and groups with their       ``scripts/scan_view.py``
                                     stagger, strobes and test protocol
 ``scan_chains.txt``                 Every chain element in shift order      Copy of the stitch step's listing
@@ -620,19 +622,21 @@ The views carry the layout and its timing with the limits below.
   are given by their SDC files. Timing exceptions with a ``-to`` or
   ``-through`` point cannot be carried into a timing model, so the views
   lack the 20 ns bound from ``rst_n`` to ``sram_dq``, and a view can be
-  tighter than the sign-off. The views also keep the checks of the scan
-  data pins, which the functional constraints cut with false paths to the
-  pins, because a timing model cannot carry an exception to an internal
-  pin. In release 1.1's slow view the chain-7 scan-in path from
-  ``sram_dq[7]`` through two buffers to
-  ``u_core.u_stack_cache.lv_offset[5]`` gave that pin a setup of 0.72 ns,
-  which read -0.240 ns at the board (``runs/release_1_2.rst``, section 6).
-  That is no functional path. The views of releases 1.2 and 1.3 were
-  written with the clock-to-SCD checks of every scan flip-flop disabled
-  (``eco/handoff_liberty.tcl``, which the ECO stage's views still use), and
-  read +1.284 ns on ``sram_dq[7]`` in release 1.3 against +1.337 ns in flat
-  timing (``runs/release_1_3.rst``, section 9). The flow's own view step
-  (``flow/handoff.tcl``) keeps those checks.
+  tighter than the sign-off.
+- The Liberty views leave out the checks of the scan data pins. The
+  functional constraints cut them with false paths to the pins, which a
+  timing model cannot carry, so ``flow/handoff_liberty.tcl``, the view step
+  that ``make handoff`` runs for each corner, disables the clock-to-SCD
+  check of every scan flip-flop before it writes the model. The chain-7
+  scan-in path from ``sram_dq[7]`` through two buffers to the chain's first
+  flip-flop, which no functional path uses, therefore does not appear in
+  the views. In release 1.1's slow view, written with those checks, it gave
+  ``sram_dq[7]`` a setup of 0.72 ns, which read -0.240 ns at the board
+  (``runs/release_1_2.rst``, section 6). The views of releases 1.2 and 1.3
+  were written in the same way by their ECO stage, and read +1.284 ns on
+  ``sram_dq[7]`` in release 1.3 against +1.337 ns in flat timing
+  (``runs/release_1_3.rst``, section 9). The record of the baseline layout
+  gives the figures of the head's views.
 - The timing views' voltage map gives IOVDD the core voltage of the corner,
   not the I/O supply.
 - The board's driving cells are left out of the constraints that the timing
@@ -708,7 +712,7 @@ a change after that needs new base layers (``doc/interface.rst``, section
    by side, so the new wire is a few micrometres on Metal1 or Metal2.
 3. Raise ``METAL_REV`` of ``jfe_chip_id`` in the change's RTL, with the
    value in the reference model and the testbench, so that equivalence and
-   the identification register run hold the new value.
+   the testbench's ``chip_id`` test hold the new value.
 4. Route the touched nets incrementally, extract, time every mode, prove
    equivalence, run DRC, LVS and the antenna check, and make the metal fill
    and the GDS again.
@@ -830,8 +834,10 @@ run. The items that concern integration are the following.
 
 - Top layer. The sign-off's routing check counts each port's bond pad on
   TopMetal2 as a signal above Metal5. No signal wire runs above Metal5.
-- Mutants. Four mutants survived release 1.3's draw, within the limit
-  only with the stop testbench counted (``doc/plan.rst``, section 18.4).
+- Mutants. The main testbench alone meets the mutant limits on the
+  default draw and two further draws. The survivors are listed with the
+  reason that no test at the pins catches them (``doc/plan.rst``, section
+  18.4).
 
 The specification adds the following limitations.
 

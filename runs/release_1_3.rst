@@ -567,6 +567,16 @@ and ``-digits 3``, and for flat timing the first nine lines of
   moves the write's arrival by more than a cycle, and the pins do not show
   which two (specification section 18.6). The statement's aim of every
   cycle through every trap case is not fully met.
+
+  A later trace of the stop sweep shows a different cause. The stop write
+  enters the memory stage in the cycle in which the agent offers it, with
+  the stage free, and holds EX for two cycles. A write that comes before
+  the trap is raised therefore delays the trap, so the request falls in
+  trap cycle 1, and one stop cycle later it falls in trap cycle 4. The two
+  cycles that these five traps reach are trap cycles 4 and 5. Older work in
+  the memory stage plays no part. The trace, the table of trap pairs and
+  the stop case that reaches all 35 pairs are given in specification
+  section 18.6.
 - The identification register's tests run no core reset in the middle of a
   ring READ of ``CHIP_ID`` itself and no ring reset during its response; the
   ``resets`` run covers both for READs of the data memory at each phase of

@@ -71,10 +71,11 @@ given in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs through `.ci/run`: library revision, generated cases against the model, model tests, lock, design, bench, coverage and mutants, the stack depths, the flow through placement with its floorplan and scan check, equivalence and the early sign-off |
+| `make ci` | The test command that CI runs through `.ci/run`: library revision, generated cases against the model, model tests, lock, design, bench, coverage and mutants, `make chip-id-bad`, the stack depths, the flow through placement with its floorplan, scan and spare checks, equivalence and the early sign-off |
 | `make signoff` | Builds the head from RTL to the sealed, filled GDS and runs the sign-off of `signoff/jfe_chip.toml`, the own checks and the strict antenna check |
 | `make handoff` | Writes the hand-off views, the spare-cell map and the tie list, and reads each one back (`make handoff-bad` shows the read-back failing) |
-| `make stop-sweep` | Ring stops at every cycle of the stop cases, outside CI |
+| `make chip-id-bad` | Runs the `chip_id` test on copies with a wrong base-layer or metal revision, and passes only if both fail |
+| `make stop-sweep` | Ring stops at every cycle of the stop cases and trap paths with a trace, and the table of trap pairs, outside CI |
 | `make release-rebuild RELEASE_COMMIT=22c16a5` | Rebuilds a release's layout in a worktree of its commit under `build/` with that commit's make (target `RELEASE_TARGET`, `r13-gds` by default), without sign-off |
 
 The project needs `signoff`, the project's sign-off tool (only its SIGNOFF
@@ -84,18 +85,21 @@ simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step. `make model` needs the Debian package rumur.
 
+The files of `tb/` and `tests/cases/` are held fixed until release 2.0
+(specification, section 18.9).
+
 ## Known weaknesses
 
 - The baseline layout of the head has not been built yet, so the figures above are release 1.3's.
 - Equivalence covers the functional mode, and the test modes rest on the scan shift simulation.
-- The mutant bar is met only with the stop testbench counted, and the main testbench alone caught 25 of 30 on release 1.2's RTL (specification, section 18.4).
-- The stop write reaches all of trap cycles 2 to 5 only for the two `checkcast` traps (specification, section 18.6).
-- No core reset during a ring READ of `CHIP_ID` and no ring reset during its response are run.
-- The native load in the first core cycle after a ring reset is reached by a sweep, not pinned to one cycle.
-- The `chip_id` run was seen to fail on a bad input by hand, not by a make target.
+- The stop testbench's sign-off runs stop each trap only at trap cycles 1 to 3. The whole trap-path windows and `stop_traps` run only in `make stop-sweep` (specification, section 18.6).
+- The stop runs take 40.2 s with the coverage build on a loaded machine, just above the 40 s limit, and 26.4 s without coverage (specification, section 18.8).
+- The stop-window checks depend on the present cycle timing, so a change of timing fails them (specification, section 18.6).
+- The mutant `drained` without `~trap_busy` in the memory stage survives both trap runs, and no pin shows the term (specification, section 18.6).
+- The pins cannot tell handshake phases P4 to P6 apart, so a core reset there during a READ of `CHIP_ID` may be served or dropped (specification, section 18.6).
+- No test at the pins catches the mutant survivors listed in the specification, section 18.4: stagger select, macro read-through, registers without reset, fill guard, the `UOP_STORE` constant, the BIST compare and `await_first`.
 - The spares' reach of 150 um assumes a drive-1 or stronger feeder (specification, section 14.5.2).
 - The spare flip-flops' clock pins cost power: 0.48 mW in release 1.3 (`runs/release_1_3.rst`, section 5).
-- The head's timing views keep the scan data checks, which read -0.240 ns on `sram_dq[7]` in release 1.1 (integration notes, section 8.3).
 - The timing views model the functional mode at the pins only (integration notes, section 8.3).
 - The router reports one TopMetal1 marker beside the north VSS pad strap, from the I/O filler's abstract, where the GDS is legal (`runs/antenna_strict.rst`, section 4).
 - The strict antenna check takes about an hour.
