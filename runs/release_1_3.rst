@@ -21,7 +21,7 @@ tie list to ``make handoff`` (``scripts/handoff_maps_check.py``), which
 ``make signoff`` does not run. The commits after it change only records and
 documents (``runs/``, ``doc/``, the README, one comment of
 ``signoff/jfe_chip_r13.toml``), add the picture script
-``scripts/r13_picture.py``, which no make target runs, and
+``scripts/r13_picture.py`` (``scripts/spare_picture.py`` at the head), which no make target runs, and
 ``runs/signoff.csv``, which this run wrote.
 
 Three earlier release runs of this work were stopped or cut short, and each

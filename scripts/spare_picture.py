@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# r13_picture.py : picture of the release 1.3 ECO on the routed layout
+# spare_picture.py : spare islands and identification cells on the core
 # ------------------------------------------------------------------------------
 # Draws the die, the core rows, the SRAM macros and the fuse keep-out of the
-# routed DEF, with the cells that release 1.3 added or changed marked:
+# routed DEF, with these cells marked:
 #   green   spare-cell islands (one square of 14 um per island, from the
-#           stage's spare map)
-#   red     the identification register's tie cells and decode cells
-#   blue    the setup repair: resized release cells and added buffers
+#           spare map)
+#   red     the identification register's cells
+#   blue    where the layout holds release 1.3's ECO report
+#           (reports/eco13_changes.txt), its setup repair
 # The marks are drawn larger than the cells so that they show at this scale.
 # Run with the kit's KLayout Python module:
-#   $PYTHON_EXE scripts/r13_picture.py build/r13/flow runs/jfe_chip_r13.png
+#   $PYTHON_EXE scripts/spare_picture.py build/flow runs/jfe_chip_2_0.png
 import csv
 import os
 import re
@@ -27,7 +28,7 @@ COLOURS = {
 
 
 def fail(message):
-    sys.stderr.write("r13_picture: %s\n" % message)
+    sys.stderr.write("spare_picture: %s\n" % message)
     sys.exit(1)
 
 
@@ -75,7 +76,7 @@ def macro_sizes():
 
 def main():
     if len(sys.argv) != 3:
-        fail("usage: r13_picture.py FLOW_DIR PICTURE")
+        fail("usage: spare_picture.py FLOW_DIR PICTURE")
     flow, picture = sys.argv[1], sys.argv[2]
     die, core, cells, blockages = read_def(os.path.join(flow, "5_3_eco.def"))
     sizes = macro_sizes()
@@ -88,17 +89,21 @@ def main():
         fail("the spare map lists no island")
     id_cells = [name for name in cells if name.startswith("chip_id_") or ".u_chip_id." in name]
     repair = []
-    changes = open(os.path.join(flow, "reports/eco13_changes.txt")).read()
-    repair += re.findall(r"^  (\S+)\s+sg13g2_\S+ -> ", changes, re.M)
-    repair += [name for name in cells if name.startswith("eco13_setup_buffer_")
-               or name.startswith("eco13_isolate_buffer_")]
+    changes_file = os.path.join(flow, "reports/eco13_changes.txt")
+    if os.path.exists(changes_file):
+        changes = open(changes_file).read()
+        repair += re.findall(r"^  (\S+)\s+sg13g2_\S+ -> ", changes, re.M)
+        repair += [name for name in cells if name.startswith("eco13_setup_buffer_")
+                   or name.startswith("eco13_isolate_buffer_")]
+    if not id_cells:
+        fail("no identification cell in the DEF")
     for name in id_cells + repair:
         if name not in cells:
             fail("cell %s is not in the DEF" % name)
 
     layout = db.Layout()
     layout.dbu = 0.01
-    top = layout.create_cell("jfe_chip_r13")
+    top = layout.create_cell("jfe_chip")
     layers = {key: layout.layer(index + 1, 0) for index, key in enumerate(COLOURS)}
 
     def box(key, x0, y0, x1, y1):
@@ -143,7 +148,7 @@ def main():
     view.max_hier()
     view.zoom_box(db.DBox(*die).enlarged(20, 20))
     view.save_image(picture, 900, 900)
-    print("r13_picture: %d islands, %d identification cells, %d repair cells, %d macros -> %s"
+    print("spare_picture: %d islands, %d identification cells, %d repair cells, %d macros -> %s"
           % (len(islands), len(id_cells), len(repair), macros, picture))
 
 
