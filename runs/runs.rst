@@ -62,4 +62,6 @@ CI flow at depth 15 (``ff3133c``)    Placement     0.366   0.000  -1.670  --    
 ``release_1_3.rst``, release 1.1     Sign-off      0.205   --     0.105   0         0    --
 ``release_1_3.rst``, release 1.2     Sign-off      0.024   --     0.088   0         0    --
 ``release_1_3.rst``, release 1.3     Sign-off      0.138   --     0.088   0         0    --
+``baseline_2_0.rst``, from RTL       Global route  0.305   --     0.048   0         --   --
+``baseline_2_0.rst``, baseline       Sign-off      0.176   --     0.144   0         0    --
 ===================================  ============  ======  =====  ======  ========  ===  ==========

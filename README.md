@@ -12,32 +12,32 @@ precise ring stop and resume, an identification register (`CHIP_ID`) and
 spare cells for metal-only fixes. The specification, interface and
 integration notes are in `doc/`, the run records in `runs/`.
 
-![Release 1.3 core: spare-cell islands green, identification register red, setup repair blue, SRAM macros brown](runs/jfe_chip_r13_eco.png)
+![Core of the release 2.0 baseline: spare-cell islands green, identification cells red, SRAM macros brown, fuse keep-out grey](runs/jfe_chip_2_0.png)
 
 ## Targets and results
 
-The targets of the specification against the last measured results are
-given in the following table. The results are those of the release run of
-release 1.3, commit `22c16a5`, from its sign-off, own checks and hand-off
-read-back (`runs/release_1_3.rst`).
+The targets of the specification against the head's last measured results
+are given in the following table. The results are those of the baseline
+run of the release 2.0 source, commit `9ed629b`, from its sign-off, own
+checks and hand-off read-back (`runs/baseline_2_0.rst`).
 
-| Target | Required | Release 1.3 |
+| Target | Required | Baseline at the head |
 |---|---|---|
-| Core clock, setup at slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.138 ns |
-| Core clock, hold at fast and slow | slack >= 0 | +0.088 ns fast, +0.401 ns slow |
-| Test clock 25 MHz in shift, setup and hold | slack >= 0 | +8.726 ns, hold +0.114 ns fast |
-| Capture mode, setup and hold | slack >= 0 | +13.652 ns, hold +0.088 ns fast |
-| External SRAM port, 4.5 ns out, 5.0 ns in | met | worst port path +0.534 ns |
-| Eight chains within 5%, lockup at crossings | met | 524 to 536 flops (2.24%), 1 lockup latch |
-| Hold buffers | < 8% of cell area | 1.56% |
-| Utilization, core less keep-out | 52% +/- 1 | 52.79% with the spares, 52.19% without |
-| Static IR drop per rail at 1.25 x the higher mode | <= 2% | 0.365% VDD, 0.312% VSS (workload) |
+| Core clock, setup at slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.176 ns |
+| Core clock, hold at fast and slow | slack >= 0 | +0.144 ns fast, +0.440 ns slow |
+| Test clock 25 MHz in shift, setup and hold | slack >= 0 | +8.880 ns, hold +0.121 ns fast |
+| Capture mode, setup and hold | slack >= 0 | +12.975 ns, hold +0.115 ns fast |
+| External SRAM port, 4.5 ns out, 5.0 ns in | met | worst port path +0.595 ns |
+| Eight chains within 5%, lockup at crossings | met | 528 to 529 flops (0.19%), 1 lockup latch |
+| Hold buffers | < 8% of cell area | 1.30% |
+| Utilization, core less keep-out | 52% +/- 1 | 52.41% with the spares, 51.82% without |
+| Static IR drop per rail at 1.25 x the higher mode | <= 2% | 0.363% VDD, 0.306% VSS (workload) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 only |
-| Spare of each type near every function cell | <= 150 um | 132.8 um at worst |
+| Spare of each type near every function cell | <= 150 um | 127.1 um at worst |
 | Micro-ops per cycle, stall cycles per stack entry, trap cycles | >= 1.0, <= 1.0, <= 7 | 1.0, 0.5, 5 |
-| Cells | about 32,000 | 32,380 synthesized |
+| Cells | about 32,000 | 32,332 synthesized |
 | DRC, LVS, strict antenna deck | clean | clean |
-| Mutants, coverage | 26 of 30, 90% | 26 of 30 (stop testbench counted), 98.9% lines |
+| Mutants, coverage | 26 of 30, 14 of 20, 90% | main testbench alone 26 of 30 and 19 of 20 (default draw), 100% lines and branches |
 
 ## Releases
 
@@ -65,7 +65,7 @@ given in the following table.
 
 | Baseline | Commit | Verdict of `make signoff` | Record |
 |---|---|---|---|
-| Release 2.0 source from RTL | to come | to come | to come |
+| Release 2.0 source from RTL | `9ed629b` | SIGNOFF OPEN, 28 checks pass, workload power 31.16 mW | `runs/baseline_2_0.rst` |
 
 ## Building and testing
 
@@ -90,7 +90,6 @@ The files of `tb/` and `tests/cases/` are held fixed until release 2.0
 
 ## Known weaknesses
 
-- The baseline layout of the head has not been built yet, so the figures above are release 1.3's.
 - Equivalence covers the functional mode, and the test modes rest on the scan shift simulation.
 - The stop testbench's sign-off runs stop each trap only at trap cycles 1 to 3. The whole trap-path windows and `stop_traps` run only in `make stop-sweep` (specification, section 18.6).
 - The stop runs take 40.2 s with the coverage build on a loaded machine, just above the 40 s limit, and 26.4 s without coverage (specification, section 18.8).
@@ -99,7 +98,7 @@ The files of `tb/` and `tests/cases/` are held fixed until release 2.0
 - The pins cannot tell handshake phases P4 to P6 apart, so a core reset there during a READ of `CHIP_ID` may be served or dropped (specification, section 18.6).
 - No test at the pins catches the mutant survivors listed in the specification, section 18.4: stagger select, macro read-through, registers without reset, fill guard, the `UOP_STORE` constant, the BIST compare and `await_first`.
 - The spares' reach of 150 um assumes a drive-1 or stronger feeder (specification, section 14.5.2).
-- The spare flip-flops' clock pins cost power: 0.48 mW in release 1.3 (`runs/release_1_3.rst`, section 5).
+- The spare flip-flops' clock pins cost power: 0.48 mW of the baseline's 31.16 mW (`runs/baseline_2_0.rst`, section 6).
 - The timing views model the functional mode at the pins only (integration notes, section 8.3).
 - The router reports one TopMetal1 marker beside the north VSS pad strap, from the I/O filler's abstract, where the GDS is legal (`runs/antenna_strict.rst`, section 4).
 - The strict antenna check takes about an hour.
