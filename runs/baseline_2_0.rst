@@ -409,9 +409,14 @@ flip-flop, and the three bad map inputs of section 3.
 - The chip is not signed off. ``routing:top_layer`` stays a ``tool:`` row.
 - Release 1.3's sign-off, own checks and hand-off were not repeated by the
   rebuild of section 2.3.
-- The general ECO stage of ``eco/eco.mk`` (edits derived from a new
-  synthesis, layout, timing repair, ``make eco-equiv``) has not run at the
-  head, which has no ECO.
+- The metal-only ECO stage of ``eco/eco.mk`` ran once at the head, with an
+  empty edit script (``make eco-layout ECO_DIR=build/eco_try
+  ECO_EDITS=build/eco_try/empty_edits.tcl FLOW_THREADS=4``, 36 s): both of
+  its stages changed no cell and no net, wrote the routed DEF bit for bit
+  as the flow's, and its timing stage read +0.176 ns of setup at slow and
+  +0.142 ns of hold at fast with the hand-off's extraction. The edits
+  derived from a new synthesis (``eco/derive_patch.py``) and ``make
+  eco-equiv`` have not run at the head, which has no ECO.
 - ``make model`` was not run.
 - The stop testbench's sign-off runs stop each of the seven new traps only
   in trap cycles 1 to 3. The whole windows, and ``stop_traps``, run in
