@@ -418,6 +418,13 @@ flip-flop, and the three bad map inputs of section 3.
   derived from a new synthesis (``eco/derive_patch.py``) and ``make
   eco-equiv`` have not run at the head, which has no ECO.
 - ``make model`` was not run.
+- The flow's own routed timing (``reports/eco_timing.txt``, from the layout
+  tool's extraction) reads -0.747 ns of setup at slow (TNS -4.545 ns) on the
+  paths from ``rst_n`` to the ``sram_dq`` bond pads, whose input pad the
+  extraction gives a 2.9 ns slew. The sign-off's extraction times the same
+  paths at +1.208 ns and the whole func mode at +0.176 ns, so the flow's
+  final report is not the figure to judge, and its repair stage works
+  against a miss that the sign-off does not see.
 - The stop testbench's sign-off runs stop each of the seven new traps only
   in trap cycles 1 to 3. The whole windows, and ``stop_traps``, run in
   ``make stop-sweep`` alone.
