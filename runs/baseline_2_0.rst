@@ -61,6 +61,10 @@ excerpt of the sign-off log (``build/signoff.log``) follows.
 The own checks and the strict antenna check of the same run passed
 (section 7).
 
+CI (``.ci/run``, which runs ``make ci``) passed on clean clones with HOME
+unset: of ``9ed629b`` in 954 s, niced and beside the run above, and of
+``12ab7ec``, whose CI content is the same, in 857 s.
+
 2 One source
 ============
 

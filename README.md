@@ -86,7 +86,8 @@ simulation and equivalence tools named in
 step. `make model` needs the Debian package rumur.
 
 The files of `tb/` and `tests/cases/` are held fixed until release 2.0
-(specification, section 18.9).
+(specification, section 18.9). `.ci/run` installs pytest and runs `make
+ci`; on a clean clone of `12ab7ec` with HOME unset it passed in 857 s.
 
 ## Known weaknesses
 
