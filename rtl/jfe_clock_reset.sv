@@ -14,7 +14,8 @@ module jfe_clock_reset (
   output logic       macro_clk,
   output logic       ring_root,
   output logic       core_rst_n,
-  output logic       ring_rst_n
+  output logic       ring_rst_n,
+  output logic       test_enable
 );
 
   // ---------------------------------------------------------------------------
@@ -53,6 +54,7 @@ module jfe_clock_reset (
   logic stagger_sel;
 
   assign shift_request = test_mode & scan_en;
+  assign test_enable   = shift_request;
 
   always_ff @(negedge test_clk_delayed[3] or negedge test_mode) begin
     if (!test_mode) begin
@@ -77,14 +79,17 @@ module jfe_clock_reset (
   // ---------------------------------------------------------------------------
   // Macro clock, branched ahead of the group roots
   // ---------------------------------------------------------------------------
+  // The macros stay unclocked in shift, so this gate's test input is tied
+  // inactive.
   logic macro_enable;
 
   assign macro_enable = ~shift_request;
 
   jfe_clock_gate u_macro_gate (
-    .clk       (core_clk),
-    .enable    (macro_enable),
-    .gated_clk (macro_clk)
+    .clk         (core_clk),
+    .enable      (macro_enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
   );
 
   // ---------------------------------------------------------------------------

@@ -26,6 +26,7 @@ module jfe_core
   logic       ring_root;
   logic       core_rst_n;
   logic       ring_rst_n_sync;
+  logic       gate_test_enable;
 
   jfe_clock_reset u_clock_reset (
     .clk_pad        (clk),
@@ -39,7 +40,8 @@ module jfe_core
     .macro_clk      (macro_clk),
     .ring_root      (ring_root),
     .core_rst_n     (core_rst_n),
-    .ring_rst_n     (ring_rst_n_sync)
+    .ring_rst_n     (ring_rst_n_sync),
+    .test_enable    (gate_test_enable)
   );
 
   assign core_clk = group_clk[0];
@@ -403,6 +405,7 @@ module jfe_core
 
   jfe_mbist u_mbist (
     .clk        (core_clk),
+    .test_enable (gate_test_enable),
     .rst_n      (core_rst_n),
     .start      (bist_start),
     .busy       (bist_busy),
@@ -447,6 +450,7 @@ module jfe_core
 
   jfe_ring_agent u_ring_agent (
     .clk                  (core_clk),
+    .test_enable          (gate_test_enable),
     .rst_n                (core_rst_n),
     .req                  (ring_req),
     .req_cmd              (ring_req_cmd),
@@ -472,6 +476,7 @@ module jfe_core
   // ---------------------------------------------------------------------------
   jfe_xsram_ctrl u_xsram_ctrl (
     .clk         (core_clk),
+    .test_enable (gate_test_enable),
     .rst_n       (core_rst_n),
     .rst_n_pad   (rst_n),
     .test_mode   (test_mode),
@@ -497,6 +502,7 @@ module jfe_core
   // ---------------------------------------------------------------------------
   jfe_fetch_queue u_fetch_queue (
     .clk              (core_clk),
+    .test_enable      (gate_test_enable),
     .rst_n            (core_rst_n),
     .java_mode        (java_mode),
     .java_enter       (java_enter),
@@ -520,6 +526,7 @@ module jfe_core
     .STACK_CACHE_DEPTH (STACK_CACHE_DEPTH)
   ) u_fold_decoder (
     .clk              (core_clk),
+    .test_enable      (gate_test_enable),
     .rst_n            (core_rst_n),
     .core_running     (running),
     .stop_requested   (stop_requested),
@@ -562,6 +569,7 @@ module jfe_core
     .STACK_CACHE_DEPTH (STACK_CACHE_DEPTH)
   ) u_stack_cache (
     .clk            (core_clk),
+    .test_enable    (gate_test_enable),
     .rst_n          (core_rst_n),
     .top            (top),
     .top_index      (top_index),
@@ -617,6 +625,7 @@ module jfe_core
 
   jfe_trap_unit u_trap_unit (
     .clk             (core_clk),
+    .test_enable     (gate_test_enable),
     .rst_n           (core_rst_n),
     .core_running    (running),
     .java_enter      (java_enter),
@@ -649,6 +658,7 @@ module jfe_core
 
   jfe_native_fetch u_native_fetch (
     .clk             (core_clk),
+    .test_enable     (gate_test_enable),
     .rst_n           (core_rst_n),
     .start           (start),
     .boot_pc         (start_pc),
@@ -679,6 +689,7 @@ module jfe_core
 
   jfe_regfile u_regfile (
     .clk          (core_clk),
+    .test_enable  (gate_test_enable),
     .rst_n        (core_rst_n),
     .read_addr_a  (rf_addr_a),
     .read_data_a  (rf_data_a),
@@ -694,6 +705,7 @@ module jfe_core
 
   jfe_decode u_decode (
     .clk            (core_clk),
+    .test_enable    (gate_test_enable),
     .rst_n          (core_rst_n),
     .run            (running),
     .ex_stall       (ex_stall),
@@ -795,6 +807,7 @@ module jfe_core
 
   jfe_memory_stage u_memory_stage (
     .clk                  (core_clk),
+    .test_enable          (gate_test_enable),
     .rst_n                (core_rst_n),
     .ex_valid             (ex_valid),
     .ex_fire              (ex_fire),

@@ -6,6 +6,7 @@ module jfe_decode
   import jfe_pkg::*;
 (
   input  logic               clk,
+  input  logic               test_enable,
   input  logic               rst_n,
 
   // Control

@@ -4,6 +4,7 @@
 
 module jfe_fetch_queue (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        java_mode,
   input  logic        java_enter,

@@ -6,6 +6,7 @@ module jfe_fold_decoder #(
   parameter int STACK_CACHE_DEPTH = 15
 ) (
   input  logic          clk,
+  input  logic          test_enable,
   input  logic          rst_n,
   input  logic          core_running,
   input  logic          stop_requested,

@@ -4,6 +4,7 @@
 
 module jfe_mbist (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        start,
   output logic        busy,

@@ -6,6 +6,7 @@ module jfe_memory_stage
   import jfe_pkg::*;
 (
   input  logic               clk,
+  input  logic               test_enable,
   input  logic               rst_n,
 
   // Instruction in EX

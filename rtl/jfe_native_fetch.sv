@@ -4,6 +4,7 @@
 
 module jfe_native_fetch (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   // Control

@@ -4,6 +4,7 @@
 
 module jfe_regfile (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic [4:0]  read_addr_a,
   output logic [31:0] read_data_a,
@@ -15,15 +16,31 @@ module jfe_regfile (
 );
 
   // ---------------------------------------------------------------------------
-  // Storage, x1 to x31
+  // Storage, x1 to x31, one clock gate per register
   // ---------------------------------------------------------------------------
+  // The gate opens only for the register that WB writes, so its enable takes
+  // the place of the hold multiplexer.
   logic [31:1][31:0] regs;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      regs <= '0;
-    end else if (write_enable && write_addr != 5'd0) begin
-      regs[write_addr] <= write_data;
+  for (genvar r = 1; r < 32; r++) begin : g_reg
+    logic write_select;
+    logic reg_clk;
+
+    assign write_select = write_enable && write_addr == 5'(r);
+
+    jfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_select),
+      .test_enable (test_enable),
+      .gated_clk   (reg_clk)
+    );
+
+    always_ff @(posedge reg_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        regs[r] <= '0;
+      end else begin
+        regs[r] <= write_data;
+      end
     end
   end
 

@@ -4,6 +4,7 @@
 
 module jfe_ring_agent (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        req,
   input  logic [7:0]  req_cmd,

@@ -6,6 +6,7 @@ module jfe_stack_cache #(
   parameter int STACK_CACHE_DEPTH = 15
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   output logic [8:0]  top,
   output logic [44:0] top_index,

@@ -4,6 +4,7 @@
 
 module jfe_trap_unit (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        core_running,
   input  logic        java_enter,

@@ -4,6 +4,7 @@
 
 module jfe_xsram_ctrl (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        rst_n_pad,
   input  logic        test_mode,
