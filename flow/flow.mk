@@ -52,7 +52,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-gds flow-picture flow-routed-picture flow-equiv flow-check flow-handoff flow-handoff-check flow-handoff-bad FORCE
+.PHONY: flow-power flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco flow-gds flow-picture flow-routed-picture flow-equiv flow-check flow-handoff flow-handoff-check flow-handoff-bad FORCE
 FORCE:
 
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -133,6 +133,21 @@ flow-routed-picture: $(FLOW_DIR)/$(DESIGN_TOP).png
 flow-picture:   $(FLOW_DIR)/jfe_chip_placed.png
 flow-check:     $(FLOW_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --chains $(FLOW_DIR)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Workload power of a stage
+# ------------------------------------------------------------------------------
+# The routed netlist's workload activity (make workload-activity) on any
+# stage's layout, to judge a change before routing
+POWER_STAGE ?= 5_3_eco
+POWER_SAIF  ?= $(FLOW_DIR)/checks/workload.saif
+
+flow-power:
+	LAYOUT_DEF=$(FLOW_DIR)/$(POWER_STAGE).def LAYOUT_ROUTED=$(if $(filter 5_%,$(POWER_STAGE)),1,0) \
+	    ACTIVITY_FILE=$(POWER_SAIF) ACTIVITY_SCOPE=jfe_tb/dut \
+	    $(OPENROAD) -no_splash -exit scripts/flow_power.tcl > $(FLOW_DIR)/power_$(POWER_STAGE).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/power_$(POWER_STAGE).log; exit 1; }
+	grep -E '^(Sequential|Combinational|Clock|Macro|Pad|Total) ' $(FLOW_DIR)/power_$(POWER_STAGE).log
 
 # ------------------------------------------------------------------------------
 # Hand-off views

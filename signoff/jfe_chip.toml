@@ -11,6 +11,15 @@ def   = "build/flow/5_3_eco.def"
 gds   = "build/flow/jfe_chip.gds"
 
 # ------------------------------------------------------------------------------
+# Release goals
+# ------------------------------------------------------------------------------
+# Workload power of release 2.0, 20% below the 31.16 mW of the ungated
+# baseline over the same workload window (specification section 13.2)
+[[goal]]
+figure = "power_mw"
+max    = 24.90
+
+# ------------------------------------------------------------------------------
 # Stop testbench
 # ------------------------------------------------------------------------------
 # The second testbench top: ring stops and resumes at chosen cycles of its
