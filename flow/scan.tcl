@@ -68,17 +68,72 @@ proc port_core_net {port} {
     return [pin_net [port_pad_inst $port] p2c]
 }
 
-# The clock multiplexer behind a net, through buffers, or NULL
+# The clock multiplexer behind a net, through buffers and bank clock gates,
+# or NULL. A bank gate is a clock gate whose own clock comes from a clock
+# multiplexer other than the core clock multiplexer. The macro clock gate
+# sits on that multiplexer's net and stops the walk: its loads are macros.
 proc clock_root_of {net} {
     while {$net ne "NULL"} {
         set driver [net_driver_inst $net]
         if {$driver eq "NULL"} { return NULL }
         set master [[$driver getMaster] getName]
         if {[string match sg13g2_mux2_* $master]} { return $driver }
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set root [clock_root_of [pin_net $driver CLK]]
+            if {$root eq "NULL" || $root eq [core_clock_mux]} { return NULL }
+            return $root
+        }
         if {![string match sg13g2_buf_* $master]} { return NULL }
         set net [pin_net $driver A]
     }
     return NULL
+}
+
+proc is_bank_gate {inst} {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { return 0 }
+    return [expr {[clock_root_of [pin_net $inst GCLK]] ne "NULL"}]
+}
+
+# The bank gate that drives a clock net through buffers, or NULL
+proc bank_gate_of {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver_inst $net]
+        if {$driver eq "NULL"} { return NULL }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set net [pin_net $driver A]
+            continue
+        }
+        if {[is_bank_gate $driver]} { return $driver }
+        return NULL
+    }
+    return NULL
+}
+
+# The core clock multiplexer: its select is test_mode and its A1 takes the
+# test clock directly. Found once a session.
+proc core_clock_mux {} {
+    if {[info exists ::scan_core_mux]} { return $::scan_core_mux }
+    set test_clk  [port_core_net test_clk]
+    set test_mode [port_core_net test_mode]
+    foreach inst [[scan_block] getInsts] {
+        if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+        if {[pin_net $inst S] ne $test_mode} continue
+        set net [pin_net $inst A1]
+        while {$net ne "NULL" && $net ne $test_clk} {
+            set driver [net_driver_inst $net]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                set net NULL
+                break
+            }
+            set net [pin_net $driver A]
+        }
+        if {$net ne "NULL"} {
+            set ::scan_core_mux $inst
+            return $inst
+        }
+    }
+    error "scan: no core clock multiplexer"
 }
 
 # Group roots 0 to 3: multiplexers whose A1 takes the test clock through 0 to
@@ -155,27 +210,31 @@ proc replace_master {inst master_name} {
     $inst setPlacementStatus $status
     return $inst
 }
-# Every flip-flop clocked from a clock multiplexer becomes a scan flip-flop
-# with its enable on scan_en. The stagger select, clocked by an inverted
-# delayed test clock, stays a plain flip-flop: shifting it would move the
-# group roots during shift.
+
+# Every flip-flop clocked from a clock multiplexer, directly or through a
+# bank gate, becomes a scan flip-flop with its enable on scan_en. The stagger
+# select, clocked by an inverted delayed test clock, stays a plain flip-flop:
+# shifting it would move the group roots during shift.
 proc scan_swap {} {
     global scan_masters
     set scan_en [port_core_net scan_en]
     set swapped 0
+    set gated 0
     set kept {}
     foreach inst [[scan_block] getInsts] {
         set name [[$inst getMaster] getName]
         if {![dict exists $scan_masters $name]} continue
-        if {[clock_root_of [pin_net $inst CLK]] eq "NULL"} {
+        set clock [pin_net $inst CLK]
+        if {[clock_root_of $clock] eq "NULL"} {
             lappend kept [$inst getName]
             continue
         }
+        if {[bank_gate_of $clock] ne "NULL"} { incr gated }
         set inst [replace_master $inst [dict get $scan_masters $name]]
         [$inst findITerm SCE] connect $scan_en
         incr swapped
     }
-    puts "scan: $swapped flip-flops swapped, kept plain: $kept"
+    puts "scan: $swapped flip-flops swapped, $gated of them behind bank gates, kept plain: $kept"
 }
 
 # ------------------------------------------------------------------------------
@@ -231,11 +290,19 @@ proc scan_runs {flops} {
 # ------------------------------------------------------------------------------
 # Shift groups
 # ------------------------------------------------------------------------------
-# Flip-flops on group root 0 are split into four regions of a quarter of all
-# scan flip-flops each: west and east halves by x, each split by y. Group 0,
-# in the north-west, also holds the ring domain and every other flip-flop
-# on a branch of root 0, which keep their clocks.
+# Flip-flops on group root 0, directly or behind a bank gate on it, are split
+# into four regions of a quarter of all scan flip-flops each: west and east
+# halves by x, each split by y. Group 0, in the north-west, also holds the
+# ring domain and every other flip-flop on a branch of root 0, which keep
+# their clocks.
 set group_regions {0 north-west 1 south-west 2 south-east 3 north-east}
+
+# The bank gate on root 0 ahead of a flip-flop, or NULL
+proc root0_gate {inst root0_net} {
+    set gate [bank_gate_of [pin_net $inst CLK]]
+    if {$gate ne "NULL" && [pin_net $gate CLK] eq $root0_net} { return $gate }
+    return NULL
+}
 
 proc scan_assign_groups {} {
     global scan_groups
@@ -247,11 +314,11 @@ proc scan_assign_groups {} {
     set movable {}
     set fixed 0
     foreach inst $flops {
-        if {[pin_net $inst CLK] ne $root0_net} { incr fixed }
+        if {[pin_net $inst CLK] ne $root0_net && [root0_gate $inst $root0_net] eq "NULL"} { incr fixed }
     }
     dict for {name run} $runs {
         set head [lindex $run 0]
-        if {[pin_net $head CLK] eq $root0_net} {
+        if {[pin_net $head CLK] eq $root0_net || [root0_gate $head $root0_net] ne "NULL"} {
             lappend movable [concat [inst_centre $head] [list $name [llength $run]]]
         }
     }
@@ -275,6 +342,7 @@ proc scan_assign_groups {} {
     # of the next, for the cells that join a group by place (spare flip-flops)
     set ::group_bounds [dict create x [expr {([lindex $west end 0] + [lindex $east 0 0]) / 2}]]
     set moved [dict create 0 $fixed 1 0 2 0 3 0]
+    set banks {}
     foreach {half south_group north_group south_size side} [list $west 1 0 [lindex $targets 1] west $east 2 3 [lindex $targets 2] east] {
         set count 0
         set last_south {}
@@ -286,7 +354,12 @@ proc scan_assign_groups {} {
                 dict set ::group_bounds $side [expr {$last_south eq "" ? [lindex $entry 1] : ($last_south + [lindex $entry 1]) / 2}]
             }
             set run [dict get $runs [lindex $entry 2]]
-            if {$group != 0} {
+
+            # Gated flip-flops move with their gate's clones below
+            set gate [root0_gate [lindex $run 0] $root0_net]
+            if {$gate ne "NULL"} {
+                dict lappend banks $gate $group {*}$run
+            } elseif {$group != 0} {
                 set net [pin_net [lindex $roots $group] X]
                 foreach member $run {
                     set iterm [$member findITerm CLK]
@@ -299,6 +372,74 @@ proc scan_assign_groups {} {
         }
     }
     puts "scan: group sizes $moved, region bounds $::group_bounds (database units)"
+    scan_clone_gates $banks $roots
+}
+
+# ------------------------------------------------------------------------------
+# Bank gates per group
+# ------------------------------------------------------------------------------
+# A bank whose flip-flops landed in several groups gets one gate per group.
+# The gate keeps the group that holds most of its bank and moves its clock
+# pin to that group's root. Each further group gets a clone on the same
+# enable, clocked from that group's root, driving a new net that carries
+# that group's flip-flops alone. Every gate stands at the centre of its
+# flip-flops.
+proc centroid {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [inst_centre $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $insts]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc place_gate {gate insts} {
+    $gate setLocation {*}[nearest_row_point {*}[centroid $insts]]
+    $gate setPlacementStatus PLACED
+}
+
+proc scan_clone_gates {banks roots} {
+    set block [scan_block]
+    set per_group {0 0 1 0 2 0 3 0}
+    set clones 0
+    dict for {gate entries} $banks {
+        set members {}
+        foreach {group inst} $entries { dict lappend members $group $inst }
+
+        # Group that keeps the gate: most flip-flops, the lower group on a tie
+        set keep {}
+        foreach group [lsort -integer [dict keys $members]] {
+            if {$keep eq "" || [llength [dict get $members $group]] > [llength [dict get $members $keep]]} {
+                set keep $group
+            }
+        }
+        set clock [$gate findITerm CLK]
+        $clock disconnect
+        $clock connect [pin_net [lindex $roots $keep] X]
+        place_gate $gate [dict get $members $keep]
+        dict incr per_group $keep
+
+        foreach group [lsort -integer [dict keys $members]] {
+            if {$group == $keep} continue
+            set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_group$group"]
+            [$clone findITerm GATE] connect [pin_net $gate GATE]
+            [$clone findITerm CLK] connect [pin_net [lindex $roots $group] X]
+            set net [new_net "[[pin_net $gate GCLK] getName]_group$group"]
+            [$clone findITerm GCLK] connect $net
+            foreach inst [dict get $members $group] {
+                set iterm [$inst findITerm CLK]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            place_gate $clone [dict get $members $group]
+            dict incr per_group $group
+            incr clones
+        }
+    }
+    puts "scan: [dict size $banks] bank gates, $clones clones, gates by group $per_group"
 }
 
 # Group of a scan flip-flop: the root its clock comes from, root 0 for any
@@ -313,8 +454,11 @@ proc flop_group {inst roots} {
 # Stitch
 # ------------------------------------------------------------------------------
 # Each group is ordered as a snake over strips of 60 um and cut into two chains
-# of equal length. A lockup latch, open while the launching clock is low,
-# stands wherever a chain passes from one clock net to another. Chain k takes
+# of equal length. Flip-flops behind different bank gates of one group share
+# the group root, and every gate is open in shift, so they need no lockup
+# latch among themselves. A lockup latch, open while the launching branch's
+# root is low, stands wherever a chain passes from one clock branch (a group
+# root or the ring multiplexer) to another. Chain k takes
 # scan-in from the sram_dq[k] pad and ends on the sram_addr[k] output mux,
 # which stands beside that pad, since the address path has less to spare.
 proc snake_order {entries strip} {
@@ -371,7 +515,7 @@ proc scan_stitch {description} {
     foreach group {0 1 2 3} {
         set branches {}
         foreach entry [dict get $members $group] {
-            dict lappend branches [pin_net [lindex [dict get $runs [lindex $entry 2]] 0] CLK] $entry
+            dict lappend branches [clock_root_of [pin_net [lindex [dict get $runs [lindex $entry 2]] 0] CLK]] $entry
         }
         set order {}
         set cuts {}
@@ -401,17 +545,17 @@ proc scan_stitch {description} {
         set group [expr {$chain / 2}]
         set order [lindex $chains $chain]
         set source [port_core_net "sram_dq\[$chain\]"]
-        set source_clock NULL
+        set source_branch NULL
         set lockups 0
         set names {}
         foreach inst $order {
-            set clock [pin_net $inst CLK]
-            if {$source_clock ne "NULL" && $clock ne $source_clock} {
+            set branch [clock_root_of [pin_net $inst CLK]]
+            if {$source_branch ne "NULL" && $branch ne $source_branch} {
                 set latch [new_inst $lockup_master scan_lockup_$latches $inst]
                 incr latches
                 incr lockups
                 [$latch findITerm D] connect $source
-                [$latch findITerm GATE_N] connect $source_clock
+                [$latch findITerm GATE_N] connect [pin_net $source_branch X]
                 [$latch findITerm RESET_B] connect $tie_net
                 set source [new_net [$latch getName]_q]
                 [$latch findITerm Q] connect $source
@@ -425,7 +569,7 @@ proc scan_stitch {description} {
                 set source [new_net [$inst getName]_scan_q]
                 [$inst findITerm Q] connect $source
             }
-            set source_clock $clock
+            set source_branch $branch
             lappend names [$inst getName]
         }
 
