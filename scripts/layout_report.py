@@ -6,8 +6,9 @@
 scan, hold-buffer and clock-tree targets.
 
 Exit 0 when every target is met, 1 on any miss or on anything it cannot read.
---bad-input leaves a scan flip-flop out of the chains in memory, and exits 0
-only if the chain check then fails.
+--bad-input leaves a scan flip-flop out of the chains in memory, and moves a
+flip-flop of another group onto one bank gate's clock net, and exits 0 only
+if the chain check and the gate check then fail.
 """
 
 import argparse
@@ -127,7 +128,116 @@ def chain_bad_input(args):
         caught = any(miss.startswith(reason) for miss in misses)
         print(f"{TOOL}: {'PASS: the chain check fails' if caught else 'FAIL: the chain check passes'} with {description}")
         failures += not caught
-    return failures
+    return failures + gate_bad_input(args, components, chains)
+
+
+# ------------------------------------------------------------------------------
+# Bank clock gates against the shift groups
+# ------------------------------------------------------------------------------
+# A bank gate is clocked from a shift group's root, through the tree's buffers,
+# and drives flip-flops of that group alone. The macro clock gate on the core
+# clock multiplexer drives the macros and is left out. The ring multiplexer
+# takes group 0's root in shift.
+GATE_MASTER   = re.compile(r"^sg13g2_s?lgcp_")
+BUFFER_MASTER = re.compile(r"^sg13g2_buf_")
+GROUP_ROOT    = re.compile(r"^u_core\.u_clock_reset\.g_group\[(\d)\]\.u_mux\.")
+RING_MUX      = re.compile(r"^u_core\.u_clock_reset\.u_ring_mux\.")
+CORE_MUX      = re.compile(r"^u_core\.u_clock_reset\.u_core_mux\.")
+
+
+def read_connections(def_path, lefs):
+    """Nets of the DEF with their pins, and the signal pins of each master."""
+    import spare_check  # noqa: E402, the module imports this one
+    _, nets = spare_check.read_nets(def_path)
+    return nets, spare_check.read_lef_pins(lefs)
+
+
+def clock_sinks(net, nets, pin_net, components, lef_pins):
+    """Cells clocked from a net, through the buffers of the clock tree."""
+    sinks = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for cell, pin in nets.get(net, []):
+            if cell not in components or pin in lef_pins.get(components[cell][0], {}).get("OUTPUT", ()):
+                continue
+            if BUFFER_MASTER.match(components[cell][0]):
+                pending += [pin_net[(cell, "X")]] if (cell, "X") in pin_net else []
+            else:
+                sinks.append((cell, pin))
+    return sinks
+
+
+def gate_check(components, nets, lef_pins, chains):
+    """Bank gates by group, and one miss per gate that serves two groups, one
+    whose clock is not its group's root, or one with a sink outside the chains."""
+    import spare_check  # noqa: E402
+    groups = {name.replace("\\", ""): chain["group"] for chain in chains.values()
+              for kind, name in chain["members"] if kind == "flop"}
+    pin_net = {(cell, pin): net for net, pins in nets.items() for cell, pin in pins}
+    per_group = {group: 0 for group in range(4)}
+    misses = []
+    for gate in sorted(name for name, c in components.items() if GATE_MASTER.match(c[0])):
+        clock = pin_net.get((gate, "CLK"))
+        path = spare_check.clock_source(clock, nets, pin_net, components, lef_pins) if clock else []
+        source = path[-1] if path else "nothing"
+        if CORE_MUX.match(source):
+            continue
+        root = GROUP_ROOT.match(source)
+        root_group = int(root.group(1)) if root else 0 if RING_MUX.match(source) else None
+        output = pin_net.get((gate, "GCLK"))
+        sinks = clock_sinks(output, nets, pin_net, components, lef_pins) if output else []
+        outside = sorted(cell for cell, _ in sinks if cell not in groups)
+        served = sorted({groups[cell] for cell, _ in sinks if cell in groups})
+        if not sinks:
+            misses.append(f"bank gate {gate} drives nothing")
+        elif outside:
+            misses.append(f"bank gate {gate} drives {len(outside)} cells in no chain, such as {outside[0]}")
+        elif len(served) > 1:
+            misses.append(f"bank gate {gate} drives flip-flops of groups {served}")
+        elif root_group != served[0]:
+            misses.append(f"bank gate {gate} serves group {served[0]} but is clocked from {source}")
+        else:
+            per_group[root_group] += 1
+    return per_group, misses
+
+
+def gate_bad_input(args, components, chains):
+    """A flip-flop of another group moved onto one bank gate's clock net: the
+    gate check must name that gate."""
+    def_path = sim.latest_stage(args.flow_dir, "def", args.stage)
+    nets, lef_pins = read_connections(def_path, args.lef or floorplan_lefs())
+    per_group, misses = gate_check(components, nets, lef_pins, chains)
+    if misses:
+        raise sim.SimulationError(f"the gate check fails before the change: {misses[0]}")
+    if not sum(per_group.values()):
+        raise sim.SimulationError("no bank clock gate in the layout")
+    pin_net = {(cell, pin): net for net, pins in nets.items() for cell, pin in pins}
+    groups = {name.replace("\\", ""): chain["group"] for chain in chains.values()
+              for kind, name in chain["members"] if kind == "flop"}
+
+    # The first gate whose clock net reaches a chained flip-flop, and a
+    # flip-flop of another group
+    gate = group = None
+    for name in sorted(components):
+        if gate is None and GATE_MASTER.match(components[name][0]) and (name, "GCLK") in pin_net:
+            sinks = clock_sinks(pin_net[(name, "GCLK")], nets, pin_net, components, lef_pins)
+            if sinks and sinks[0][0] in groups:
+                gate, group = name, groups[sinks[0][0]]
+    flop = next(name for name in sorted(groups) if groups[name] != group)
+    moved = {net: [pin for pin in pins if pin != (flop, "CLK")] for net, pins in nets.items()}
+    moved[pin_net[(gate, "GCLK")]].append((flop, "CLK"))
+    _, misses = gate_check(components, moved, lef_pins, chains)
+    for miss in misses:
+        print(f"{TOOL}: MISS: {miss}")
+    caught = any(miss.startswith(f"bank gate {gate} drives flip-flops of groups") for miss in misses)
+    print(f"{TOOL}: {'PASS: the gate check fails' if caught else 'FAIL: the gate check passes'} "
+          f"with {flop} of group {groups[flop]} on the clock net of {gate} (group {group})")
+    return 0 if caught else 1
 
 
 # ------------------------------------------------------------------------------
@@ -289,6 +399,14 @@ def report(args):
     for note in notes:
         print(f"{TOOL}: {note}")
     misses += flop_misses
+
+    # Bank clock gates, each serving one group from its root
+    nets, lef_pins = read_connections(def_path, lefs)
+    per_group, gate_misses = gate_check(components, nets, lef_pins, chains)
+    print(f"{TOOL}: bank clock gates by group: "
+          f"{', '.join(f'group {group} {count}' for group, count in sorted(per_group.items()))}, "
+          f"{sum(per_group.values())} serving one group each, {len(gate_misses)} not")
+    misses += gate_misses
 
     # Hold buffers, a share of the function's cells
     function_area = cell_area - spare_area
