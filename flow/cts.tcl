@@ -21,6 +21,19 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_* || ref_
 }
 set_dont_touch $clock_wrapper_cells
 
+# The bank gates are held too. The stitch gave each one a single shift group
+# and that group's root, which a copy made by the tree would break.
+set bank_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+    if {![string match u_core.u_clock_reset.* [get_full_name $cell]]} {
+        lappend bank_gates $cell
+    }
+}
+if {[llength $bank_gates]} {
+    set_dont_touch $bank_gates
+}
+puts "cts: [llength $bank_gates] bank gates held"
+
 # The kit's fanout limit of 8 binds the tree too, so leaves take clusters of 8.
 # No buffer distance is given: 100 um made the group trees nine levels deep
 # and their insertion delay 3.25 ns at the slow corner.
