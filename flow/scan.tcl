@@ -358,7 +358,7 @@ proc scan_assign_groups {} {
             # Gated flip-flops move with their gate's clones below
             set gate [root0_gate [lindex $run 0] $root0_net]
             if {$gate ne "NULL"} {
-                dict lappend banks $gate $group {*}$run
+                foreach member $run { dict lappend banks $gate $group $member }
             } elseif {$group != 0} {
                 set net [pin_net [lindex $roots $group] X]
                 foreach member $run {
