@@ -15,7 +15,7 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
         read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
     }
 } else {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_routed_parasitics $::env(ECO_FROM)
 }
 
 # ------------------------------------------------------------------------------
@@ -50,7 +50,7 @@ save_stage $::env(ECO_TO)
 file mkdir $flow_dir/reports
 write_spare_maps $flow_dir/reports
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_routed_parasitics $::env(ECO_TO)
 set report_name eco
 set report_parasitics extracted
 source flow/report.tcl

@@ -124,7 +124,7 @@ if {$route_stage eq "detailed"} {
     # router's patches
     save_stage 5_2_route
 
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    read_routed_parasitics 5_2_route
     set report_name route
     set report_parasitics extracted
     source flow/report.tcl

@@ -72,6 +72,28 @@ proc set_parasitics {} {
     set_extraction_rules_file $platform/rcx_patterns.rules
 }
 
+# Routed wires are extracted by OpenROAD as in the sign-off (flow/export.tcl),
+# one file a corner. The layout tool's own extraction estimates a wire of
+# about 1.6 pF round the pad ring for each net between port, pad and bond
+# pad, which has no routed metal, and so gave the input pads a 2.9 ns slew.
+proc read_routed_parasitics {stage} {
+    global flow_dir flow_corners
+    set spef_dir $flow_dir/parasitics/$stage
+    file mkdir $spef_dir
+    set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    set ::env(EXPORT_STAGE)    $stage
+    set ::env(EXPORT_SPEF_DIR) $spef_dir
+    set failed [catch {exec $extractor -no_splash -threads $::env(FLOW_THREADS) -exit flow/export.tcl \
+        >& $spef_dir/extract.log} message]
+    unset ::env(EXPORT_STAGE) ::env(EXPORT_SPEF_DIR)
+    if {$failed} {
+        error "routed parasitics: extraction of $stage failed, see $spef_dir/extract.log\n$message"
+    }
+    foreach corner $flow_corners {
+        read_spef -corner $corner $spef_dir/$corner.spef
+    }
+}
+
 # Pads are placed by hand, the delay cells serve the stagger alone, and the
 # gated-latch cells with a test input are not used for repair.
 set dont_use_cells {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate4sd*}
