@@ -71,10 +71,10 @@ $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 	$(call stamp,$(FLOW_DIR)/4_cts.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/route.tcl flow/antenna.tcl flow/report.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/5_1_grt.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_1_grt.def flow/setup.tcl $(STDCELL_LIBS) flow/route.tcl flow/report.tcl flow/spares.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/5_1_grt.def flow/setup.tcl $(STDCELL_LIBS) flow/route.tcl flow/report.tcl flow/export.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/5_2_route.def flow/setup.tcl $(STDCELL_LIBS) flow/eco.tcl flow/port_hold.tcl flow/report.tcl flow/spares.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/5_2_route.def flow/setup.tcl $(STDCELL_LIBS) flow/eco.tcl flow/port_hold.tcl flow/report.tcl flow/export.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/finish.stamp: $(FLOW_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(FLOW_DIR)/5_3_eco.def scripts/finish_gds.py,)
