@@ -329,28 +329,81 @@ module jfe_memory_stage
   logic [15:0] handler_read;
   logic        fq_pending;
   logic        ht_pending;
+  logic        data_pending;
+  logic        applet_pending;
+  logic        handler_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_bank_q   <= 1'b0;
-      data_read     <= '0;
-      applet_bank_q <= 1'b0;
-      applet_read   <= '0;
-      handler_read  <= '0;
-      fq_pending    <= 1'b0;
-      fq_rvalid     <= 1'b0;
-      ht_pending    <= 1'b0;
-      ht_rvalid     <= 1'b0;
+      data_bank_q     <= 1'b0;
+      applet_bank_q   <= 1'b0;
+      fq_pending      <= 1'b0;
+      fq_rvalid       <= 1'b0;
+      ht_pending      <= 1'b0;
+      ht_rvalid       <= 1'b0;
+      data_pending    <= 1'b0;
+      applet_pending  <= 1'b0;
+      handler_pending <= 1'b0;
     end else begin
-      data_bank_q   <= access_addr[12];
-      data_read     <= data_bank_q ? data_rdata1 : data_rdata0;
-      applet_bank_q <= applet_bank;
-      applet_read   <= applet_bank_q ? applet_rdata1 : applet_rdata0;
-      handler_read  <= handler_rdata;
-      fq_pending    <= fq_gnt;
-      fq_rvalid     <= fq_pending;
-      ht_pending    <= ht_req;
-      ht_rvalid     <= ht_pending;
+      data_bank_q     <= access_addr[12];
+      applet_bank_q   <= applet_bank;
+      fq_pending      <= fq_gnt;
+      fq_rvalid       <= fq_pending;
+      ht_pending      <= ht_req;
+      ht_rvalid       <= ht_pending;
+      data_pending    <= data_access;
+      applet_pending  <= applet_access | fq_gnt;
+      handler_pending <= handler_en;
+    end
+  end
+
+  // Each read register loads only in the cycle after its macro was accessed
+  logic data_read_clk;
+  logic applet_read_clk;
+  logic handler_read_clk;
+
+  jfe_clock_gate u_gate_data_read (
+    .clk         (clk),
+    .enable      (data_pending),
+    .test_enable (test_enable),
+    .gated_clk   (data_read_clk)
+  );
+
+  always_ff @(posedge data_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_read <= '0;
+    end else begin
+      data_read <= data_bank_q ? data_rdata1 : data_rdata0;
+    end
+  end
+
+  jfe_clock_gate u_gate_applet_read (
+    .clk         (clk),
+    .enable      (applet_pending),
+    .test_enable (test_enable),
+    .gated_clk   (applet_read_clk)
+  );
+
+  always_ff @(posedge applet_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applet_read <= '0;
+    end else begin
+      applet_read <= applet_bank_q ? applet_rdata1 : applet_rdata0;
+    end
+  end
+
+  jfe_clock_gate u_gate_handler_read (
+    .clk         (clk),
+    .enable      (handler_pending),
+    .test_enable (test_enable),
+    .gated_clk   (handler_read_clk)
+  );
+
+  always_ff @(posedge handler_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handler_read <= '0;
+    end else begin
+      handler_read <= handler_rdata;
     end
   end
 
@@ -525,9 +578,43 @@ module jfe_memory_stage
   assign ex_region    = region_of(x_addr[31:27]);
   assign ex_word_wide = ex_region == REGION_STACK || ex_region == REGION_CTRL;
 
+  // Valid, done and issued flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_valid    <= 1'b0;
+      m_valid  <= 1'b0;
+      m_done   <= 1'b0;
+      m_issued <= 1'b0;
+    end else if (ring_insert) begin
+      m_valid  <= 1'b1;
+      m_done   <= 1'b0;
+      m_issued <= 1'b0;
+    end else if (!m_valid || mem_leave) begin
+      m_valid  <= ex_fire;
+      m_done   <= 1'b0;
+      m_issued <= 1'b0;
+    end else begin
+      m_done <= done_now;
+      if (handler_issue) begin
+        m_issued <= 1'b1;
+      end
+    end
+  end
+
+  // Fields, loaded only by an access that enters MEM
+  logic fields_enable;
+  logic fields_clk;
+
+  assign fields_enable = ring_insert | ex_fire;
+
+  jfe_clock_gate u_gate_ex_mem (
+    .clk         (clk),
+    .enable      (fields_enable),
+    .test_enable (test_enable),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
       m_ring     <= 1'b0;
       m_java     <= 1'b0;
       m_load     <= 1'b0;
@@ -541,11 +628,7 @@ module jfe_memory_stage
       m_addr     <= '0;
       m_wdata    <= '0;
       m_region   <= REGION_NONE;
-      m_done     <= 1'b0;
-      m_issued   <= 1'b0;
-      m_data     <= '0;
     end else if (ring_insert) begin
-      m_valid    <= 1'b1;
       m_ring     <= 1'b1;
       m_java     <= 1'b0;
       m_load     <= ~ra_we;
@@ -559,10 +642,7 @@ module jfe_memory_stage
       m_addr     <= {ra_addr[17:2], 2'b00};
       m_wdata    <= ra_wdata;
       m_region   <= access_region;
-      m_done     <= 1'b0;
-      m_issued   <= 1'b0;
-    end else if (!m_valid || mem_leave) begin
-      m_valid    <= ex_fire;
+    end else begin
       m_ring     <= 1'b0;
       m_java     <= ex_java;
       m_load     <= ex_load;
@@ -576,16 +656,27 @@ module jfe_memory_stage
       m_addr     <= ex_word_wide ? {x_addr[17:2], 2'b00} : x_addr[17:0];
       m_wdata    <= ex_word_wide ? x_store_value : x_wdata;
       m_region   <= (ex_load || ex_store) ? ex_region : REGION_NONE;
-      m_done     <= 1'b0;
-      m_issued   <= 1'b0;
+    end
+  end
+
+  // Read data of a slow access, taken while it waits in MEM
+  logic slow_data_enable;
+  logic slow_data_clk;
+
+  assign slow_data_enable = mem_stall & (su_ready | xs_ready);
+
+  jfe_clock_gate u_gate_slow_data (
+    .clk         (clk),
+    .enable      (slow_data_enable),
+    .test_enable (test_enable),
+    .gated_clk   (slow_data_clk)
+  );
+
+  always_ff @(posedge slow_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_data <= '0;
     end else begin
-      m_done <= done_now;
-      if (handler_issue) begin
-        m_issued <= 1'b1;
-      end
-      if (su_ready || xs_ready) begin
-        m_data <= (m_region == REGION_XSRAM) ? xs_rdata : su_rdata;
-      end
+      m_data <= (m_region == REGION_XSRAM) ? xs_rdata : su_rdata;
     end
   end
 
@@ -594,7 +685,24 @@ module jfe_memory_stage
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      w_valid    <= 1'b0;
+      w_valid <= 1'b0;
+    end else begin
+      w_valid <= mem_leave;
+    end
+  end
+
+  // Fields, loaded only by an access that leaves MEM
+  logic wb_clk;
+
+  jfe_clock_gate u_gate_mem_wb (
+    .clk         (clk),
+    .enable      (mem_leave),
+    .test_enable (test_enable),
+    .gated_clk   (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk or negedge rst_n) begin
+    if (!rst_n) begin
       w_ring     <= 1'b0;
       w_java     <= 1'b0;
       w_load     <= 1'b0;
@@ -606,7 +714,6 @@ module jfe_memory_stage
       w_size     <= 2'd2;
       w_unsigned <= 1'b0;
     end else begin
-      w_valid    <= mem_leave;
       w_ring     <= m_ring;
       w_java     <= m_java;
       w_load     <= m_load;
@@ -689,18 +796,12 @@ module jfe_memory_stage
   // ---------------------------------------------------------------------------
   // Core state registers
   // ---------------------------------------------------------------------------
-  logic counters_clear;
-
-  assign counters_clear = ctrl_write && m_offset == REG_CNT_CLEAR;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running     <= 1'b0;
       halted      <= 1'b0;
       ebreak_seen <= 1'b0;
-      boot_pc     <= '0;
       ring_busy   <= 1'b0;
-      instret     <= '0;
     end else begin
       if (restart) begin
         running     <= 1'b1;
@@ -713,19 +814,57 @@ module jfe_memory_stage
       if (mem_leave && m_ebreak) begin
         ebreak_seen <= 1'b1;
       end
-      if (ctrl_write && m_offset == REG_BOOT_PC) begin
-        boot_pc <= m_wdata;
-      end
       if (ring_insert) begin
         ring_busy <= 1'b1;
       end else if (ra_ack) begin
         ring_busy <= 1'b0;
       end
-      if (counters_clear) begin
-        instret <= '0;
-      end else if (w_valid && !w_java && !w_ring) begin
-        instret <= instret + 32'd1;
-      end
+    end
+  end
+
+  // Boot address
+  logic boot_pc_write;
+  logic boot_pc_clk;
+
+  assign boot_pc_write = ctrl_write && m_offset == REG_BOOT_PC;
+
+  jfe_clock_gate u_gate_boot_pc (
+    .clk         (clk),
+    .enable      (boot_pc_write),
+    .test_enable (test_enable),
+    .gated_clk   (boot_pc_clk)
+  );
+
+  always_ff @(posedge boot_pc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boot_pc <= '0;
+    end else begin
+      boot_pc <= m_wdata;
+    end
+  end
+
+  // Retired native instructions
+  logic counters_clear;
+  logic instret_enable;
+  logic instret_clk;
+
+  assign counters_clear = ctrl_write && m_offset == REG_CNT_CLEAR;
+  assign instret_enable = counters_clear | (w_valid & ~w_java & ~w_ring);
+
+  jfe_clock_gate u_gate_instret (
+    .clk         (clk),
+    .enable      (instret_enable),
+    .test_enable (test_enable),
+    .gated_clk   (instret_clk)
+  );
+
+  always_ff @(posedge instret_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      instret <= '0;
+    end else if (counters_clear) begin
+      instret <= '0;
+    end else begin
+      instret <= instret + 32'd1;
     end
   end
 
@@ -736,8 +875,6 @@ module jfe_memory_stage
     if (!rst_n) begin
       stop_requested <= 1'b0;
       stop_valid     <= 1'b0;
-      stop_java      <= 1'b0;
-      stop_pc        <= '0;
     end else begin
       if (halt_event | stop_taken) begin
         stop_requested <= 1'b0;
@@ -750,15 +887,33 @@ module jfe_memory_stage
       end else if (restart | bist_start) begin
         stop_valid <= 1'b0;
       end
+    end
+  end
 
-      // A store or ebreak carries its own address plus 4 as its result
-      if (halt_event) begin
-        stop_java <= 1'b0;
-        stop_pc   <= m_result;
-      end else if (stop_taken) begin
-        stop_java <= java_mode;
-        stop_pc   <= stop_point;
-      end
+  // Stop point, taken when the core stops
+  logic stop_point_enable;
+  logic stop_point_clk;
+
+  assign stop_point_enable = halt_event | stop_taken;
+
+  jfe_clock_gate u_gate_stop_point (
+    .clk         (clk),
+    .enable      (stop_point_enable),
+    .test_enable (test_enable),
+    .gated_clk   (stop_point_clk)
+  );
+
+  // A store or ebreak carries its own address plus 4 as its result
+  always_ff @(posedge stop_point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_java <= 1'b0;
+      stop_pc   <= '0;
+    end else if (halt_event) begin
+      stop_java <= 1'b0;
+      stop_pc   <= m_result;
+    end else begin
+      stop_java <= java_mode;
+      stop_pc   <= stop_point;
     end
   end
 
