@@ -407,12 +407,33 @@ module jfe_decode
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ex_valid       <= 1'b0;
+      ex_valid <= 1'b0;
+    end else if (flush || branch_kill || !ex_stall) begin
+      ex_valid <= advance & ~flush;
+    end
+  end
+
+  // Fields gate
+  // The enable leaves out the load-use stall, the flush and the branch kill,
+  // which arrive late. It covers every advance, and whatever it loads
+  // beyond that stands behind a cleared valid bit.
+  logic fields_enable;
+  logic fields_clk;
+
+  assign fields_enable = dec_valid & run & ~ex_stall;
+
+  jfe_clock_gate u_gate_id_ex (
+    .clk         (clk),
+    .enable      (fields_enable),
+    .test_enable (test_enable),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ex_java        <= 1'b0;
       ex_pc          <= '0;
-      ex_op1         <= '0;
       ex_op1_id      <= '0;
-      ex_op2         <= '0;
       ex_op2_id      <= '0;
       ex_imm         <= '0;
       ex_alu_op      <= ALU_ADD;
@@ -434,13 +455,10 @@ module jfe_decode
       ex_ebreak      <= 1'b0;
       ex_dst_wen     <= 1'b0;
       ex_dst_id      <= '0;
-    end else if (flush || branch_kill || !ex_stall) begin
-      ex_valid       <= advance & ~flush;
+    end else begin
       ex_java        <= dec_java;
       ex_pc          <= nat_pc;
-      ex_op1         <= dec_op1;
       ex_op1_id      <= dec_op1_id;
-      ex_op2         <= dec_op2;
       ex_op2_id      <= dec_op2_id;
       ex_imm         <= dec_imm;
       ex_alu_op      <= dec_alu_op;
@@ -462,9 +480,34 @@ module jfe_decode
       ex_ebreak      <= dec_ebreak;
       ex_dst_wen     <= dec_dst_wen;
       ex_dst_id      <= dec_dst_id;
+    end
+  end
+
+  // Operands gate
+  // Operands load with the fields, and also while a valid instruction waits
+  // in EX, to take the bypassed values.
+  logic operands_enable;
+  logic operands_clk;
+
+  assign operands_enable = fields_enable | (ex_valid & ex_stall);
+
+  jfe_clock_gate u_gate_operands (
+    .clk         (clk),
+    .enable      (operands_enable),
+    .test_enable (test_enable),
+    .gated_clk   (operands_clk)
+  );
+
+  always_ff @(posedge operands_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ex_op1 <= '0;
+      ex_op2 <= '0;
+    end else if (flush || branch_kill || !ex_stall) begin
+      ex_op1 <= dec_op1;
+      ex_op2 <= dec_op2;
     end else begin
-      ex_op1         <= ex_op1_bypass;
-      ex_op2         <= ex_op2_bypass;
+      ex_op1 <= ex_op1_bypass;
+      ex_op2 <= ex_op2_bypass;
     end
   end
 
