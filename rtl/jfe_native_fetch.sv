@@ -45,9 +45,9 @@ module jfe_native_fetch (
   // State
   // ---------------------------------------------------------------------------
   // pc_read is the address the banks read this cycle (read_valid), or the one
-  // still to be read. The fetch register takes the bank output at every edge,
-  // so an instruction that ID cannot take moves to the hold register, and the
-  // word behind it is read again until ID has room.
+  // still to be read. The fetch register takes the bank output after every
+  // read, so an instruction that ID cannot take moves to the hold register,
+  // and the word behind it is read again until ID has room.
   logic        active;
   logic [31:0] pc_read;
   logic        read_valid;
@@ -116,39 +116,108 @@ module jfe_native_fetch (
   assign native_wmask = code_wmask;
 
   // ---------------------------------------------------------------------------
-  // Registers
+  // Control registers
   // ---------------------------------------------------------------------------
+  logic bank_read;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active      <= 1'b0;
-      pc_read     <= '0;
       read_valid  <= 1'b0;
       bank_q      <= 1'b0;
-      fetch_instr <= '0;
-      fetch_pc    <= '0;
+      bank_read   <= 1'b0;
       fetch_valid <= 1'b0;
-      hold_instr  <= '0;
-      hold_pc     <= '0;
       hold_valid  <= 1'b0;
       await_first <= 1'b0;
     end else begin
       active      <= active_next;
-      pc_read     <= pc_next;
       read_valid  <= active_next & ~code_req;
       bank_q      <= bank_addr[10];
-      fetch_instr <= bank_q ? native_rdata1 : native_rdata0;
-      fetch_pc    <= pc_read;
+      bank_read   <= bank_access;
       fetch_valid <= read_valid & ~kill;
       hold_valid  <= hold_next;
-      if (!hold_valid) begin
-        hold_instr <= fetch_instr;
-        hold_pc    <= fetch_pc;
-      end
       if (trap_redirect) begin
         await_first <= 1'b1;
       end else if (id_valid) begin
         await_first <= 1'b0;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read address
+  // ---------------------------------------------------------------------------
+  // The address moves only on a redirect or after a read, so it holds while
+  // the fetch is idle in Java mode.
+  logic pc_enable;
+  logic pc_clk;
+
+  assign pc_enable = redirect | read_valid;
+
+  jfe_clock_gate u_gate_pc (
+    .clk         (clk),
+    .enable      (pc_enable),
+    .test_enable (test_enable),
+    .gated_clk   (pc_clk)
+  );
+
+  always_ff @(posedge pc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pc_read <= '0;
+    end else begin
+      pc_read <= pc_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fetch register
+  // ---------------------------------------------------------------------------
+  // Loads in the cycle after any access to the banks, a fetch or a load or
+  // store from the memory stage.
+  logic fetch_clk;
+
+  jfe_clock_gate u_gate_fetch (
+    .clk         (clk),
+    .enable      (bank_read),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_instr <= '0;
+      fetch_pc    <= '0;
+    end else begin
+      fetch_instr <= bank_q ? native_rdata1 : native_rdata0;
+      fetch_pc    <= pc_read;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hold register
+  // ---------------------------------------------------------------------------
+  // Takes the fetched instruction that ID does not take. The enable leaves
+  // out the kill, so a killed instruction may load it behind a cleared valid
+  // bit.
+  logic hold_enable;
+  logic hold_clk;
+
+  assign hold_enable = fetch_valid & ~hold_valid & ~id_take;
+
+  jfe_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_instr <= '0;
+      hold_pc    <= '0;
+    end else begin
+      hold_instr <= fetch_instr;
+      hold_pc    <= fetch_pc;
     end
   end
 
