@@ -93,12 +93,24 @@ module jfe_trap_unit (
   // ---------------------------------------------------------------------------
   // Trap information registers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The trap request does not depend on the issue decision, and it already
+  // drives the handler table's enable, which the macro samples earlier than
+  // this gate does.
+  logic information_clk;
+
+  jfe_clock_gate u_gate_information (
+    .clk         (clk),
+    .enable      (fd_trap),
+    .test_enable (test_enable),
+    .gated_clk   (information_clk)
+  );
+
+  always_ff @(posedge information_clk or negedge rst_n) begin
     if (!rst_n) begin
       trap_pc      <= '0;
       trap_bytes   <= '0;
       trap_next_pc <= '0;
-    end else if (fd_trap) begin
+    end else begin
       trap_pc      <= fd_trap_pc;
       trap_bytes   <= fd_trap_bytes;
       trap_next_pc <= fd_trap_next_pc;
@@ -111,27 +123,54 @@ module jfe_trap_unit (
   // The trap cycle counts as one, the cycle the handler's first instruction
   // sits in ID is the last one counted. A stop waits for the entry, so only
   // a core reset cuts a trap short.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic elapsed_enable;
+  logic elapsed_clk;
+
+  assign elapsed_enable = fd_trap | measuring;
+
+  jfe_clock_gate u_gate_elapsed (
+    .clk         (clk),
+    .enable      (elapsed_enable),
+    .test_enable (test_enable),
+    .gated_clk   (elapsed_clk)
+  );
+
+  always_ff @(posedge elapsed_clk or negedge rst_n) begin
     if (!rst_n) begin
-      measuring   <= 1'b0;
-      elapsed     <= '0;
+      measuring <= 1'b0;
+      elapsed   <= '0;
+    end else if (fd_trap) begin
+      measuring <= 1'b1;
+      elapsed   <= 16'd1;
+    end else if (~core_running) begin
+      measuring <= 1'b0;
+    end else if (id_native_first) begin
+      measuring <= 1'b0;
+    end else if (elapsed != 16'hFFFF) begin
+      elapsed <= elapsed + 16'd1;
+    end
+  end
+
+  // Latency of the last trap
+  logic cycles_enable;
+  logic cycles_clk;
+
+  assign cycles_enable = counters_clear | (measuring & id_native_first);
+
+  jfe_clock_gate u_gate_cycles (
+    .clk         (clk),
+    .enable      (cycles_enable),
+    .test_enable (test_enable),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trap_cycles <= '0;
+    end else if (counters_clear) begin
       trap_cycles <= '0;
     end else begin
-      if (fd_trap) begin
-        measuring <= 1'b1;
-        elapsed   <= 16'd1;
-      end else if (~core_running) begin
-        measuring <= 1'b0;
-      end else if (measuring & id_native_first) begin
-        measuring <= 1'b0;
-      end else if (measuring & (elapsed != 16'hFFFF)) begin
-        elapsed <= elapsed + 16'd1;
-      end
-
-      if (counters_clear)
-        trap_cycles <= '0;
-      else if (measuring & id_native_first)
-        trap_cycles <= elapsed + 16'd1;
+      trap_cycles <= elapsed + 16'd1;
     end
   end
 
