@@ -125,8 +125,10 @@ module jfe_trap_unit (
   // a core reset cuts a trap short.
   logic elapsed_enable;
   logic elapsed_clk;
+  logic elapsed_full;
 
   assign elapsed_enable = fd_trap | measuring;
+  assign elapsed_full   = &elapsed;
 
   jfe_clock_gate u_gate_elapsed (
     .clk         (clk),
@@ -146,8 +148,8 @@ module jfe_trap_unit (
       measuring <= 1'b0;
     end else if (id_native_first) begin
       measuring <= 1'b0;
-    end else if (elapsed != 16'hFFFF) begin
-      elapsed <= elapsed + 16'd1;
+    end else begin
+      elapsed <= elapsed + {15'd0, ~elapsed_full};
     end
   end
 
