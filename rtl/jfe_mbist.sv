@@ -72,11 +72,30 @@ module jfe_mbist (
   assign last_address = descending ? (address == 10'd0) : (address == 10'd1023);
 
   // ---------------------------------------------------------------------------
+  // Engine clock gate
+  // ---------------------------------------------------------------------------
+  // The engine is clocked from the start write until the edge that returns it
+  // to IDLE. LEAVE drains the read check first, so once the gate closes every
+  // register already holds what its input gives in IDLE.
+  logic engine_enable;
+  logic engine_clk;
+
+  assign engine_enable = start | busy;
+
+  jfe_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (test_enable),
+    .gated_clk   (engine_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
   // The macros take no access in the cycle before and after A_BIST_EN
   // changes, so ENTER and LEAVE hold the enable with every macro idle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The clock reaches IDLE only with a start, which replaces its hold.
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
       element   <= '0;
@@ -87,13 +106,11 @@ module jfe_mbist (
     end else begin
       case (state)
         IDLE: begin
-          if (start) begin
-            state     <= ENTER;
-            element   <= '0;
-            address   <= '0;
-            second_op <= 1'b0;
-            done      <= 1'b0;
-          end
+          state     <= ENTER;
+          element   <= '0;
+          address   <= '0;
+          second_op <= 1'b0;
+          done      <= 1'b0;
         end
         ENTER: begin
           state <= MARCH;
@@ -143,7 +160,7 @@ module jfe_mbist (
                   | {~(address[9] | address[8]), ~address[9], 6'd0};
   assign issue    = (state == MARCH);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en    <= 1'b0;
       bist_men   <= '0;
@@ -172,7 +189,7 @@ module jfe_mbist (
   logic [15:0] captured_handler;
   logic [7:0]  mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
         check_mask[s]  <= '0;
@@ -188,7 +205,7 @@ module jfe_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 7; k++) begin
         captured[k] <= '0;
@@ -213,10 +230,10 @@ module jfe_mbist (
     mismatch[7] = check_mask[2][7] & (captured_handler != {16{check_value[2]}});
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_mask <= '0;
-    end else if (start & (state == IDLE)) begin
+    end else if (state == IDLE) begin
       fail_mask <= '0;
     end else begin
       fail_mask <= fail_mask | mismatch;
