@@ -100,17 +100,11 @@ module jfe_ring_agent (
       ack       <= 1'b0;
       abandoned <= 1'b0;
       ra_req    <= 1'b0;
-      ra_we     <= 1'b0;
-      ra_addr   <= '0;
-      ra_wdata  <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (accept) begin
             abandoned <= 1'b0;
-            ra_we     <= (req_cmd == CMD_WRITE);
-            ra_addr   <= req_addr;
-            ra_wdata  <= req_wdata;
             if (memory_access) begin
               ra_req <= 1'b1;
               state  <= ACCESS;
@@ -147,12 +141,51 @@ module jfe_ring_agent (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Transfer fields
+  // ---------------------------------------------------------------------------
+  // The fields load only as a request is accepted, so the gate's enable
+  // replaces their hold.
+  logic fields_clk;
+
+  jfe_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ra_we    <= 1'b0;
+      ra_addr  <= '0;
+      ra_wdata <= '0;
+    end else begin
+      ra_we    <= (req_cmd == CMD_WRITE);
+      ra_addr  <= req_addr;
+      ra_wdata <= req_wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read word
+  // ---------------------------------------------------------------------------
   // The read word has no reset: a core reset that falls after the access must
   // not clear it while the ring side may still be sampling it under ack.
-  always_ff @(posedge clk) begin
-    if ((state == ACCESS) && ra_ack) begin
-      ack_rdata <= ra_rdata;
-    end
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = (state == ACCESS) & ra_ack;
+
+  jfe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    ack_rdata <= ra_rdata;
   end
 
   // ---------------------------------------------------------------------------
