@@ -165,12 +165,25 @@ module jfe_xsram_ctrl (
   // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
+  // The lower half-word is away from the pads, so it alone of the port's
+  // registers takes a gate. Its enable replaces the hold.
+  logic        lower_load;
+  logic        lower_clk;
   logic [15:0] lower_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign lower_load = (state == READ_LOWER);
+
+  jfe_clock_gate u_lower_gate (
+    .clk         (clk),
+    .enable      (lower_load),
+    .test_enable (test_enable),
+    .gated_clk   (lower_clk)
+  );
+
+  always_ff @(posedge lower_clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_q <= '0;
-    end else if (state == READ_LOWER) begin
+    end else begin
       lower_q <= dq_in_q;
     end
   end
