@@ -14,6 +14,7 @@ include flow/flow.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/function.mk
+include scripts/activity.mk
 include eco/eco.mk
 include tools/routed_equiv.mk
 
