@@ -14,20 +14,25 @@ set modes {func bist shift capture}
 # ------------------------------------------------------------------------------
 # One process per mode
 # ------------------------------------------------------------------------------
+# A generated clock's latency mixes the corners of one session, so each mode
+# and corner is timed in a session of its own, as the sign-off times them.
 if {![info exists ::env(GATING_MODE)]} {
     set failures 0
     foreach mode $modes {
-        set ::env(GATING_MODE) $mode
-        if {[catch {exec openroad -no_splash -exit [info script] 2>@1} output]} {
-            incr failures
-        }
-        foreach line [split $output \n] {
-            if {[regexp {^(GATING|PATH|ERROR)} $line]} {
-                puts $line
+        foreach corner {slow fast} {
+            set ::env(GATING_MODE)   $mode
+            set ::env(GATING_CORNER) $corner
+            if {[catch {exec openroad -no_splash -exit [info script] 2>@1} output]} {
+                incr failures
+            }
+            foreach line [split $output \n] {
+                if {[regexp {^(GATING|PATH|ERROR)} $line]} {
+                    puts $line
+                }
             }
         }
     }
-    puts "GATING [expr {$failures ? "FAIL" : "PASS"}] ($failures modes failed)"
+    puts "GATING [expr {$failures ? "FAIL" : "PASS"}] ($failures sessions failed)"
     exit [expr {$failures ? 1 : 0}]
 }
 
@@ -36,6 +41,8 @@ if {$mode ni $modes} {
     puts "ERROR unknown mode $mode"
     exit 1
 }
+set corner $::env(GATING_CORNER)
+set layout_corners [list $corner]
 source scripts/layout_load.tcl
 
 # ------------------------------------------------------------------------------
@@ -72,7 +79,8 @@ proc path_text {delay corner pins} {
 
 set failures 0
 set figures {}
-foreach {delay corner} {max slow min slow min fast} {
+foreach {delay check_corner} {max slow min slow min fast} {
+    if {$check_corner ne $corner} continue
     set ends [find_timing_paths -path_delay $delay -corner $corner -to $gate_pins -group_path_count 1]
     if {![llength $ends]} {
         lappend figures "$delay/$corner none"
@@ -87,10 +95,10 @@ foreach {delay corner} {max slow min slow min fast} {
         puts "PATH $mode $delay $corner | $line"
     }
 }
-puts [format "GATING %-8s %3d gate pins, %3d checks timed, worst %s" $mode [llength $gate_pins] $timed [join $figures ", "]]
+puts [format "GATING %-8s %-5s %3d gate pins, %3d checks timed, worst %s" $mode $corner [llength $gate_pins] $timed [join $figures ", "]]
 
 # ------------------------------------------------------------------------------
-# Whole mode and the lockup latches, for comparison
+# Lockup latches
 # ------------------------------------------------------------------------------
 proc worst_of {delay corner args} {
     set worst {}
@@ -105,8 +113,8 @@ proc worst_of {delay corner args} {
 
 set lockups [get_cells -quiet scan_lockup_*]
 set figures {}
-foreach {delay corner} {max slow min slow min fast} {
-    set all [worst_of $delay $corner]
+foreach {delay check_corner} {max slow min slow min fast} {
+    if {$check_corner ne $corner} continue
     if {[llength $lockups]} {
         set into [worst_of $delay $corner -to [get_pins -of_objects $lockups -filter "lib_pin_name == D"]]
         set from [worst_of $delay $corner -through [get_pins -of_objects $lockups -filter "lib_pin_name == Q"]]
@@ -114,7 +122,7 @@ foreach {delay corner} {max slow min slow min fast} {
         set into none
         set from none
     }
-    lappend figures "$delay/$corner $all (into lockup latches $into, from them $from)"
+    lappend figures "$delay/$corner into lockup latches $into, from them $from"
 }
-puts [format "GATING %-8s all endpoints %s" $mode [join $figures ", "]]
+puts [format "GATING %-8s %-5s %s" $mode $corner [join $figures ", "]]
 exit [expr {$failures ? 1 : 0}]
