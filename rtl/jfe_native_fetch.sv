@@ -102,11 +102,16 @@ module jfe_native_fetch (
   // Code bank port
   // ---------------------------------------------------------------------------
   // A load or store from the memory stage takes the banks and the fetch waits.
+  // While ID stalls with the hold register full, the fetch would read the word
+  // that the last cycle read, so the bank stays disabled and keeps that word
+  // on its output, and the fetch register keeps it too.
   logic [10:0] bank_addr;
   logic        bank_access;
+  logic        read_again;
 
   assign bank_addr   = code_req ? code_addr : pc_next[12:2];
-  assign bank_access = code_req | active_next;
+  assign read_again  = read_valid & hold_next & ~code_req;
+  assign bank_access = code_req | (active_next & ~read_again);
 
   assign native_en[0] = bank_access & ~bank_addr[10];
   assign native_en[1] = bank_access & bank_addr[10];
