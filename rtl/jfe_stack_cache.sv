@@ -363,15 +363,30 @@ module jfe_stack_cache #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_reg <= '0;
-    end else begin
-      for (int r = 0; r < DEPTH; r++) begin
-        if (engine_write & (engine_write_index == 5'(r)))
-          data_reg[r] <= engine_write_data;
-        else if (wb_register & wb_hit[r])
-          data_reg[r] <= wb_data;
+  // One gate per register, opened by an engine write or a write-back that
+  // hits its tag, so its enable takes the place of the hold multiplexer.
+  for (genvar r = 0; r < DEPTH; r++) begin : g_data
+    logic engine_select;
+    logic data_write;
+    logic data_clk;
+
+    assign engine_select = engine_write & (engine_write_index == 5'(r));
+    assign data_write    = engine_select | (wb_register & wb_hit[r]);
+
+    jfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_write),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_reg[r] <= '0;
+      end else if (engine_select) begin
+        data_reg[r] <= engine_write_data;
+      end else begin
+        data_reg[r] <= wb_data;
       end
     end
   end
