@@ -99,6 +99,13 @@ module jfe_stack_cache #(
   logic                   read_2;
   logic [31:0]            sm_rdata_q;
 
+  // FD steps, spills and fills for room only while Java mode runs, so this
+  // registered flag stands in for fd_step and its kin in the gate enables
+  // and keeps them off the fold decoder's one-cycle loop.
+  logic java_running;
+
+  assign java_running = java_mode & core_running;
+
   // ---------------------------------------------------------------------------
   // Top of stack tables
   // ---------------------------------------------------------------------------
@@ -162,8 +169,19 @@ module jfe_stack_cache #(
   logic [3:0] store_flag;
   logic [1:0] flag_head;
   logic [1:0] flag_tail;
+  logic       flag_load;
+  logic       flag_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign flag_load = java_enter | fd_writes | wb_valid;
+
+  jfe_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_load),
+    .test_enable (test_enable),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_flag <= '0;
       flag_head  <= '0;
@@ -366,9 +384,10 @@ module jfe_stack_cache #(
   // One gate per register, opened by an engine write or a write-back that
   // hits its tag, so its enable takes the place of the hold multiplexer.
   for (genvar r = 0; r < DEPTH; r++) begin : g_data
-    logic engine_select;
-    logic data_write;
-    logic data_clk;
+    logic        engine_select;
+    logic        data_write;
+    logic        data_clk;
+    logic [31:0] entry_data;
 
     assign engine_select = engine_write & (engine_write_index == 5'(r));
     assign data_write    = engine_select | (wb_register & wb_hit[r]);
@@ -382,35 +401,62 @@ module jfe_stack_cache #(
 
     always_ff @(posedge data_clk or negedge rst_n) begin
       if (!rst_n) begin
-        data_reg[r] <= '0;
+        entry_data <= '0;
       end else if (engine_select) begin
-        data_reg[r] <= engine_write_data;
+        entry_data <= engine_write_data;
       end else begin
-        data_reg[r] <= wb_data;
+        entry_data <= wb_data;
       end
     end
+
+    assign data_reg[r] = entry_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag       <= '0;
-      tag_valid <= '0;
-    end else begin
-      for (int r = 0; r < DEPTH; r++) begin
-        if (su_flush_done) begin
-          tag_valid[r] <= 1'b0;
-        end else if (fill_commit & (index_down(bottom_reg_index) == 5'(r))) begin
-          tag[r]       <= bottom[8:0] - 9'd1;
-          tag_valid[r] <= 1'b1;
-        end else if (su_push_done & (index_top == 5'(r))) begin
-          tag[r]       <= jsp[8:0];
-          tag_valid[r] <= 1'b1;
-        end else if (alloc_hit[r]) begin
-          tag[r]       <= (index_top == 5'(r)) ? alloc_slot_0 : alloc_slot_1;
-          tag_valid[r] <= 1'b1;
-        end
+  // One gate per tag. An allocation only reaches the registers of slots jsp
+  // and jsp + 1, so the enable takes them from the top table of the
+  // registered top index, with java_running in place of fd_step. The hold
+  // multiplexer stays for the cycles without an allocation.
+  for (genvar r = 0; r < DEPTH; r++) begin : g_tag
+    logic       tag_fill;
+    logic       tag_push;
+    logic       tag_alloc;
+    logic       tag_load;
+    logic       tag_clk;
+    logic [8:0] entry_tag;
+    logic       entry_valid;
+
+    assign tag_fill  = fill_commit & (index_down(bottom_reg_index) == 5'(r));
+    assign tag_push  = su_push_done & (index_top == 5'(r));
+    assign tag_alloc = java_running & ((index_top == 5'(r)) | (index_plus_1 == 5'(r)));
+    assign tag_load  = su_flush_done | tag_fill | tag_push | tag_alloc;
+
+    jfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_load),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_tag   <= '0;
+        entry_valid <= 1'b0;
+      end else if (su_flush_done) begin
+        entry_valid <= 1'b0;
+      end else if (tag_fill) begin
+        entry_tag   <= bottom[8:0] - 9'd1;
+        entry_valid <= 1'b1;
+      end else if (tag_push) begin
+        entry_tag   <= jsp[8:0];
+        entry_valid <= 1'b1;
+      end else if (alloc_hit[r]) begin
+        entry_tag   <= (index_top == 5'(r)) ? alloc_slot_0 : alloc_slot_1;
+        entry_valid <= 1'b1;
       end
     end
+
+    assign tag[r]       = entry_tag;
+    assign tag_valid[r] = entry_valid;
   end
 
   // ---------------------------------------------------------------------------
@@ -448,7 +494,23 @@ module jfe_stack_cache #(
   assign count_adjusted = count + {4'd0, fill_commit} - {4'd0, spill};
   assign jsp_stepped    = 10'(step({1'b0, jsp}, count_step));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The window and local 0 move only on a Java step, a spill or fill, or a
+  // stack unit access. The enable is taken from registered state, because
+  // fd_step and the spill for room lie on the fold decoder's loop, so the
+  // hold multiplexers stay.
+  logic window_load;
+  logic window_clk;
+
+  assign window_load = java_running | su_exec | fill_commit;
+
+  jfe_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       jsp              <= '0;
       top_reg_index    <= '0;
@@ -485,7 +547,7 @@ module jfe_stack_cache #(
 
   assign jlv_write = su_exec & su_is_jlv_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       lv_slot   <= '0;
       lv_offset <= '0;
@@ -508,44 +570,78 @@ module jfe_stack_cache #(
   // write-back below the window, spill, fill, stack unit port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sm_en    <= 1'b0;
-      sm_we    <= 1'b0;
-      sm_addr  <= '0;
-      sm_wdata <= '0;
+      sm_en <= 1'b0;
+      sm_we <= 1'b0;
     end else begin
       sm_en <= wb_memory | spill | fill_start | su_memory_access;
       sm_we <= wb_memory | spill | (~fill_start & su_memory_access & su_write);
-      if (wb_memory) begin
-        sm_addr  <= wb_slot;
-        sm_wdata <= wb_data;
-      end else if (spill) begin
-        sm_addr  <= bottom[8:0];
-        sm_wdata <= engine_read_data;
-      end else if (fill_start) begin
-        sm_addr  <= fill_slot;
-      end else if (su_memory_access) begin
-        sm_addr  <= su_offset[10:2];
-        sm_wdata <= su_data;
-      end
+    end
+  end
+
+  // Address and data gate. Spills and fills for FD come only in Java mode,
+  // and a background fill only below the low-water mark, so the enable
+  // comes from registered state and the hold multiplexers stay.
+  logic request_load;
+  logic request_clk;
+
+  assign request_load = java_running | su_exec | wb_memory | ((count_reserved <= LOW_WATER) & (fill_bottom != 10'd0));
+
+  jfe_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sm_addr  <= '0;
+      sm_wdata <= '0;
+    end else if (wb_memory) begin
+      sm_addr  <= wb_slot;
+      sm_wdata <= wb_data;
+    end else if (spill) begin
+      sm_addr  <= bottom[8:0];
+      sm_wdata <= engine_read_data;
+    end else if (fill_start) begin
+      sm_addr  <= fill_slot;
+    end else if (su_memory_access) begin
+      sm_addr  <= su_offset[10:2];
+      sm_wdata <= su_data;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_1     <= 1'b0;
-      fill_2     <= 1'b0;
-      fill_3     <= 1'b0;
-      read_1     <= 1'b0;
-      read_2     <= 1'b0;
-      sm_rdata_q <= '0;
+      fill_1 <= 1'b0;
+      fill_2 <= 1'b0;
+      fill_3 <= 1'b0;
+      read_1 <= 1'b0;
+      read_2 <= 1'b0;
     end else begin
       fill_1 <= fill_start;
       fill_2 <= fill_1;
       fill_3 <= fill_2;
       read_1 <= fill_start | (su_memory_access & ~su_write);
       read_2 <= read_1;
-      if (read_2)
-        sm_rdata_q <= sm_rdata;
+    end
+  end
+
+  // read data, clocked only when it arrives
+  logic read_clk;
+
+  jfe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_2),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sm_rdata_q <= '0;
+    end else begin
+      sm_rdata_q <= sm_rdata;
     end
   end
 
@@ -561,13 +657,25 @@ module jfe_stack_cache #(
   logic [31:0] cnt_stack_stalls;
   logic [31:0] cnt_traps;
   logic        su_control_write;
+  logic        jpc_write;
+  logic        jpc_load;
+  logic        jpc_clk;
 
   assign su_control_write = su_exec & su_write & su_offset[11];
   assign counters_clear   = su_control_write & (su_offset[7:0] == REG_CNT_CLEAR[7:0]);
+  assign jpc_write        = su_control_write & (su_offset[7:0] == REG_JPC[7:0]);
+  assign jpc_load         = java_enter | fd_trap | (java_mode & ~core_running) | jpc_write;
+
+  jfe_clock_gate u_jpc_gate (
+    .clk         (clk),
+    .enable      (jpc_load),
+    .test_enable (test_enable),
+    .gated_clk   (jpc_clk)
+  );
 
   // A stop in Java mode leaves its stop point here in the next cycle, while
   // Java mode is still on and RUN is already 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge jpc_clk or negedge rst_n) begin
     if (!rst_n) begin
       jpc <= '0;
     end else if (java_enter) begin
@@ -576,7 +684,7 @@ module jfe_stack_cache #(
       jpc <= fd_trap_pc;
     end else if (java_mode & ~core_running) begin
       jpc <= window_pc;
-    end else if (su_control_write & (su_offset[7:0] == REG_JPC[7:0])) begin
+    end else begin
       jpc <= su_data[12:0];
     end
   end
@@ -611,33 +719,59 @@ module jfe_stack_cache #(
     end
   end
 
+  // The cycle count moves in nearly every cycle and stays on the core clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cnt_cycles        <= '0;
-      cnt_uops          <= '0;
-      cnt_issue_cycles  <= '0;
-      cnt_bytecodes     <= '0;
-      cnt_stack_entries <= '0;
-      cnt_stack_stalls  <= '0;
-      cnt_traps         <= '0;
+      cnt_cycles <= '0;
     end else if (counters_clear) begin
-      cnt_cycles        <= '0;
-      cnt_uops          <= '0;
-      cnt_issue_cycles  <= '0;
-      cnt_bytecodes     <= '0;
-      cnt_stack_entries <= '0;
-      cnt_stack_stalls  <= '0;
-      cnt_traps         <= '0;
+      cnt_cycles <= '0;
     end else begin
-      cnt_cycles        <= cnt_cycles + {31'd0, event_cycle};
-      cnt_uops          <= cnt_uops + {31'd0, event_uop};
-      cnt_issue_cycles  <= cnt_issue_cycles + {31'd0, event_issue_cycle};
-      cnt_bytecodes     <= cnt_bytecodes + {29'd0, event_bytecodes};
-      cnt_stack_entries <= cnt_stack_entries + {31'd0, event_stack_entry};
-      cnt_stack_stalls  <= cnt_stack_stalls + {31'd0, event_stack_stall};
-      cnt_traps         <= cnt_traps + {31'd0, event_trap};
+      cnt_cycles <= cnt_cycles + {31'd0, event_cycle};
     end
   end
+
+  // Each event counter has its own gate, opened by its registered event or
+  // a clear, in place of the hold multiplexer.
+  logic [5:0][2:0]  counter_step;
+  logic [5:0][31:0] counter;
+
+  assign counter_step[0] = {2'd0, event_uop};
+  assign counter_step[1] = {2'd0, event_issue_cycle};
+  assign counter_step[2] = event_bytecodes;
+  assign counter_step[3] = {2'd0, event_stack_entry};
+  assign counter_step[4] = {2'd0, event_stack_stall};
+  assign counter_step[5] = {2'd0, event_trap};
+
+  for (genvar k = 0; k < 6; k++) begin : g_counter
+    logic counter_load;
+    logic counter_clk;
+
+    assign counter_load = counters_clear | (counter_step[k] != 3'd0);
+
+    jfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_load),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[k] <= '0;
+      end else if (counters_clear) begin
+        counter[k] <= '0;
+      end else begin
+        counter[k] <= counter[k] + {29'd0, counter_step[k]};
+      end
+    end
+  end
+
+  assign cnt_uops          = counter[0];
+  assign cnt_issue_cycles  = counter[1];
+  assign cnt_bytecodes     = counter[2];
+  assign cnt_stack_entries = counter[3];
+  assign cnt_stack_stalls  = counter[4];
+  assign cnt_traps         = counter[5];
 
   // ---------------------------------------------------------------------------
   // Stack unit port
@@ -673,46 +807,25 @@ module jfe_stack_cache #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      su_state       <= SU_IDLE;
-      su_write       <= 1'b0;
-      su_offset      <= '0;
-      su_data        <= '0;
-      su_index       <= '0;
-      su_in_window   <= 1'b0;
-      su_from_memory <= 1'b0;
-      su_result      <= '0;
+      su_state <= SU_IDLE;
     end else begin
       case (su_state)
         SU_IDLE: begin
-          if (su_req) begin
-            su_state  <= SU_CHECK;
-            su_write  <= su_we;
-            su_offset <= su_addr;
-            su_data   <= su_wdata;
-          end
+          if (su_req)
+            su_state <= SU_CHECK;
         end
         SU_CHECK: begin
-          su_in_window <= su_distance < {5'd0, count};
-          su_index     <= (su_index_sum >= 6'(DEPTH)) ? 5'(su_index_sum - 6'(DEPTH)) : su_index_sum[4:0];
-          if (su_refused) begin
-            su_from_memory <= 1'b0;
-            su_result      <= 32'd0;
-            su_state       <= SU_DONE;
-          end else if (pending == 2'd0) begin
+          if (su_refused)
+            su_state <= SU_DONE;
+          else if (pending == 2'd0)
             su_state <= SU_EXEC;
-          end
         end
         SU_EXEC: begin
-          su_from_memory <= 1'b0;
-          su_result      <= control_read;
           if (su_region) begin
-            su_result <= engine_read_data;
-            if (su_in_window) begin
+            if (su_in_window)
               su_state <= SU_DONE;
-            end else if (~wb_memory) begin
-              su_from_memory <= ~su_write;
-              su_state       <= su_write ? SU_DONE : SU_WAIT1;
-            end
+            else if (~wb_memory)
+              su_state <= su_write ? SU_DONE : SU_WAIT1;
           end else if (su_is_jsp & su_write) begin
             if (su_flush_done)
               su_state <= SU_DONE;
@@ -720,13 +833,8 @@ module jfe_stack_cache #(
             if (su_push_done)
               su_state <= SU_DONE;
           end else if (su_is_pop | su_is_top) begin
-            if (su_empty) begin
-              su_result <= 32'd0;
-              su_state  <= SU_DONE;
-            end else if ((count != 5'd0) & (pending == 2'd0)) begin
-              su_result <= engine_read_data;
-              su_state  <= SU_DONE;
-            end
+            if (su_empty | ((count != 5'd0) & (pending == 2'd0)))
+              su_state <= SU_DONE;
           end else begin
             su_state <= SU_DONE;
           end
@@ -735,6 +843,73 @@ module jfe_stack_cache #(
         SU_WAIT2: su_state <= SU_DONE;
         default:  su_state <= SU_IDLE;
       endcase
+    end
+  end
+
+  // request, taken once per access in place of the hold multiplexer
+  logic su_accept;
+  logic su_request_clk;
+
+  assign su_accept = (su_state == SU_IDLE) & su_req;
+
+  jfe_clock_gate u_su_request_gate (
+    .clk         (clk),
+    .enable      (su_accept),
+    .test_enable (test_enable),
+    .gated_clk   (su_request_clk)
+  );
+
+  always_ff @(posedge su_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      su_write  <= 1'b0;
+      su_offset <= '0;
+      su_data   <= '0;
+    end else begin
+      su_write  <= su_we;
+      su_offset <= su_addr;
+      su_data   <= su_wdata;
+    end
+  end
+
+  // window check and result, clocked in the check and execute states
+  logic su_result_load;
+  logic su_result_clk;
+
+  assign su_result_load = (su_state == SU_CHECK) | su_exec;
+
+  jfe_clock_gate u_su_result_gate (
+    .clk         (clk),
+    .enable      (su_result_load),
+    .test_enable (test_enable),
+    .gated_clk   (su_result_clk)
+  );
+
+  always_ff @(posedge su_result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      su_index       <= '0;
+      su_in_window   <= 1'b0;
+      su_from_memory <= 1'b0;
+      su_result      <= '0;
+    end else if (su_state == SU_CHECK) begin
+      su_in_window <= su_distance < {5'd0, count};
+      su_index     <= (su_index_sum >= 6'(DEPTH)) ? 5'(su_index_sum - 6'(DEPTH)) : su_index_sum[4:0];
+      if (su_refused) begin
+        su_from_memory <= 1'b0;
+        su_result      <= 32'd0;
+      end
+    end else begin
+      su_from_memory <= 1'b0;
+      su_result      <= control_read;
+      if (su_region) begin
+        su_result <= engine_read_data;
+        if (~su_in_window & ~wb_memory)
+          su_from_memory <= ~su_write;
+      end else if (su_is_pop | su_is_top) begin
+        if (su_empty)
+          su_result <= 32'd0;
+        else if ((count != 5'd0) & (pending == 2'd0))
+          su_result <= engine_read_data;
+      end
     end
   end
 
