@@ -197,7 +197,33 @@ module jfe_fetch_queue (
     end
   end
 
+  // Bytes past the count are always zero, and the queue only changes while
+  // it holds bytes or a word is on its way, so the enable comes from
+  // registered state and not from the late consume count. A flush leaves
+  // bytes behind a zero count, and the stale flag opens the gate for the
+  // one cycle that clears them.
+  logic queue_stale;
+  logic queue_load;
+  logic queue_clk;
+
+  assign queue_load = (count != 5'd0) | grant_2 | queue_stale;
+
+  jfe_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_load),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_stale <= 1'b0;
+    end else begin
+      queue_stale <= flush & ((count != 5'd0) | grant_2);
+    end
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_byte <= '0;
       queue_pd   <= '0;
@@ -210,7 +236,22 @@ module jfe_fetch_queue (
   // ---------------------------------------------------------------------------
   // Pointers and fetch pipeline
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Outside Java mode the pointers hold once the count and the grants are
+  // cleared. A redirect needs a Java entry or a Java branch in EX, whose
+  // valid flag stands in for the later taken flag.
+  logic pointer_load;
+  logic pointer_clk;
+
+  assign pointer_load = java_mode | java_enter | java_br_valid | (count != 5'd0) | grant_1 | grant_2;
+
+  jfe_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_load),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       count      <= '0;
       head_pc    <= '0;
