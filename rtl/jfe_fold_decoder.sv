@@ -814,14 +814,35 @@ module jfe_fold_decoder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       uop_valid <= 1'b0;
-      uop       <= '0;
     end else if (~core_running) begin
       uop_valid <= 1'b0;
     end else if (fd_step) begin
       uop_valid <= 1'b1;
-      uop       <= next_uop;
     end else if (id_ready) begin
       uop_valid <= 1'b0;
+    end
+  end
+
+  // The micro-op gate opens on the registered terms of head_ready, because
+  // fd_step itself closes the one-cycle stack-depth loop. The hold
+  // multiplexer stays for the cycles in which no group issues.
+  logic uop_load;
+  logic uop_clk;
+
+  assign uop_load = java_mode & core_running & ~wait_branch & window_ready;
+
+  jfe_clock_gate u_uop_gate (
+    .clk         (clk),
+    .enable      (uop_load),
+    .test_enable (test_enable),
+    .gated_clk   (uop_clk)
+  );
+
+  always_ff @(posedge uop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uop <= '0;
+    end else if (fd_step) begin
+      uop <= next_uop;
     end
   end
 
