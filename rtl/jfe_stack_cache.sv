@@ -99,9 +99,9 @@ module jfe_stack_cache #(
   logic                   read_2;
   logic [31:0]            sm_rdata_q;
 
-  // FD steps, spills and fills for room only while Java mode runs, so this
-  // registered flag stands in for fd_step and its kin in the gate enables
-  // and keeps them off the fold decoder's one-cycle loop.
+  // FD raises fd_step, fd_need_room and fd_need_fill only while Java mode
+  // runs, so this registered flag stands in for them in the gate enables
+  // and keeps the enables off the fold decoder's one-cycle loop.
   logic java_running;
 
   assign java_running = java_mode & core_running;
@@ -822,10 +822,11 @@ module jfe_stack_cache #(
         end
         SU_EXEC: begin
           if (su_region) begin
-            if (su_in_window)
+            if (su_in_window) begin
               su_state <= SU_DONE;
-            else if (~wb_memory)
+            end else if (~wb_memory) begin
               su_state <= su_write ? SU_DONE : SU_WAIT1;
+            end
           end else if (su_is_jsp & su_write) begin
             if (su_flush_done)
               su_state <= SU_DONE;
@@ -833,8 +834,11 @@ module jfe_stack_cache #(
             if (su_push_done)
               su_state <= SU_DONE;
           end else if (su_is_pop | su_is_top) begin
-            if (su_empty | ((count != 5'd0) & (pending == 2'd0)))
+            if (su_empty) begin
               su_state <= SU_DONE;
+            end else if ((count != 5'd0) & (pending == 2'd0)) begin
+              su_state <= SU_DONE;
+            end
           end else begin
             su_state <= SU_DONE;
           end
@@ -905,10 +909,11 @@ module jfe_stack_cache #(
         if (~su_in_window & ~wb_memory)
           su_from_memory <= ~su_write;
       end else if (su_is_pop | su_is_top) begin
-        if (su_empty)
+        if (su_empty) begin
           su_result <= 32'd0;
-        else if ((count != 5'd0) & (pending == 2'd0))
+        end else if ((count != 5'd0) & (pending == 2'd0)) begin
           su_result <= engine_read_data;
+        end
       end
     end
   end
