@@ -91,7 +91,7 @@ Module                   Function
 ``jfe_pad_in``           Input pad wrapper
 ``jfe_pad_out``          Output pad wrapper
 ``jfe_pad_bidir``        Bidirectional pad wrapper
-``jfe_clock_gate``       Clock gate wrapper
+``jfe_clock_gate``       Clock gate wrapper with a test enable
 ``jfe_clock_mux``        Clock multiplexer wrapper
 ``jfe_clock_delay``      Delay line of delay cells
 ``jfe_sync``             Two-flop synchronizer
@@ -1675,6 +1675,195 @@ The macro branch is shorter than the register trees, so each macro is clocked
 earlier than the registers that feed it and the registers that capture its
 read data. The early clock adds to the 0.85 ns address hold margin and to the
 read path, and takes a little from the short register-to-macro setup paths.
+
+13.1 Bank clock gates
+---------------------
+
+Release 2.0 clocks the register banks through clock gates, so that a bank
+that does not load draws no clock power. Every gate is a ``jfe_clock_gate``
+wrapper, which ORs a test enable ahead of the kit's ``sg13g2_lgcp_1`` cell.
+The cell's latch is open while its clock is low, and the gated clock is the
+clock ANDed with the latched enable, so an enable must settle before the
+rising edge at the gate. Each enable is computed in the RTL from the causes
+that load its bank: writes, fills and spills, flushes and trap redirects, the
+ring stop and resume, ring writes and reads, the start and end of BIST, and
+the clears of counters and registers that logic clears. An asynchronous
+reset needs no clock. Where the enable says the same as the bank's hold
+multiplexer, the gate replaces the multiplexer, and an enable that is wrong
+changes the function. Where the bank selects among several sources, the
+enable is the OR of their load conditions and the data multiplexer stays.
+
+Enables on the fold decoder's one-cycle loop (``fd_step``, the stack delta
+and the slot mapping) would lengthen that loop, so the stack cache's tags,
+window pointers and stack memory requests, the fetch queue and the fold
+decoder's micro-op register take their enables from registered state
+(``java_mode`` and ``core_running``, the fill pipeline, the stack unit's
+state) or from a coarser bank. Such a gate opens in more cycles than its
+bank loads, and its bank keeps its hold multiplexer. The decoder's ID/EX
+fields and the hold register of native fetch leave the load-use compare,
+the flush and the branch compare out of their enables for the same reason,
+and whatever they load beyond a real advance stands behind a cleared valid
+bit.
+
+The following registers stay on the group roots without a gate:
+synchronizers and reset synchronizers, the stagger select, the
+identification register, the spare flip-flops, the ring node (on the ring
+clock), the external SRAM port's registers beside their pads (section 14.4,
+whose clock arrival the port budgets hold near the mean), valid bits, state
+registers and other registers of fewer than about eight flip-flops, and
+registers that load in nearly every cycle of the workload (``cnt_cycles``).
+
+The gates are listed in the following table. The enable's stage is the
+register or pipeline stage that it comes from. The duty is the share of the
+workload window's 4,845 cycles in which the gate opens, rounded to a whole
+percent, as the workload run (``+test=workload``) of the routed netlist of
+release 2.0 gave it. The idle fraction of the bank is the rest.
+``make gate-activity`` holds the duty of each gate of a layout to its row
+within 10 points. A pattern with ``*`` stands for every entry of a generated
+bank, a row that names an entry takes precedence over the pattern, and a
+gate's copies in other shift groups (section 13.2) match its row. The 98
+bank gates clock 3,816 of the 4,235 scan flip-flops.
+
+==============================================  ========================  ==========  ========================================  ========  ========  ======================
+Gate                                            Bank                      Flip-flops  Enable                                    Hold mux  Duty (%)  Reason
+==============================================  ========================  ==========  ========================================  ========  ========  ======================
+``u_core.u_regfile.g_reg[*].u_gate``            Register x1 to x31, each  32          WB write to the register (MEM/WB)         Replaced  1
+``u_core.u_stack_cache.g_data[*].u_gate``       Stack cache entry data,   32          Fill commit or stack unit write to the    Replaced  2
+                                                each                                  entry, or write-back hit (fill pipeline,
+                                                                                      stack unit, MEM/WB)
+``u_core.u_stack_cache.g_tag[*].u_gate``        Stack cache entry tag     10          Flush, fill or push to the entry, or      Kept      4
+                                                and valid, each                       Java mode running with the entry at or
+                                                                                      above the top (registered top index)
+``u_core.u_stack_cache.g_tag[8].u_gate``        Tag of entry 8            10          As the row above                          Kept      17
+``u_core.u_stack_cache.g_tag[9].u_gate``        Tag of entry 9            10          As the row above                          Kept      21
+``u_core.u_stack_cache.u_window_gate``          Window pointers, count,   55          Java mode running, stack unit execute or  Kept      45
+                                                local 0                               fill commit (registered)
+``u_core.u_stack_cache.u_request_gate``         Stack memory address and  41          Java mode running, stack unit execute,    Kept      45
+                                                data                                  write-back below the window or low water
+``u_core.u_stack_cache.u_read_gate``            Stack memory read data    32          Third cycle of a stack memory read        Replaced  5
+                                                                                      (registered)
+``u_core.u_stack_cache.u_flag_gate``            Store flags and their     8           Java entry, FD write or write-back        Kept      29
+                                                pointers                              (FD/ID, MEM/WB)
+``u_core.u_stack_cache.u_jpc_gate``             JPC                       13          Java entry, trap, stop in Java mode or    Replaced  1
+                                                                                      JPC write
+``u_core.u_stack_cache.g_counter[0].u_gate``    CNT_UOPS                  32          Counter clear or registered event         Replaced  25
+``u_core.u_stack_cache.g_counter[1].u_gate``    CNT_ISSUE_CYCLES          32          As the row above                          Replaced  38
+``u_core.u_stack_cache.g_counter[2].u_gate``    CNT_BYTECODES             32          As the row above                          Replaced  25
+``u_core.u_stack_cache.g_counter[3].u_gate``    CNT_STACK_ENTRIES         32          As the row above                          Replaced  8
+``u_core.u_stack_cache.g_counter[4].u_gate``    CNT_STACK_STALLS          32          As the row above                          Replaced  4
+``u_core.u_stack_cache.g_counter[5].u_gate``    CNT_TRAPS                 32          As the row above                          Replaced  1
+``u_core.u_stack_cache.u_su_request_gate``      Stack unit request        45          Request accepted in idle (MEM)            Replaced  3
+``u_core.u_stack_cache.u_su_result_gate``       Stack unit index and      39          Stack unit check or execute state         Kept      7
+                                                result
+``u_core.u_fetch_queue.u_queue_gate``           Byte and predecode queue  360         Queue not empty, second grant cycle or    None      43
+                                                                                      stale queue (registered)
+``u_core.u_fetch_queue.u_pointer_gate``         Queue pointers and count  37          Java mode, Java entry, Java branch,       Kept      45
+                                                                                      queue not empty or grant (registered)
+``u_core.u_fold_decoder.u_uop_gate``            FD/ID micro-op            97          Java mode running, no branch wait,        Kept      37
+                                                                                      window ready (registered)
+``u_core.u_native_fetch.u_gate_pc``             Read address              32          Redirect or read (IF)                     Kept      27
+``u_core.u_native_fetch.u_gate_fetch``          Fetch register            64          Code bank access in the last cycle (IF)   None      16
+``u_core.u_native_fetch.u_gate_hold``           Hold register             64          Fetched word that ID does not take (IF)   Replaced  2
+``u_core.u_decode.u_gate_id_ex``                ID/EX fields              130         Valid in ID, running, EX not stalled      Replaced  40
+                                                                                      (ID)
+``u_core.u_decode.u_gate_operands``             ID/EX operands            64          As the row above, or EX stalled with a    Kept      46
+                                                                                      valid micro-op
+``u_core.u_memory_stage.u_gate_ex_mem``         EX/MEM fields             104         Ring insert or EX advance (EX)            Replaced  37
+``u_core.u_memory_stage.u_gate_mem_wb``         MEM/WB fields             53          MEM leaves (MEM)                          None      37
+``u_core.u_memory_stage.u_gate_slow_data``      Slow read data            32          MEM stalled on a stack unit or SRAM port  Replaced  3
+                                                                                      answer (MEM)
+``u_core.u_memory_stage.u_gate_data_read``      Data bank read register   32          Data bank access in the last cycle (MEM)  None      0
+``u_core.u_memory_stage.u_gate_applet_read``    Applet read register      32          Applet access or fetch grant in the last  None      19
+                                                                                      cycle (MEM)
+``u_core.u_memory_stage.u_gate_handler_read``   Handler read register     16          Handler table access in the last cycle    None      1
+                                                                                      (MEM)
+``u_core.u_memory_stage.u_gate_boot_pc``        BOOT_PC                   32          Control write to BOOT_PC (MEM)            Replaced  0
+``u_core.u_memory_stage.u_gate_instret``        CNT_INSTRET               32          Counter clear or native instruction       Replaced  13
+                                                                                      retired (WB)
+``u_core.u_memory_stage.u_gate_stop_point``     Stop point                33          Halt or stop taken (MEM)                  Replaced  0
+``u_core.u_trap_unit.u_gate_information``       Trap information          58          Trap request (FD)                         Replaced  1
+``u_core.u_trap_unit.u_gate_elapsed``           Trap latency count        17          Trap request or measuring (registered)    Replaced  3
+``u_core.u_trap_unit.u_gate_cycles``            TRAP_CYCLES               16          Counter clear or first handler            Replaced  1
+                                                                                      instruction in ID
+``u_core.u_mbist.u_engine_gate``                BIST engine               362         BIST start or engine busy (MEM,           Replaced  0
+                                                                                      registered state)
+``u_core.u_ring_agent.u_fields_gate``           Ring transfer fields      54          Ring request accepted (registered)        Replaced  0
+``u_core.u_ring_agent.u_read_gate``             Ring read word            32          Acknowledge of the ring's access          Replaced  0
+                                                                                      (MEM/WB)
+``u_core.u_xsram_ctrl.u_lower_gate``            Lower half-word of a      16          Port in READ_LOWER (registered)           Replaced  0
+                                                read
+``u_core.u_clock_reset.u_macro_gate``           SRAM macro clocks         8 macros    Not shift (test pins)                     None      100       open in every mode but
+                                                                                                                                                    shift, which stops the
+                                                                                                                                                    macros
+==============================================  ========================  ==========  ========================================  ========  ========  ======================
+
+13.2 Gates in the trees and the shift groups
+--------------------------------------------
+
+In the RTL every gate takes group root 0's clock, as every core register
+does. After global placement the flow assigns each flip-flop to its region's
+group (section 12.1), the flip-flops behind a gate like the rest. A gate
+then goes to the group that holds most of its bank, with its clock pin on
+that group's root, and each further group that holds flip-flops of the bank
+gets a copy of the gate on the same enable, clocked from its own root and
+driving only its own flip-flops (instances ``*.u_cell_groupG``). Every gate
+stands at the centre of its flip-flops, drives one group alone, and is held
+by the clock tree stage. The tree builder treats each gate's output as a
+clock net of its own and builds its tree below it, so a gate's clock pin
+arrives earlier than its bank's flip-flops, by the gate's own delay and its
+subtree's. The gating check of each enable is timed against that earlier
+clock.
+
+The chains are ordered by group root rather than by clock net. Flip-flops
+behind different gates of one group share the group root and, in ``shift``,
+every bank gate is open, so a chain needs no lockup latch between them. A
+lockup latch still stands wherever a chain passes from one group root or
+from the ring branch to another. The layout report counts the gates of each
+group and fails on a gate that drives flip-flops of two groups, on a gate
+that drives a cell outside the chains, and on a gate whose clock is not its
+group's root.
+
+13.3 Test modes
+---------------
+
+The test enable is ``test_mode`` AND ``scan_en``, the same term that stops
+the macro clock gate.
+
+- In ``shift`` the test enable opens every bank gate, so every flip-flop
+  shifts on its group's staggered edge and the shift power is that of the
+  ungated design. The case analysis on ``test_mode`` and ``scan_en`` makes
+  the gate inputs a constant 1, so no functional enable path is timed in
+  ``shift`` and the mode has no gating check. The macro clock gate's test
+  input is tied to 0 and its own enable stops the macros in ``shift``, as
+  item 3 of section 13 says.
+- In ``capture`` the functional enables decide. A flip-flop behind a gate
+  whose latch is closed at the capture edge keeps the bit that was shifted
+  in, so a pattern captures into a bank only where the loaded state opens
+  that bank's enable. Test patterns must therefore model the gates. An
+  enable stuck at 0 shows as a bank that never captures, and an enable stuck
+  at 1 shows only in a pattern whose loaded state closes the gate while the
+  bank's data input differs from its loaded bit. The scan shift simulation
+  checks this expectation at every gated flip-flop.
+- In ``bist`` the BIST engine's gate is open from the start write until the
+  engine is back in idle, and the macros run on the macro clock.
+
+``scan_en`` also reaches the gates' latches, which are open while their
+clock is low, so a change of ``scan_en`` inside its window (section 12.3)
+takes effect at every group's next rising edge.
+
+13.4 Workload power
+-------------------
+
+The workload power of release 2.0 must be at most 24.90 mW over the
+sign-off's workload window, 20% below the 31.16 mW of the ungated baseline
+(``runs/baseline_2_0.rst``). It is a goal of the sign-off configuration.
+Flip-flop clock pins and the clock tree took two thirds of the baseline's
+power, and the register file and the stack cache held 7.17 mW of the
+clock-pin power, so the gates take most of the saving from those two banks.
+The native code banks are no longer read again while ID stalls with the
+hold register full, since they keep the last word on their outputs (481 of
+1,263 fetch reads of the workload, about 0.35 mW at the slow corner, from
+``make macro-activity``).
 
 14 Floorplan
 ============

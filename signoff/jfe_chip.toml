@@ -14,7 +14,7 @@ gds   = "build/flow/jfe_chip.gds"
 # Release goals
 # ------------------------------------------------------------------------------
 # Workload power of release 2.0, 20% below the 31.16 mW of the ungated
-# baseline over the same workload window (specification section 13.2)
+# baseline over the same workload window (specification section 13.4)
 [[goal]]
 figure = "power_mw"
 max    = 24.90
