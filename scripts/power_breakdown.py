@@ -20,13 +20,14 @@ SUM_TOLERANCE = 1e-9
 # Classes and fixed units
 # ------------------------------------------------------------------------------
 CLASS_CLOCK_TREE = "clock tree buffers"
+CLASS_CLOCK_GATES = "clock gates"
 CLASS_CLOCK_PINS = "flip-flop clock pins"
 CLASS_FLOP_OTHER = "other flip-flop power"
 CLASS_LOGIC = "combinational logic"
 CLASS_MACROS = "macros"
 CLASS_PADS = "pads"
 CLASS_PHYSICAL = "physical-only cells"
-CLASSES = [CLASS_CLOCK_TREE, CLASS_CLOCK_PINS, CLASS_FLOP_OTHER, CLASS_LOGIC,
+CLASSES = [CLASS_CLOCK_TREE, CLASS_CLOCK_GATES, CLASS_CLOCK_PINS, CLASS_FLOP_OTHER, CLASS_LOGIC,
            CLASS_MACROS, CLASS_PADS, CLASS_PHYSICAL]
 
 UNIT_MACROS = "SRAM macros"
@@ -40,8 +41,15 @@ UNIT_NONE = "unattributed"
 CLOCK_PATH_CELLS = [
     (re.compile(r"^sg13g2_(buf|inv|dlygate\w*)_\d+$"), ["A"]),
     (re.compile(r"^sg13g2_mux2_\d+$"), ["A0", "A1"]),
-    (re.compile(r"^sg13g2_lgcp_\d+$"), ["CLK"]),
+    (re.compile(r"^sg13g2_s?lgcp_\d+$"), ["CLK"]),
 ]
+GATE_MASTER = re.compile(r"^sg13g2_s?lgcp_\d+$")
+# A bank is named by its gate's wrapper: the cell and its clones per shift
+# group (u_cell_group1 and so on) count as one
+GATE_CELL_SUFFIX = re.compile(r"\.u_cell\w*$")
+# Register names from synthesis end in a suffix of the cell kind, which
+# changes where a gate takes a register's enable
+REGISTER_SUFFIX = re.compile(r"\$_\w+_$")
 FLOP_CLOCK_PINS = ["CLK", "GATE_N", "GATE"]
 MACRO_CLOCK_PIN = re.compile(r"CLK$")
 TIE_OUTPUTS = {"L_HI", "L_LO"}
@@ -368,7 +376,10 @@ def main():
     parser.add_argument("--liberty", default=os.path.join(
         kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"))
     parser.add_argument("--lef", action="append", help="cell LEF (repeat; default: the kit's)")
-    parser.add_argument("--csv", metavar="PREFIX", help="write PREFIX_units.csv and PREFIX_classes.csv")
+    parser.add_argument("--csv", metavar="PREFIX",
+                        help="write PREFIX_units.csv, PREFIX_classes.csv, PREFIX_banks.csv and PREFIX_flops.csv")
+    parser.add_argument("--before", metavar="FLOPS_CSV",
+                        help="PREFIX_flops.csv of a run without the gates, for each bank's clock-pin saving")
     arguments = parser.parse_args()
     signoff_dir = os.path.dirname(os.path.dirname(os.path.abspath(arguments.table)))
     report_path = arguments.report or os.path.join(signoff_dir, "report.json")
@@ -621,7 +632,8 @@ def main():
     for name in instances:
         total = rows[name][4]
         if name in clock_tree:
-            class_power[name] = {CLASS_CLOCK_TREE: total}
+            gate = GATE_MASTER.match(instances[name][0])
+            class_power[name] = {CLASS_CLOCK_GATES if gate else CLASS_CLOCK_TREE: total}
         elif kind[name] == "flop":
             mean, low, high, _ = energy[instances[name][0]]
             rate = clock_rate(name)
@@ -640,6 +652,66 @@ def main():
             class_power[name] = {CLASS_PHYSICAL: total}
         else:
             class_power[name] = {CLASS_LOGIC: total}
+
+    # Gated banks: flip-flops whose clock comes from a gate through buffers
+    buffer_master = CLOCK_PATH_CELLS[0][0]
+    banks = defaultdict(lambda: {"gates": set(), "flops": [], "buffers": set()})
+    for name in flops:
+        master, pins = instances[name]
+        net = next(net for pin, net in pins if pin == clock_pin_of[name])
+        passed = []
+        driver = drivers.get(net)
+        while driver is not None and driver in clock_tree and buffer_master.match(instances[driver][0]):
+            passed.append(driver)
+            driver = drivers.get(next((net for pin, net in instances[driver][1] if pin == "A"), None))
+        if driver is not None and driver in clock_tree and GATE_MASTER.match(instances[driver][0]):
+            bank = banks[GATE_CELL_SUFFIX.sub("", driver)]
+            bank["gates"].add(driver)
+            bank["flops"].append(name)
+            bank["buffers"].update(passed)
+    gate_cells = {name for name in clock_tree if GATE_MASTER.match(instances[name][0])}
+    gates_without_flops = sorted(gate_cells - {gate for bank in banks.values() for gate in bank["gates"]})
+
+    def pin_rate(name, pin):
+        key = f"{name}.{pin}"
+        if key not in rates:
+            fail(f"no activity for clock gate pin {key}")
+        return rates[key]
+
+    before = read_before(arguments.before) if arguments.before else None
+    bank_rows = []
+    bank_sums = defaultdict(float)
+    found_before = 0
+    for bank_name in sorted(banks):
+        bank = banks[bank_name]
+        input_rate = sum(pin_rate(gate, "CLK") for gate in bank["gates"])
+        if input_rate <= 0.0:
+            fail(f"clock gate bank {bank_name} has an idle clock")
+        duty = sum(pin_rate(gate, "GCLK") for gate in bank["gates"]) / input_rate
+        after = sum(class_power[flop][CLASS_CLOCK_PINS] for flop in bank["flops"])
+        gate_power = sum(rows[gate][4] for gate in bank["gates"])
+        tree_power = sum(rows[cell][4] for cell in bank["buffers"])
+        row = [bank_name, str(len(bank["gates"])), str(len(bank["flops"])), f"{100 * duty:.1f}",
+               f"{100 * (1 - duty):.1f}"]
+        bank_sums["after"] += after
+        bank_sums["gates"] += gate_power
+        bank_sums["tree"] += tree_power
+        if before is not None:
+            keys = [REGISTER_SUFFIX.sub("", flop) for flop in bank["flops"]]
+            matched = [before[key] for key in keys if key in before]
+            found_before += len(matched)
+            if len(matched) == len(keys):
+                earlier = sum(matched)
+                bank_sums["before"] += earlier
+                bank_sums["saving"] += earlier - after
+                row += [f"{earlier * 1e3:.4f}", f"{after * 1e3:.4f}", f"{(earlier - after) * 1e3:.4f}",
+                        f"{100 * (earlier - after) / earlier:.1f}" if earlier > 0 else "--"]
+            else:
+                row += [f"{len(keys) - len(matched)} missing", f"{after * 1e3:.4f}", "--", "--"]
+        else:
+            row += [f"{after * 1e3:.4f}"]
+        row += [f"{gate_power * 1e3:.4f}", f"{tree_power * 1e3:.4f}"]
+        bank_rows.append(row)
 
     # Sums
     unit_class = defaultdict(lambda: defaultdict(float))
@@ -683,7 +755,7 @@ def main():
     core_units = sorted((unit for unit in unit_totals if unit not in fixed_last),
                         key=lambda unit: -unit_totals[unit])
     unit_order = core_units + [unit for unit in fixed_last if unit in unit_totals]
-    short = {CLASS_CLOCK_TREE: "clk_tree", CLASS_CLOCK_PINS: "ff_clk", CLASS_FLOP_OTHER: "ff_other",
+    short = {CLASS_CLOCK_TREE: "clk_tree", CLASS_CLOCK_GATES: "gates", CLASS_CLOCK_PINS: "ff_clk", CLASS_FLOP_OTHER: "ff_other",
              CLASS_LOGIC: "logic", CLASS_MACROS: "macros", CLASS_PADS: "pads", CLASS_PHYSICAL: "physical"}
     unit_header = ["unit", "cells"] + [short[power_class] for power_class in CLASSES] + ["total", "share"]
     unit_rows = []
@@ -734,7 +806,7 @@ def main():
     print()
     print("Clock tree")
     print(f"  {len(clock_tree)} cells, traced back from every flip-flop, latch and macro clock pin")
-    print("  through buffers, inverters, delay cells, clock multiplexers and the clock gate,")
+    print("  through buffers, inverters, delay cells, clock multiplexers and the clock gates,")
     print(f"  with {forwarded} buffer{'' if forwarded == 1 else 's'} from the tree feeding only pads "
           "(forwarded clock). Traces stop at:")
     for root, count in sorted(clock_roots.items(), key=lambda item: -item[1]):
@@ -761,17 +833,74 @@ def main():
           f"{clock_pin_total['low'] * 1e3:.4f} to {clock_pin_total['high'] * 1e3:.4f} mW")
     print("  with the lowest and the highest spare instead.")
     print(f"  {flops_below} of {len(flops)} flip-flops draw less internal power than their derived clock-pin power.")
+    print()
+    print("Clock gates and their banks (mW; duty and idle fraction in percent of the gate's clock cycles)")
+    if before is not None:
+        bank_header = ["bank", "gates", "flops", "duty", "idle", "ff_clk_before", "ff_clk_after", "saving",
+                       "saving_pct", "gate", "gated_tree"]
+    else:
+        bank_header = ["bank", "gates", "flops", "duty", "idle", "ff_clk", "gate", "gated_tree"]
+    if bank_rows:
+        bank_flops = sum(int(row[2]) for row in bank_rows)
+        total_row = ["total", str(sum(int(row[1]) for row in bank_rows)), str(bank_flops), "", ""]
+        if before is not None:
+            complete = bank_sums["before"] > 0 and found_before == bank_flops
+            total_row += [f"{bank_sums['before'] * 1e3:.4f}" if complete else "--", f"{bank_sums['after'] * 1e3:.4f}",
+                          f"{bank_sums['saving'] * 1e3:.4f}" if complete else "--",
+                          f"{100 * bank_sums['saving'] / bank_sums['before']:.1f}" if complete else "--"]
+        else:
+            total_row += [f"{bank_sums['after'] * 1e3:.4f}"]
+        total_row += [f"{bank_sums['gates'] * 1e3:.4f}", f"{bank_sums['tree'] * 1e3:.4f}"]
+        print_table(bank_header, bank_rows + [total_row])
+    print(f"  {len(gate_cells)} gate cells in the clock tree, {sum(len(b['gates']) for b in banks.values())} of them "
+          f"ahead of {len(banks)} flip-flop banks; gates without flip-flops: {', '.join(gates_without_flops) or 'none'}.")
+    print("  A bank is every flip-flop clocked through buffers from a gate and its clones. Its duty is the")
+    print("  gates' gated clock rate over their clock rate in the sign-off's activity, the idle fraction the")
+    print("  rest. Gate and gated tree are the gate cells' and the buffers' power between gate and bank.")
+    if before is not None:
+        print(f"  Clock pins before are each register's clock-pin power in {arguments.before}, by its name")
+        print(f"  without the cell kind's suffix ({found_before} of {sum(len(b['flops']) for b in banks.values())} "
+              "flip-flops of the banks found there).")
+    else:
+        print("  No --before run given, so no saving is computed.")
 
     # CSV
     if arguments.csv:
-        for suffix, header, table in (("units", unit_header, unit_rows), ("classes", class_header, class_rows)):
+        flop_rows = [[name, instances[name][0], f"{class_power[name][CLASS_CLOCK_PINS]:.6e}"] for name in sorted(flops)]
+        for suffix, header, table in (("units", unit_header, unit_rows), ("classes", class_header, class_rows),
+                                      ("banks", bank_header, bank_rows),
+                                      ("flops", ["instance", "cell", "clock_pin_w"], flop_rows)):
             with open(f"{arguments.csv}_{suffix}.csv", "w", newline="", encoding="utf-8") as handle:
                 writer = csv.writer(handle)
                 writer.writerow(header)
                 writer.writerows(table)
         print()
-        print(f"Wrote {arguments.csv}_units.csv and {arguments.csv}_classes.csv")
+        print(f"Wrote {arguments.csv}_units.csv, _classes.csv, _banks.csv and _flops.csv")
     return 0
+
+
+def read_before(path):
+    """Clock-pin power per register of an earlier run's PREFIX_flops.csv."""
+    before = {}
+    with open_text(path, "earlier run's flip-flop table") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != ["instance", "cell", "clock_pin_w"]:
+            fail(f"{path}:1: header {header} is not instance, cell, clock_pin_w")
+        for number, fields in enumerate(reader, start=2):
+            if len(fields) != 3:
+                fail(f"{path}:{number}: unparsed line {fields}")
+            try:
+                power = float(fields[2])
+            except ValueError:
+                fail(f"{path}:{number}: unparsed number {fields[2]!r}")
+            key = REGISTER_SUFFIX.sub("", fields[0])
+            if key in before:
+                fail(f"{path}:{number}: register {key} listed twice")
+            before[key] = power
+    if not before:
+        fail(f"{path}: no flip-flop rows")
+    return before
 
 
 def print_table(header, rows):
