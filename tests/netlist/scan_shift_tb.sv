@@ -59,8 +59,10 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Defines CHAINS, MAX_LENGTH, chain_length[], chain_q[] and chain_d[]
   // (bit i is the i-th flip-flop from scan-in), core_reset_n, ring_reset_n,
-  // dq_enable[15:0], clock_roots[4:0] (groups 0 to 3, ring) and the task
-  // set_branch_skew.
+  // dq_enable[15:0], clock_roots[4:0] (groups 0 to 3, ring), the task
+  // set_branch_skew, and the clock gates ahead of chain flip-flops: GATES,
+  // gate_enable[] (each gate's enable net), gate_latch[], chain_gate[][]
+  // (-1 where no gate) and gate_name().
   `include "scan_chains.svh"
 
   // ---------------------------------------------------------------------------
@@ -155,8 +157,16 @@ module scan_shift_tb;
   bit in_bits  [CHAINS][LOAD_CYCLES];
   bit out_bits [CHAINS][LOAD_CYCLES];
 
-  // D pins of each chain just ahead of the capture edge
+  // D and Q pins of each chain and the gates' enables just ahead of the
+  // capture edge. A gate's latch is transparent then, so its enable is what
+  // the latch holds at the edge.
   logic [MAX_LENGTH-1:0] captured [CHAINS];
+  logic [MAX_LENGTH-1:0] loaded   [CHAINS];
+  logic [GATES-1:0]      gate_open;
+
+  // What each flip-flop holds after the capture edge: its D, or its loaded
+  // bit behind a closed gate
+  logic [MAX_LENGTH-1:0] expected [CHAINS];
 
   // Cycles start at a rising edge: drive at the falling edge, strobe 2 ns
   // ahead of the next rising edge, which shifts the driven bit in
@@ -211,34 +221,91 @@ module scan_shift_tb;
 
   task automatic check_capture();
     for (int k = 0; k < CHAINS; k++) begin
-      int bad = 0;
+      int bad    = 0;
+      int gated  = 0;
+      int held   = 0;
       for (int i = 0; i < chain_length[k]; i++) begin
-        if (chain_q[k][i] != captured[k][i]) begin
+        int    gate;
+        string where;
+
+        gate = chain_gate[k][i];
+        if (gate >= 0) begin
+          gated++;
+          if (!gate_open[gate])
+            held++;
+          where = $sformatf(" behind gate %s (%s)", gate_name(gate), gate_open[gate] ? "open" : "closed");
+        end
+        if (chain_q[k][i] != expected[k][i]) begin
           bad++;
-          check(1'b0, $sformatf("capture chain %0d: flip-flop %0d holds %b, its D was %b",
-                                k, i, chain_q[k][i], captured[k][i]));
+          check(1'b0, $sformatf("capture chain %0d: flip-flop %0d%s holds %b, expected %s %b", k, i, where,
+                                chain_q[k][i], gate >= 0 && !gate_open[gate] ? "its loaded bit" : "its D",
+                                expected[k][i]));
         end else begin
           checks++;
         end
       end
-      $display("capture chain %0d: %0d flip-flops took their D, %0d wrong", k, chain_length[k], bad);
+      $display("capture chain %0d: %0d flip-flops, %0d behind gates, %0d held by a closed gate, %0d wrong",
+               k, chain_length[k], gated, held, bad);
     end
+  endtask
+
+  // Each gate's latch against its enable net, and the gate's state
+  task automatic report_gates();
+    int closed     = 0;
+    int open_gates = 0;
+    for (int g = 0; g < GATES; g++) begin
+      int flops  = 0;
+      int differ = 0;
+      for (int k = 0; k < CHAINS; k++) begin
+        for (int i = 0; i < chain_length[k]; i++) begin
+          if (chain_gate[k][i] == g) begin
+            flops++;
+            if (captured[k][i] != loaded[k][i])
+              differ++;
+          end
+        end
+      end
+      if (flops == 0)
+        continue;
+      if (gate_latch[g] !== gate_open[g])
+        check(1'b0, $sformatf("gate %s latch holds %b, its enable is %b", gate_name(g), gate_latch[g], gate_open[g]));
+      else
+        checks++;
+      if (gate_open[g])
+        open_gates++;
+      if (!gate_open[g]) begin
+        closed++;
+        $display("gate %s closed at capture: %0d chain flip-flops, %0d with D unlike the loaded bit",
+                 gate_name(g), flops, differ);
+      end
+    end
+    if (open_gates > 0)
+      captures_open++;
+    $display("gates: %0d open and %0d closed at capture", open_gates, closed);
   endtask
 
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
+  // Each unload shifts in the next load, so the captures follow one another.
+  // Several captures let the loaded state open some of the gates.
+  localparam int CAPTURES = 16;
+
+  int captures_open = 0;
+
   // The capture check and scan_en's rise run beside the unload's first cycle.
   // A process of their own, not a fork, so that Verilator can trace the bench.
   event unload_start;
 
   initial begin
-    @(unload_start);
-    #(SETTLE_TIME);
-    check_capture();
-    #(SCAN_EN_TIME - SETTLE_TIME);
-    scan_en = 1'b1;
-    set_branch_skew(1'b1);
+    forever begin
+      @(unload_start);
+      #(SETTLE_TIME);
+      check_capture();
+      #(SCAN_EN_TIME - SETTLE_TIME);
+      scan_en = 1'b1;
+      set_branch_skew(1'b1);
+    end
   end
 
   initial begin
@@ -260,41 +327,53 @@ module scan_shift_tb;
     check_stream("load", LOAD_CYCLES);
     check_positions(LOAD_CYCLES);
 
-    // One capture across the stagger select: scan_en falls inside its window
-    // and the D pins are sampled just ahead of the capture edge
-    #(SCAN_EN_TIME - SETTLE_TIME);
-    scan_en = 1'b0;
-    set_branch_skew(1'b0);
-    #(STROBE_TIME - SCAN_EN_TIME);
-    for (int k = 0; k < CHAINS; k++)
-      captured[k] = chain_d[k];
-    #(PERIOD - STROBE_TIME);
-
-    // Unload from the capture edge on: scan_en rises inside the window of the
-    // first cycle, the captured bits leave last flip-flop first, then the new data
-    -> unload_start;
-    shift_cycles(LOAD_CYCLES);
-    #1.0;
-    for (int k = 0; k < CHAINS; k++) begin
-      // Static in an initial block, so cleared for each chain
-      int bad;
-      bad = 0;
-      for (int c = 0; c < chain_length[k]; c++) begin
-        if (out_bits[k][c] != captured[k][chain_length[k] - 1 - c]) begin
-          bad++;
-          check(1'b0, $sformatf("unload chain %0d: bit %0d out %b, flip-flop %0d captured %b",
-                                k, c, out_bits[k][c], chain_length[k] - 1 - c, captured[k][chain_length[k] - 1 - c]));
-        end else begin
-          checks++;
-        end
+    for (int capture = 1; capture <= CAPTURES; capture++) begin
+      // Capture across the stagger select: scan_en falls inside its window
+      // and the pins are sampled just ahead of the capture edge
+      #(SCAN_EN_TIME - SETTLE_TIME);
+      scan_en = 1'b0;
+      set_branch_skew(1'b0);
+      #(STROBE_TIME - SCAN_EN_TIME);
+      gate_open = gate_enable;
+      for (int k = 0; k < CHAINS; k++) begin
+        captured[k] = chain_d[k];
+        loaded[k]   = chain_q[k];
+        for (int i = 0; i < MAX_LENGTH; i++)
+          expected[k][i] = chain_gate[k][i] >= 0 && !gate_open[chain_gate[k][i]] ? loaded[k][i] : captured[k][i];
       end
-      $display("unload chain %0d: %0d captured bits, %0d wrong", k, chain_length[k], bad);
+      $display("capture %0d", capture);
+      report_gates();
+      #(PERIOD - STROBE_TIME);
+
+      // Unload from the capture edge on: scan_en rises inside the window of
+      // the first cycle, the captured bits leave last flip-flop first, then
+      // the next load
+      -> unload_start;
+      shift_cycles(LOAD_CYCLES);
+      #(SETTLE_TIME);
+      for (int k = 0; k < CHAINS; k++) begin
+        // Static in an initial block, so cleared for each chain
+        int bad;
+        bad = 0;
+        for (int c = 0; c < chain_length[k]; c++) begin
+          if (out_bits[k][c] != expected[k][chain_length[k] - 1 - c]) begin
+            bad++;
+            check(1'b0, $sformatf("unload chain %0d: bit %0d out %b, flip-flop %0d captured %b",
+                                  k, c, out_bits[k][c], chain_length[k] - 1 - c,
+                                  expected[k][chain_length[k] - 1 - c]));
+          end else begin
+            checks++;
+          end
+        end
+        $display("unload chain %0d: %0d captured bits, %0d wrong", k, chain_length[k], bad);
+      end
+      check_stream("unload", LOAD_CYCLES);
     end
-    check_stream("unload", LOAD_CYCLES);
     rules_on = 1'b0;
 
     $display("scan: %0d checks, %0d mismatches, %0d pad or reset rule failures, %0d clock root edge failures",
              checks, errors, rule_fails, edge_fails);
+    $display("scan: %0d captures, %0d of them with a gate open ahead of chain flip-flops", CAPTURES, captures_open);
     if (errors == 0 && checks > 0)
       $display("SCAN PASS");
     else
@@ -316,7 +395,7 @@ module scan_shift_tb;
 
   // Watchdog
   initial begin
-    #(PERIOD * (3 * LOAD_CYCLES + 100));
+    #(PERIOD * ((CAPTURES + 2) * LOAD_CYCLES + 100));
     $display("SCAN FAIL: watchdog");
     $finish;
   end
