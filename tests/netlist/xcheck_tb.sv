@@ -49,7 +49,8 @@ module xcheck_tb;
     .sram_dq      (sram_dq)
   );
 
-  // Defines dq_enable[15:0], the output enables of the sram_dq pads
+  // Defines dq_enable[15:0], the output enables of the sram_dq pads, and
+  // GATES, gate_clock[], gated_clock[] and gate_name() of the clock gates
   `include "xcheck_probes.svh"
 
   // ---------------------------------------------------------------------------
@@ -81,6 +82,31 @@ module xcheck_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Clock gate latches
+  // ---------------------------------------------------------------------------
+  // A gate's latch shows at its gated clock while its clock is high. From
+  // the end of reset on, every gate whose clock is high must give a known
+  // gated clock, so an enable still unknown at the first clock is caught.
+  bit gates_on    = 1'b0;
+  int gate_high   [GATES];
+  int gate_samples = 0;
+
+  always @(posedge clk) begin
+    #1.0;
+    if (gates_on) begin
+      gate_samples++;
+      for (int g = 0; g < GATES; g++) begin
+        if ($isunknown(gate_clock[g])) begin
+          sample($sformatf("clock of gate %s", gate_name(g)), 16'(gate_clock[g]), 1);
+        end else if (gate_clock[g]) begin
+          gate_high[g]++;
+          sample($sformatf("gate %s", gate_name(g)), 16'(gated_clock[g]), 1);
+        end
+      end
+    end
+  end
+
   initial begin
     bit skip_reset;
 
@@ -92,6 +118,7 @@ module xcheck_tb;
     #(RESET_NS);
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
+    gates_on   = 1'b1;
     #(SETTLE_NS);
 
     // Every output of the list, at every falling edge of clk
@@ -110,13 +137,33 @@ module xcheck_tb;
         addr_seen++;
     end
 
+    gates_on = 1'b0;
     $display("xcheck: %0d samples from %0.0f ns, %0d with sram_addr known (not judged)",
              samples, RESET_NS + SETTLE_NS, addr_seen);
+
+    // A gate whose clock never rose was not observed
+    begin
+      int unseen;
+      unseen = 0;
+      for (int g = 0; g < GATES; g++) begin
+        if (gate_high[g] == 0) begin
+          unseen++;
+          $display("xcheck: gate %s never had its clock high", gate_name(g));
+        end
+      end
+      $display("xcheck: %0d clock gates sampled at %0d clock edges from %0.0f ns, %0d never clocked",
+               GATES, gate_samples, RESET_NS, unseen);
+      if (unseen > 0)
+        unknown["unclocked gates"] = unseen;
+    end
     if (unknown.size() == 0 && samples > 0) begin
       $display("XCHECK PASS");
     end else begin
-      foreach (unknown[name])
-        $display("xcheck: %s unknown in %0d of %0d samples", name, unknown[name], samples);
+      foreach (unknown[name]) begin
+        int total;
+        total = name.substr(0, 4) == "gate " || name.substr(0, 12) == "clock of gate" ? gate_samples : samples;
+        $display("xcheck: %s unknown in %0d of %0d samples", name, unknown[name], total);
+      end
       $display("XCHECK FAIL");
     end
     $finish;
