@@ -26,8 +26,11 @@ SRAM_MODELS = [os.path.join(SRAM_FOLDER, name) for name in (
     "RM_IHPSG13_1P_256x16_c2_bm_bist.v")]
 OWN_MODELS = "tests/netlist/cell_models.v"
 
-# Cells that tests/netlist/cell_models.v defines in place of Liberty's
-OWN_CELLS = ["sg13g2_lgcp_1", "sg13g2_dlygate4sd3_1"]
+# Cells that tests/netlist/cell_models.v defines in place of Liberty's. The
+# clock gates are among them because Liberty gives a gate's latch no
+# function, so the models read from it leave every gate cell out.
+OWN_CELLS = ["sg13g2_lgcp_1", "sg13g2_slgcp_1", "sg13g2_dlygate4sd3_1"]
+CLOCK_GATE_CELL = re.compile(r"^\s*(sg13g2_\w*lgcp_\d+)\s", re.M)
 
 
 class SimulationError(Exception):
@@ -127,6 +130,13 @@ def liberty_cells(build_dir):
     return output
 
 
+def require_gate_models(text):
+    """Every clock gate cell of a netlist has an own model."""
+    unknown = sorted(set(CLOCK_GATE_CELL.findall(text)) - set(OWN_CELLS))
+    if unknown:
+        raise SimulationError(f"clock gate cells without a model in {OWN_MODELS}: {', '.join(unknown)}")
+
+
 def rename_clashing_instances(text):
     """Renames instances that share a net's name, which Verilog forbids."""
     nets = set(re.findall(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.M))
@@ -139,6 +149,7 @@ def rename_clashing_instances(text):
         return match.group(0)
 
     text = re.sub(r"^(\s*)(\w+\s+)(\w+)(\s*\()", rename, text, flags=re.M)
+    require_gate_models(text)
     return text, clashes
 
 

@@ -55,6 +55,11 @@ module sg13g2_lgcp_1 (input CLK, input GATE, output GCLK);
   always_latch if (!CLK) enable_latch = GATE;
   assign GCLK = CLK & enable_latch;
 endmodule
+module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable_latch;
+  always_latch if (!CLK) enable_latch = GATE | SCE;
+  assign GCLK = CLK & enable_latch;
+endmodule
 module sg13g2_IOPadIn (input pad, output p2c);
   assign p2c = pad;
 endmodule

@@ -4,7 +4,8 @@
 
 `timescale 1ns/1ps
 
-// Clock gate: the enable is latched while the clock is low
+// Clock gate of the macros and the register banks: the enable is
+// latched while the clock is low
 module sg13g2_lgcp_1 (
   input  CLK,
   input  GATE,
@@ -16,6 +17,25 @@ module sg13g2_lgcp_1 (
   always_latch begin
     if (!CLK)
       enable_latched = GATE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+// Scan clock gate: the latch takes the enable or the scan enable
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = GATE | SCE;
   end
 
   assign GCLK = CLK & enable_latched;
