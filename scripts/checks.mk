@@ -13,7 +13,8 @@ STAGE    ?=
 STAGE_ARG = $(if $(STAGE),--stage $(STAGE))
 
 .PHONY: scan-sim scan-sim-bad shift-activity workload-activity xcheck xcheck-bad bist-netlist layout-report \
-        layout-report-bad spare-check spare-check-placed spare-check-bad ir-shift ir-shift-bad antenna-strict antenna-strict-bad
+        layout-report-bad spare-check spare-check-placed spare-check-bad ir-shift ir-shift-bad antenna-strict antenna-strict-bad \
+        gate-activity gate-activity-bad
 
 scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/scan_sim --threads $(THREADS)
@@ -31,6 +32,20 @@ shift-activity:
 workload-activity:
 	$(PYTHON) scripts/ir_shift.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/workload_sim --threads $(THREADS) \
 	    --simulate-workload --workload-saif $(CHECKS)/workload.saif
+
+# Each clock gate's enable duty in the workload against the plan's table
+# of gates (a Gate column of instance patterns and a Planned duty or Idle
+# fraction column in percent)
+GATE_PLAN ?= doc/plan.rst
+
+gate-activity: workload-activity
+	$(PYTHON) scripts/gate_activity.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/gate_activity \
+	    --saif $(CHECKS)/workload.saif --plan $(GATE_PLAN)
+
+# A copy with one gate's enable tied on, simulated again, must fail
+gate-activity-bad:
+	$(PYTHON) scripts/gate_activity.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/gate_activity_bad \
+	    --threads $(THREADS) --plan $(GATE_PLAN) --bad-input
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/xcheck

@@ -101,9 +101,10 @@ def write_sources(sources, path):
                 out.write(f"{net} {layer} {x} {y}\n")
 
 
-def simulate_workload(args, saif):
+def simulate_workload(args, saif, require_pass=True):
     """The workload run of the chip testbench on the netlist, then its window
-    again with every net traced."""
+    again with every net traced. Without require_pass a failing run is traced
+    all the same, provided that it reports its window."""
     os.makedirs(args.build, exist_ok=True)
     netlist = sim.latest_stage(args.flow_dir, "v", args.stage)
     sim.banner(TOOL, f"workload on {netlist}")
@@ -128,8 +129,11 @@ def simulate_workload(args, saif):
     plusargs = ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed}", *WORKLOAD_ARGS]
     code, log, run_seconds = sim.run_binary(binary, plusargs, os.path.join(args.build, "sim.log"), args.timeout)
     lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
-    if code != 0 or "BENCH FAIL" in log or not lines or "BENCH PASS" not in lines[-1]:
+    passed = code == 0 and "BENCH FAIL" not in log and lines and "BENCH PASS" in lines[-1]
+    if not passed and require_pass:
         raise sim.SimulationError(f"the workload run failed (exit {code}, log {args.build}/sim.log)")
+    if not passed:
+        sim.banner(TOOL, f"the workload run fails on this netlist (log {args.build}/sim.log), traced all the same")
     window = dict(re.findall(r"^FIGURE workload_(start|end)_ns (\S+)$", log, re.M))
     if sorted(window) != ["end", "start"] or float(window["end"]) <= float(window["start"]):
         raise sim.SimulationError(f"no workload window in {args.build}/sim.log")
