@@ -700,14 +700,20 @@ def main():
             keys = [REGISTER_SUFFIX.sub("", flop) for flop in bank["flops"]]
             matched = [before[key] for key in keys if key in before]
             found_before += len(matched)
+            flops_after = sum(rows[flop][4] for flop in bank["flops"])
+            bank_sums["flops_after"] += flops_after
             if len(matched) == len(keys):
-                earlier = sum(matched)
+                earlier = sum(clock for clock, _ in matched)
+                flops_before = sum(total for _, total in matched)
                 bank_sums["before"] += earlier
                 bank_sums["saving"] += earlier - after
+                bank_sums["flops_before"] += flops_before
                 row += [f"{earlier * 1e3:.4f}", f"{after * 1e3:.4f}", f"{(earlier - after) * 1e3:.4f}",
-                        f"{100 * (earlier - after) / earlier:.1f}" if earlier > 0 else "--"]
+                        f"{100 * (earlier - after) / earlier:.1f}" if earlier > 0 else "--",
+                        f"{flops_before * 1e3:.4f}", f"{flops_after * 1e3:.4f}"]
             else:
-                row += [f"{len(keys) - len(matched)} missing", f"{after * 1e3:.4f}", "--", "--"]
+                row += [f"{len(keys) - len(matched)} missing", f"{after * 1e3:.4f}", "--", "--", "--",
+                        f"{flops_after * 1e3:.4f}"]
         else:
             row += [f"{after * 1e3:.4f}"]
         row += [f"{gate_power * 1e3:.4f}", f"{tree_power * 1e3:.4f}"]
@@ -837,7 +843,7 @@ def main():
     print("Clock gates and their banks (mW; duty and idle fraction in percent of the gate's clock cycles)")
     if before is not None:
         bank_header = ["bank", "gates", "flops", "duty", "idle", "ff_clk_before", "ff_clk_after", "saving",
-                       "saving_pct", "gate", "gated_tree"]
+                       "saving_pct", "ff_all_before", "ff_all_after", "gate", "gated_tree"]
     else:
         bank_header = ["bank", "gates", "flops", "duty", "idle", "ff_clk", "gate", "gated_tree"]
     if bank_rows:
@@ -847,7 +853,9 @@ def main():
             complete = bank_sums["before"] > 0 and found_before == bank_flops
             total_row += [f"{bank_sums['before'] * 1e3:.4f}" if complete else "--", f"{bank_sums['after'] * 1e3:.4f}",
                           f"{bank_sums['saving'] * 1e3:.4f}" if complete else "--",
-                          f"{100 * bank_sums['saving'] / bank_sums['before']:.1f}" if complete else "--"]
+                          f"{100 * bank_sums['saving'] / bank_sums['before']:.1f}" if complete else "--",
+                          f"{bank_sums['flops_before'] * 1e3:.4f}" if complete else "--",
+                          f"{bank_sums['flops_after'] * 1e3:.4f}"]
         else:
             total_row += [f"{bank_sums['after'] * 1e3:.4f}"]
         total_row += [f"{bank_sums['gates'] * 1e3:.4f}", f"{bank_sums['tree'] * 1e3:.4f}"]
@@ -861,15 +869,19 @@ def main():
         print(f"  Clock pins before are each register's clock-pin power in {arguments.before}, by its name")
         print(f"  without the cell kind's suffix ({found_before} of {sum(len(b['flops']) for b in banks.values())} "
               "flip-flops of the banks found there).")
+        print("  Clock-pin power is derived from each pin's clock rate, so its saving follows the idle")
+        print("  fraction by construction. ff_all is the banks' flip-flops' whole power from the two")
+        print("  sign-off tables, which also holds what the gates change at the data pins.")
     else:
         print("  No --before run given, so no saving is computed.")
 
     # CSV
     if arguments.csv:
-        flop_rows = [[name, instances[name][0], f"{class_power[name][CLASS_CLOCK_PINS]:.6e}"] for name in sorted(flops)]
+        flop_rows = [[name, instances[name][0], f"{class_power[name][CLASS_CLOCK_PINS]:.6e}", f"{rows[name][4]:.6e}"]
+                     for name in sorted(flops)]
         for suffix, header, table in (("units", unit_header, unit_rows), ("classes", class_header, class_rows),
                                       ("banks", bank_header, bank_rows),
-                                      ("flops", ["instance", "cell", "clock_pin_w"], flop_rows)):
+                                      ("flops", ["instance", "cell", "clock_pin_w", "total_w"], flop_rows)):
             with open(f"{arguments.csv}_{suffix}.csv", "w", newline="", encoding="utf-8") as handle:
                 writer = csv.writer(handle)
                 writer.writerow(header)
@@ -885,15 +897,15 @@ def read_before(path):
     with open_text(path, "earlier run's flip-flop table") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
-        if header != ["instance", "cell", "clock_pin_w"]:
-            fail(f"{path}:1: header {header} is not instance, cell, clock_pin_w")
+        if header != ["instance", "cell", "clock_pin_w", "total_w"]:
+            fail(f"{path}:1: header {header} is not instance, cell, clock_pin_w, total_w")
         for number, fields in enumerate(reader, start=2):
-            if len(fields) != 3:
+            if len(fields) != 4:
                 fail(f"{path}:{number}: unparsed line {fields}")
             try:
-                power = float(fields[2])
+                power = (float(fields[2]), float(fields[3]))
             except ValueError:
-                fail(f"{path}:{number}: unparsed number {fields[2]!r}")
+                fail(f"{path}:{number}: unparsed number in {fields[2:]!r}")
             key = REGISTER_SUFFIX.sub("", fields[0])
             if key in before:
                 fail(f"{path}:{number}: register {key} listed twice")
