@@ -304,7 +304,8 @@ def simulate(args, chains_path, build_dir, held_open=None):
     sim.banner(TOOL, f"built in {build_seconds:.0f} s")
     plusargs = ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
     if args.saif:
-        plusargs.append(f"+saif={os.path.abspath(args.saif)}")
+        # One capture only, since the trace of sixteen takes minutes
+        plusargs += [f"+saif={os.path.abspath(args.saif)}", "+captures=1"]
     code, log, run_seconds = sim.run_binary(binary, plusargs, os.path.join(build_dir, "sim.log"), args.timeout)
     if args.saif:
         if not os.path.exists(args.saif):

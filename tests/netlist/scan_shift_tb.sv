@@ -288,9 +288,9 @@ module scan_shift_tb;
   // Sequence
   // ---------------------------------------------------------------------------
   // Each unload shifts in the next load, so the captures follow one another.
-  // Several captures let the loaded state open some of the gates.
-  localparam int CAPTURES = 16;
-
+  // Several captures let the loaded state open some of the gates. A run
+  // for the shift activity takes one (+captures=1).
+  int captures      = 16;
   int captures_open = 0;
 
   // The capture check and scan_en's rise run beside the unload's first cycle.
@@ -309,7 +309,8 @@ module scan_shift_tb;
   end
 
   initial begin
-    $display("scan: %0d chains, longest %0d", CHAINS, MAX_LENGTH);
+    void'($value$plusargs("captures=%d", captures));
+    $display("scan: %0d chains, longest %0d, %0d captures", CHAINS, MAX_LENGTH, captures);
 
     // Functional mode clears the stagger select; test_mode rises while
     // test_clk is low, scan_en inside its window
@@ -327,7 +328,7 @@ module scan_shift_tb;
     check_stream("load", LOAD_CYCLES);
     check_positions(LOAD_CYCLES);
 
-    for (int capture = 1; capture <= CAPTURES; capture++) begin
+    for (int capture = 1; capture <= captures; capture++) begin
       // Capture across the stagger select: scan_en falls inside its window
       // and the pins are sampled just ahead of the capture edge
       #(SCAN_EN_TIME - SETTLE_TIME);
@@ -373,7 +374,7 @@ module scan_shift_tb;
 
     $display("scan: %0d checks, %0d mismatches, %0d pad or reset rule failures, %0d clock root edge failures",
              checks, errors, rule_fails, edge_fails);
-    $display("scan: %0d captures, %0d of them with a gate open ahead of chain flip-flops", CAPTURES, captures_open);
+    $display("scan: %0d captures, %0d of them with a gate open ahead of chain flip-flops", captures, captures_open);
     if (errors == 0 && checks > 0)
       $display("SCAN PASS");
     else
@@ -395,7 +396,8 @@ module scan_shift_tb;
 
   // Watchdog
   initial begin
-    #(PERIOD * ((CAPTURES + 2) * LOAD_CYCLES + 100));
+    #(PERIOD * 100);
+    #(PERIOD * ((captures + 2) * LOAD_CYCLES));
     $display("SCAN FAIL: watchdog");
     $finish;
   end
