@@ -107,7 +107,7 @@ signoff-checks:
 	exit $$status
 
 own-checks: scan-sim scan-sim-bad xcheck xcheck-bad bist-netlist layout-report layout-report-bad \
-            spare-check spare-check-bad ir-shift ir-shift-bad
+            spare-check spare-check-bad ir-shift ir-shift-bad gate-activity gate-activity-bad gating-report clock-groups
 
 # ------------------------------------------------------------------------------
 # Hand-off views
