@@ -1720,9 +1720,8 @@ percent, as the workload run (``+test=workload``) of the routed netlist of
 release 2.0 gave it. The idle fraction of the bank is the rest.
 ``make gate-activity`` holds the duty of each gate of a layout to its row
 within 10 points. A pattern with ``*`` stands for every entry of a generated
-bank, a row that names an entry takes precedence over the pattern, and a
-gate's copies in other shift groups (section 13.2) match its row. The 98
-bank gates clock 3,816 of the 4,235 scan flip-flops.
+bank, and a row that names an entry takes precedence over the pattern. The
+98 bank gates clock 3,816 of the 4,235 scan flip-flops.
 
 ==============================================  ========================  ==========  ========================================  ========  ========  ======================
 Gate                                            Bank                      Flip-flops  Enable                                    Hold mux  Duty (%)  Reason
@@ -1801,16 +1800,17 @@ Gate                                            Bank                      Flip-f
 --------------------------------------------
 
 In the RTL every gate takes group root 0's clock, as every core register
-does. After global placement the flow assigns each flip-flop to its region's
-group (section 12.1), the flip-flops behind a gate like the rest. A gate
-then goes to the group that holds most of its bank, with its clock pin on
-that group's root, and each further group that holds flip-flops of the bank
-gets a copy of the gate on the same enable, clocked from its own root and
-driving only its own flip-flops (instances ``*.u_cell_groupG``). Every gate
-stands at the centre of its flip-flops, drives one group alone, and is held
-by the clock tree stage. The tree builder treats each gate's output as a
-clock net of its own and builds its tree below it, so a gate's clock pin
-arrives earlier than its bank's flip-flops, by the gate's own delay and its
+does. After global placement the flow assigns the flip-flops to the four
+groups by region (section 12.1), and a gate's flip-flops move as one unit,
+so that a whole bank lands in one group. A bank that straddles two regions
+goes to the region of its centre, and the groups are then evened out by
+moving the smallest units nearest to the smallest group, so that the four
+groups differ by a few flip-flops only. Each gate's clock pin then moves to
+its group's root, and the gate stands at the centre of its flip-flops. Every
+gate thus drives one group alone, and none is copied. The clock tree stage
+holds the gates. The tree builder treats each gate's output as a clock net
+of its own and builds its tree below it, so a gate's clock pin arrives
+earlier than its bank's flip-flops, by the gate's own delay and its
 subtree's. The gating check of each enable is timed against that earlier
 clock.
 

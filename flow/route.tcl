@@ -14,13 +14,16 @@ set ::clock_tree_built 1
 # ------------------------------------------------------------------------------
 # Signals stay on Metal1 to Metal5; TopMetal1 and TopMetal2 carry the grid.
 # Crowding Metal2 slows detailed routing most on this kit, so the global
-# router leaves it the largest share of spare tracks.
+# router leaves it the largest share of spare tracks. Metal4 keeps 90% of its
+# tracks: with 85%, the stack memory's read data left one gcell at the
+# macro's north-west corner, where Metal1 to Metal4 turn round the macro,
+# one vertical track over capacity.
 proc routing_resources {} {
     set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
     set_global_routing_layer_adjustment Metal1 0.65
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
-    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal4 0.10
     set_global_routing_layer_adjustment Metal5 0.15
 }
 

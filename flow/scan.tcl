@@ -294,7 +294,8 @@ proc scan_runs {flops} {
 # into four regions of a quarter of all scan flip-flops each: west and east
 # halves by x, each split by y. Group 0, in the north-west, also holds the
 # ring domain and every other flip-flop on a branch of root 0, which keep
-# their clocks.
+# their clocks. A bank gate's flip-flops move together, so that the gate
+# moves to one group's root and drives that group alone.
 set group_regions {0 north-west 1 south-west 2 south-east 3 north-east}
 
 # The bank gate on root 0 ahead of a flip-flop, or NULL
@@ -304,86 +305,6 @@ proc root0_gate {inst root0_net} {
     return NULL
 }
 
-proc scan_assign_groups {} {
-    global scan_groups
-    set roots [group_roots]
-    set root0_net [pin_net [lindex $roots 0] X]
-    set flops [scan_flops]
-    set runs [scan_runs $flops]
-
-    set movable {}
-    set fixed 0
-    foreach inst $flops {
-        if {[pin_net $inst CLK] ne $root0_net && [root0_gate $inst $root0_net] eq "NULL"} { incr fixed }
-    }
-    dict for {name run} $runs {
-        set head [lindex $run 0]
-        if {[pin_net $head CLK] eq $root0_net || [root0_gate $head $root0_net] ne "NULL"} {
-            lappend movable [concat [inst_centre $head] [list $name [llength $run]]]
-        }
-    }
-    set quarter [expr {[llength $flops] / 4.0}]
-
-    # Sizes in flip-flops; west half holds groups 0 and 1
-    set targets [list [expr {$quarter - $fixed}] $quarter $quarter $quarter]
-    set west {}
-    set east {}
-    set count 0
-    foreach entry [lsort -integer -index 0 $movable] {
-        if {$count < [lindex $targets 0] + [lindex $targets 1]} {
-            lappend west $entry
-        } else {
-            lappend east $entry
-        }
-        incr count [lindex $entry 3]
-    }
-
-    # Region bounds, halfway between the last run of one group and the first
-    # of the next, for the cells that join a group by place (spare flip-flops)
-    set ::group_bounds [dict create x [expr {([lindex $west end 0] + [lindex $east 0 0]) / 2}]]
-    set moved [dict create 0 $fixed 1 0 2 0 3 0]
-    set banks {}
-    foreach {half south_group north_group south_size side} [list $west 1 0 [lindex $targets 1] west $east 2 3 [lindex $targets 2] east] {
-        set count 0
-        set last_south {}
-        foreach entry [lsort -integer -index 1 $half] {
-            set group [expr {$count < $south_size ? $south_group : $north_group}]
-            if {$group == $south_group} {
-                set last_south [lindex $entry 1]
-            } elseif {![dict exists $::group_bounds $side]} {
-                dict set ::group_bounds $side [expr {$last_south eq "" ? [lindex $entry 1] : ($last_south + [lindex $entry 1]) / 2}]
-            }
-            set run [dict get $runs [lindex $entry 2]]
-
-            # Gated flip-flops move with their gate's clones below
-            set gate [root0_gate [lindex $run 0] $root0_net]
-            if {$gate ne "NULL"} {
-                foreach member $run { dict lappend banks $gate $group $member }
-            } elseif {$group != 0} {
-                set net [pin_net [lindex $roots $group] X]
-                foreach member $run {
-                    set iterm [$member findITerm CLK]
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-            }
-            incr count [llength $run]
-            dict incr moved $group [llength $run]
-        }
-    }
-    puts "scan: group sizes $moved, region bounds $::group_bounds (database units)"
-    scan_clone_gates $banks $roots
-}
-
-# ------------------------------------------------------------------------------
-# Bank gates per group
-# ------------------------------------------------------------------------------
-# A bank whose flip-flops landed in several groups gets one gate per group.
-# The gate keeps the group that holds most of its bank and moves its clock
-# pin to that group's root. Each further group gets a clone on the same
-# enable, clocked from that group's root, driving a new net that carries
-# that group's flip-flops alone. Every gate stands at the centre of its
-# flip-flops.
 proc centroid {insts} {
     set sum_x 0
     set sum_y 0
@@ -396,50 +317,144 @@ proc centroid {insts} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-proc place_gate {gate insts} {
-    $gate setLocation {*}[nearest_row_point {*}[centroid $insts]]
-    $gate setPlacementStatus PLACED
-}
-
-proc scan_clone_gates {banks roots} {
-    set block [scan_block]
-    set per_group {0 0 1 0 2 0 3 0}
-    set clones 0
-    dict for {gate entries} $banks {
-        set members {}
-        foreach {group inst} $entries { dict lappend members $group $inst }
-
-        # Group that keeps the gate: most flip-flops, the lower group on a tie
-        set keep {}
-        foreach group [lsort -integer [dict keys $members]] {
-            if {$keep eq "" || [llength [dict get $members $group]] > [llength [dict get $members $keep]]} {
-                set keep $group
-            }
-        }
-        set clock [$gate findITerm CLK]
-        $clock disconnect
-        $clock connect [pin_net [lindex $roots $keep] X]
-        place_gate $gate [dict get $members $keep]
-        dict incr per_group $keep
-
-        foreach group [lsort -integer [dict keys $members]] {
-            if {$group == $keep} continue
-            set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_group$group"]
-            [$clone findITerm GATE] connect [pin_net $gate GATE]
-            [$clone findITerm CLK] connect [pin_net [lindex $roots $group] X]
-            set net [new_net "[[pin_net $gate GCLK] getName]_group$group"]
-            [$clone findITerm GCLK] connect $net
-            foreach inst [dict get $members $group] {
-                set iterm [$inst findITerm CLK]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            place_gate $clone [dict get $members $group]
-            dict incr per_group $group
-            incr clones
+# Units that move as one: a bank gate's flip-flops, or a run of ungated
+# flip-flops on root 0. Each is {x y key size gate members}.
+proc group_units {runs root0_net} {
+    set banks {}
+    set units {}
+    dict for {name run} $runs {
+        set head [lindex $run 0]
+        set gate [root0_gate $head $root0_net]
+        if {$gate ne "NULL"} {
+            dict lappend banks [$gate getName] {*}$run
+        } elseif {[pin_net $head CLK] eq $root0_net} {
+            lappend units [concat [centroid $run] [list $name [llength $run] NULL $run]]
         }
     }
-    puts "scan: [dict size $banks] bank gates, $clones clones, gates by group $per_group"
+    set block [scan_block]
+    dict for {name members} $banks {
+        lappend units [concat [centroid $members] [list $name [llength $members] [$block findInst $name] $members]]
+    }
+    return $units
+}
+
+proc scan_assign_groups {} {
+    global scan_groups
+    set roots [group_roots]
+    set root0_net [pin_net [lindex $roots 0] X]
+    set flops [scan_flops]
+    set runs [scan_runs $flops]
+    set units [group_units $runs $root0_net]
+
+    set fixed 0
+    foreach inst $flops {
+        if {[pin_net $inst CLK] ne $root0_net && [root0_gate $inst $root0_net] eq "NULL"} { incr fixed }
+    }
+    set quarter [expr {[llength $flops] / 4.0}]
+
+    # Sizes in flip-flops; west half holds groups 0 and 1
+    set targets [list [expr {$quarter - $fixed}] $quarter $quarter $quarter]
+    set west {}
+    set east {}
+    set count 0
+    foreach unit [lsort -integer -index 0 $units] {
+        if {$count + [lindex $unit 3] / 2.0 <= [lindex $targets 0] + [lindex $targets 1]} {
+            lappend west $unit
+        } else {
+            lappend east $unit
+        }
+        incr count [lindex $unit 3]
+    }
+
+    # Region bounds, halfway between the last unit of one group and the first
+    # of the next, for the cells that join a group by place (spare flip-flops)
+    set ::group_bounds [dict create x [expr {([lindex $west end 0] + [lindex $east 0 0]) / 2}]]
+    set sizes [dict create 0 $fixed 1 0 2 0 3 0]
+    set members {0 {} 1 {} 2 {} 3 {}}
+    foreach {half south_group north_group south_size side} [list $west 1 0 [lindex $targets 1] west $east 2 3 [lindex $targets 2] east] {
+        set count 0
+        set last_south {}
+        foreach unit [lsort -integer -index 1 $half] {
+            set group [expr {$count + [lindex $unit 3] / 2.0 <= $south_size ? $south_group : $north_group}]
+            if {$group == $south_group} {
+                set last_south [lindex $unit 1]
+            } elseif {![dict exists $::group_bounds $side]} {
+                dict set ::group_bounds $side [expr {$last_south eq "" ? [lindex $unit 1] : ($last_south + [lindex $unit 1]) / 2}]
+            }
+            dict lappend members $group $unit
+            dict incr sizes $group [lindex $unit 3]
+            incr count [lindex $unit 3]
+        }
+    }
+    puts "scan: group sizes by place $sizes"
+
+    # Whole banks leave the groups uneven, so units that are smaller than half
+    # the gap move from the largest group to the smallest, the nearest first
+    for {set step 0} {$step < 1000} {incr step} {
+        set order [lsort -integer -stride 2 -index 1 $sizes]
+        lassign [lrange $order 0 1] small small_size
+        lassign [lrange $order end-1 end] large large_size
+        set gap [expr {$large_size - $small_size}]
+        if {$gap <= 4} break
+        lassign [centroid_of_units [dict get $members $small]] target_x target_y
+        set best {}
+        set best_distance inf
+        foreach unit [dict get $members $large] {
+            if {[lindex $unit 3] * 2 > $gap} continue
+            set distance [expr {abs([lindex $unit 0] - $target_x) + abs([lindex $unit 1] - $target_y)}]
+            if {$distance < $best_distance} {
+                set best $unit
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} break
+        set index [lsearch -exact [dict get $members $large] $best]
+        dict set members $large [lreplace [dict get $members $large] $index $index]
+        dict lappend members $small $best
+        dict incr sizes $large [expr {-[lindex $best 3]}]
+        dict incr sizes $small [lindex $best 3]
+    }
+
+    # Clocks: a bank's gate moves to its group's root and stands at the centre
+    # of its flip-flops, an ungated run's flip-flops move to the root
+    set gates {0 0 1 0 2 0 3 0}
+    foreach group {0 1 2 3} {
+        set net [pin_net [lindex $roots $group] X]
+        foreach unit [dict get $members $group] {
+            lassign $unit x y key size gate run
+            if {$gate ne "NULL"} {
+                if {$group != 0} {
+                    set clock [$gate findITerm CLK]
+                    $clock disconnect
+                    $clock connect $net
+                }
+                $gate setLocation {*}[nearest_row_point $x $y]
+                $gate setPlacementStatus PLACED
+                dict incr gates $group
+            } elseif {$group != 0} {
+                foreach member $run {
+                    set iterm [$member findITerm CLK]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+        }
+    }
+    puts "scan: group sizes $sizes, region bounds $::group_bounds (database units)"
+    puts "scan: bank gates by group $gates, each serving its group alone"
+}
+
+proc centroid_of_units {units} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach unit $units {
+        set sum_x [expr {$sum_x + [lindex $unit 0] * [lindex $unit 3]}]
+        set sum_y [expr {$sum_y + [lindex $unit 1] * [lindex $unit 3]}]
+        incr count [lindex $unit 3]
+    }
+    if {$count == 0} { return {0 0} }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 # Group of a scan flip-flop: the root its clock comes from, root 0 for any
