@@ -2710,7 +2710,24 @@ Commit ``9ed629b``, main testbench alone,          28 of 30, 1 proved    19 of 2
 ``--seed 1``                                       equivalent            equivalent
 Commit ``9ed629b``, main testbench alone,          26 of 30, 1 proved    19 of 20, 1 proved
 ``--seed 2``                                       equivalent            equivalent
+Release 2.0 RTL with the bank clock gates,         26 of 30, 1 proved    19 of 20, 1 proved
+main testbench alone, default draw                 equivalent            equivalent
 =================================================  ====================  ====================
+
+The clock gates of release 2.0 rewrote the enables of the register banks,
+so their draw moved. The release 2.0 figures come from the sign-off runs of
+the integrated RTL (``runs/release_2_0.rst``), whose counts by the main
+testbench alone are the ones that the sign-off prints. The default draw
+holds four mutants of bank gate enables: the engine write of stack cache
+entry 11 stuck at 1, the write-back term of entry 11 inverted, the enable
+of entry 3 inverted, and the gate input of the handler table's read
+register inverted. Each was caught. In a bank whose gate replaced its hold
+multiplexer an enable mutant changes the function, so a survivor there
+would be a missed test and would stand in the pending list with the bar's
+figure. An enable mutant of a bank that kept its hold multiplexer only
+wastes power, and the sign-off replaces it where its proof shows that no
+output changes. None survived in this draw. The further draws
+(``--seed 1`` and ``--seed 2``) were not run on the release 2.0 RTL.
 
 The two directed checks of section 18.1 catch two mutants that no case
 reaches. With the second stage of the ring agent's request synchronizer
@@ -2787,6 +2804,11 @@ at 0                                                         are ideal, and func
                                          (control)           first native instruction in ID after a trap, and no other
                                                              native instruction is in ID between a trap and its
                                                              handler's first instruction.
+BIST last address, ``address ==         Release 2.0         The descending march elements then end after one address.
+10'd0`` inverted                         default             With the ideal macro models BIST still passes, and no
+                                                             test at the pins measures how long BIST runs. The
+                                                             testbench is held fixed, so this missed test stays
+                                                             listed here.
 =======================================  ==================  ==========================================================
 
 18.5 Other runs
