@@ -1721,7 +1721,11 @@ release 2.0 gave it. The idle fraction of the bank is the rest.
 ``make gate-activity`` holds the duty of each gate of a layout to its row
 within 10 points. A pattern with ``*`` stands for every entry of a generated
 bank, and a row that names an entry takes precedence over the pattern. The
-98 bank gates clock 3,816 of the 4,235 scan flip-flops.
+hold multiplexer column says whether the gate replaced the bank's hold
+multiplexer or the bank kept it, and None marks a register that loaded in
+every cycle before. The 98 bank gates clock 3,816 of the 4,235 scan
+flip-flops. In every bank gate the functional enable decides in ``func``,
+``bist`` and ``capture``, and the gate is open in ``shift``.
 
 ==============================================  ========================  ==========  ========================================  ========  ========  ======================
 Gate                                            Bank                      Flip-flops  Enable                                    Hold mux  Duty (%)  Reason
