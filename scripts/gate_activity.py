@@ -135,11 +135,12 @@ def read_plan(path):
         idle_column = next((n for n, name in enumerate(names) if "idle" in name), None)
         if gate_column is not None and (duty_column is not None or idle_column is not None):
             reason_column = next((n for n, name in enumerate(names) if name.startswith("reason")), None)
-            chosen.append((line, gate_column, duty_column, idle_column, reason_column, rows))
+            mux_column = next((n for n, name in enumerate(names) if "mux" in name), None)
+            chosen.append((line, gate_column, duty_column, idle_column, reason_column, mux_column, rows))
     if len(chosen) != 1:
         raise CheckError(f"{path}: {len(chosen)} tables with a Gate column and a Planned duty or idle fraction "
                          f"column, expected one")
-    line, gate_column, duty_column, idle_column, reason_column, rows = chosen[0]
+    line, gate_column, duty_column, idle_column, reason_column, mux_column, rows = chosen[0]
     plan = []
     for number, cells in rows:
         pattern = cells[gate_column].replace("`", "").strip()
@@ -153,8 +154,9 @@ def read_plan(path):
         if not 0.0 <= duty <= 100.0:
             raise CheckError(f"{path}:{number}: planned duty {duty}% is outside 0 to 100%")
         reason = cells[reason_column].strip() if reason_column is not None else ""
+        mux = cells[mux_column].strip().lower() if mux_column is not None else ""
         plan.append({"pattern": pattern, "duty": duty, "reason": "" if reason in ("", "--") else reason,
-                     "line": number})
+                     "mux": mux, "line": number})
     if not plan:
         raise CheckError(f"{path}:{line}: the gate table has no rows")
     return plan
@@ -290,13 +292,19 @@ def measure(args, netlist, saif, plan):
 
 def bad_input(args, netlist, plan, gates):
     """One gate's enable tied on in a copy, simulated again: that gate must fail."""
+    # A gate that replaced its bank's hold multiplexer changes the function
+    # once tied on, and the workload can stop before its window. The gate is
+    # therefore taken from the banks that kept their multiplexer or had none,
+    # whose function a gate held open leaves alone.
     candidates = []
     for name in sorted(gates):
         matched = best_rows(plan, name)
-        if len(matched) == 1 and matched[0]["duty"] < 100.0 - 2 * args.tolerance:
+        if len(matched) == 1 and matched[0]["duty"] < 100.0 - 2 * args.tolerance \
+                and matched[0]["mux"] in ("kept", "none"):
             candidates.append((matched[0]["duty"], name))
     if not candidates:
-        raise CheckError(f"no gate planned below {100.0 - 2 * args.tolerance:g}% duty to tie on")
+        raise CheckError(f"no gate planned below {100.0 - 2 * args.tolerance:g}% duty, whose bank kept its "
+                         f"hold multiplexer or had none, to tie on")
     planned, chosen = min(candidates)
     sim.banner(TOOL, f"bad input: the enable of {chosen} (planned {planned:.1f}%) tied on in a copy of the netlist")
 
