@@ -84,11 +84,13 @@ early: flow-place
 # ------------------------------------------------------------------------------
 # The layout is rebuilt from the sources up to its sealed, filled GDS. The
 # sign-off then runs beside the project's own checks on that layout and the
-# strict antenna check, which takes about as long. Each writes its log, and
+# strict antenna check, which takes about as long. The clock-gating checks
+# are then read from the sign-off's timing tables. Each writes its log, and
 # the target fails if any fails.
 OWN_LOG      ?= build/own_checks.log
 ANTENNA_LOG  ?= build/antenna_strict.log
 SIGNOFF_LOG  ?= build/signoff.log
+GATING_LOG   ?= build/gating_checks.log
 SIGNOFF_JOBS ?= 6
 
 signoff: libraries flow-gds
@@ -101,13 +103,15 @@ signoff-checks:
 	{ $(MAKE) own-checks && $(MAKE) routed-equiv routed-equiv-bad; } > $(OWN_LOG) 2>&1 & own=$$!; \
 	$(MAKE) antenna-strict > $(ANTENNA_LOG) 2>&1 & antenna=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory gating-checks gating-checks-bad > $(GATING_LOG) 2>&1 \
+	    || { echo "gating checks failed, see $(GATING_LOG)"; status=1; }; \
 	wait $$own || { echo "own checks failed, see $(OWN_LOG)"; status=1; }; \
 	wait $$antenna || { echo "strict antenna check failed, see $(ANTENNA_LOG)"; status=1; }; \
-	grep -E 'PASS|FAIL|verdict|equivalence' $(OWN_LOG) $(ANTENNA_LOG) | tail -40; \
+	grep -E 'PASS|FAIL|verdict|equivalence' $(OWN_LOG) $(ANTENNA_LOG) $(GATING_LOG) | tail -40; \
 	exit $$status
 
 own-checks: scan-sim scan-sim-bad xcheck xcheck-bad bist-netlist layout-report layout-report-bad \
-            spare-check spare-check-bad ir-shift ir-shift-bad gate-activity gate-activity-bad gating-report clock-groups
+            spare-check spare-check-bad ir-shift ir-shift-bad gate-activity gate-activity-bad clock-groups
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -14,7 +14,7 @@ STAGE_ARG = $(if $(STAGE),--stage $(STAGE))
 
 .PHONY: scan-sim scan-sim-bad shift-activity workload-activity xcheck xcheck-bad bist-netlist layout-report \
         layout-report-bad spare-check spare-check-placed spare-check-bad ir-shift ir-shift-bad antenna-strict antenna-strict-bad \
-        gate-activity gate-activity-bad gating-report clock-groups
+        gate-activity gate-activity-bad gating-checks gating-checks-bad clock-groups
 
 scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/scan_sim --threads $(THREADS)
@@ -47,17 +47,20 @@ gate-activity-bad:
 	$(PYTHON) scripts/gate_activity.py $(FLOW_DIR) $(STAGE_ARG) --build $(CHECKS)/gate_activity_bad \
 	    --threads $(THREADS) --plan $(GATE_PLAN) --bad-input
 
-# Clock-gating checks of each mode, one session a mode and corner, on the
-# routed layout unless STAGE names another
-REPORT_STAGE = $(if $(STAGE),$(STAGE),5_3_eco)
+# Clock-gating checks of each mode and corner, from the sign-off run's own
+# timing tables, so run after it
+SIGNOFF_DIR ?= build/signoff_full
 
-gating-report:
-	@mkdir -p $(CHECKS)
-	LAYOUT_DEF=$(FLOW_DIR)/$(REPORT_STAGE).def LAYOUT_ROUTED=$(if $(filter 5_%,$(REPORT_STAGE)),1,0) \
-	    openroad -no_splash -exit scripts/gating_report.tcl > $(CHECKS)/gating_report.log 2>&1; status=$$?; \
-	    grep -E '^(GATING|ERROR)' $(CHECKS)/gating_report.log; exit $$status
+gating-checks:
+	$(PYTHON) scripts/gating_checks.py $(SIGNOFF_DIR)
+
+# A copy with a gating check in shift, where every gate is held open, must fail
+gating-checks-bad:
+	$(PYTHON) scripts/gating_checks.py $(SIGNOFF_DIR) --bad-input --work $(CHECKS)/gating_checks_bad
 
 # Insertion delay and skew of each shift group at the slow corner
+REPORT_STAGE = $(if $(STAGE),$(STAGE),5_3_eco)
+
 clock-groups:
 	@mkdir -p $(CHECKS)
 	LAYOUT_DEF=$(FLOW_DIR)/$(REPORT_STAGE).def LAYOUT_ROUTED=$(if $(filter 5_%,$(REPORT_STAGE)),1,0) \

@@ -75,7 +75,7 @@ given in the following table.
 | `make signoff` | Builds the head from RTL to the sealed, filled GDS and runs the sign-off of `signoff/jfe_chip.toml`, the own checks and the strict antenna check |
 | `make handoff` | Writes the hand-off views, the spare-cell map and the tie list, and reads each one back (`make handoff-bad` shows the read-back failing) |
 | `make gate-activity` | Simulates the workload on the routed netlist and holds each clock gate's duty to the specification's table, section 13.1 (`make gate-activity-bad` ties one enable on and must fail) |
-| `make gating-report`, `make clock-groups` | The clock-gating checks of each mode and corner, and the insertion delay and skew of each shift group |
+| `make gating-checks`, `make clock-groups` | The clock-gating checks of each mode and corner from the sign-off's timing tables (`make gating-checks-bad` puts one into shift and must fail), and the insertion delay and skew of each shift group |
 | `make flow-power POWER_STAGE=3_place` | A stage's workload power from the netlist's own workload activity, to judge a change before routing |
 | `make macro-activity` | Reads and writes of each SRAM per cycle over the workload window, from the RTL |
 | `make chip-id-bad` | Runs the `chip_id` test on copies with a wrong base-layer or metal revision, and passes only if both fail |
