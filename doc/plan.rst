@@ -3174,49 +3174,53 @@ data, and the tie cells of ``CHIP_ID``, which are constants.
 -------------
 
 The sign-off allows a bench's runs 40 s together. The times below are the
-simulator's wall times from each run's log, on a shared machine. The main
-testbench's runs are given in the following table, from ``signoff run
-signoff/jfe_chip.toml --only lock,design,bench`` at commit ``9ed629b``.
+simulator's wall times from each run's log, on a shared machine. Each pair
+comes from ``signoff run signoff/jfe_chip.toml --only design,bench,coverage
+-j 2``, run one after the other on commit ``9ed629b`` (before the clock
+gates) and on the release 2.0 RTL (after them), beside the same release
+run. The main testbench's runs are given in the following table, in the
+plain build and in the build of the sign-off's coverage check.
 
-=================================  ========
-Run (``+test=``)                   Time
-=================================  ========
-``workload``                       0.68 s
-``fold_patterns``                  2.45 s
-``spill_fill``                     2.29 s
-``dependence``                     1.86 s
-``handler_stack``                  1.43 s
-``applet_conflict``                0.78 s
-``native``                         3.85 s
-``random``                         2.57 s
-``ring,chip_id``                   2.41 s
-``resets``                         3.34 s
-``bist,collisions,stop_resume``    1.30 s
-``shift``                          0.24 s
-Together                           23.2 s
-=================================  ========
+=================================  ========  ========  ==========  ==========
+Run (``+test=``)                   Before    After     Before,     After,
+                                                       coverage    coverage
+=================================  ========  ========  ==========  ==========
+``workload``                       0.71 s    1.59 s    0.99 s      1.76 s
+``fold_patterns``                  2.82 s    5.95 s    2.94 s      6.50 s
+``spill_fill``                     2.21 s    5.64 s    2.73 s      5.97 s
+``dependence``                     1.50 s    3.68 s    2.51 s      4.17 s
+``handler_stack``                  1.37 s    3.52 s    2.00 s      3.77 s
+``applet_conflict``                0.69 s    1.76 s    0.85 s      1.90 s
+``native``                         1.97 s    4.65 s    2.44 s      4.99 s
+``random``                         1.63 s    3.61 s    1.80 s      3.97 s
+``ring,chip_id``                   2.07 s    5.64 s    2.51 s      5.73 s
+``resets``                         3.02 s    6.81 s    3.39 s      7.38 s
+``bist,collisions,stop_resume``    1.68 s    3.00 s    2.00 s      3.16 s
+``shift``                          0.11 s    0.26 s    0.17 s      0.31 s
+Together                           19.8 s    46.1 s    24.3 s      49.6 s
+=================================  ========  ========  ==========  ==========
 
-The stop testbench's runs at commit ``9ed629b`` are given in the following
-table, built without coverage and in the build of the sign-off's coverage
-check, which is slower, on a loaded machine.
+The stop testbench's runs in the coverage build are given in the following
+table. The sign-off keeps no log of their plain runs, so those were not
+measured.
 
-==========================================  ================  ==============
-Run                                         Without coverage  Coverage build
-==========================================  ================  ==============
-``+test=stop_java``                         6.1 s             9.6 s
-``+test=stop_native``                       7.5 s             11.8 s
-``+test=stop_random``                       2.3 s             3.5 s
-``+test=stop_resets``                       3.2 s             4.1 s
-``+test=stop_trap_path +entry_only=1``      7.3 s             11.3 s
-Together                                    26.4 s            40.2 s
-==========================================  ================  ==============
+==========================================  ================  ================
+Run                                         Before, coverage  After, coverage
+==========================================  ================  ================
+``+test=stop_java``                         5.5 s             12.3 s
+``+test=stop_native``                       7.0 s             15.5 s
+``+test=stop_random``                       2.3 s             4.6 s
+``+test=stop_resets``                       3.4 s             6.5 s
+``+test=stop_trap_path +entry_only=1``      7.4 s             14.5 s
+Together                                    25.6 s            53.4 s
+==========================================  ================  ================
 
-The stop runs take 26.4 s without coverage, within the 40 s, and 40.2 s
-in the coverage build on a loaded machine, just above it. ``stop_traps``
-and the whole windows of ``stop_trap_path`` run only in ``make stop-sweep``
-for this reason. The same runs with ``stop_traps`` in place of
-``stop_trap_path``, as release 1.3 had them, took 42.9 s without coverage
-under a heavier load, on the stop testbench before commit ``62b7582``.
+The gated clocks make the simulator about 2.2 times slower, since each gate
+adds a clock that it evaluates apart. Both benches now take more than the
+40 s, in the plain build and with coverage. The benches are held fixed for
+release 2.0 (section 18.9), so no run can move or shrink, and the time
+stands as a weakness. ``stop_traps`` and the whole windows of
+``stop_trap_path`` run only in ``make stop-sweep``.
 
 18.9 Testbench held fixed
 -------------------------

@@ -9,41 +9,46 @@ stack, and complex bytecodes trap through a handler table into RV32I code.
 The chip has eight SRAM macros, a 16-bit port to 256 KB of external SRAM,
 memory BIST, eight scan chains in four staggered shift groups, 72 pads, a
 precise ring stop and resume, an identification register (`CHIP_ID`) and
-spare cells for metal-only fixes. The specification, interface and
-integration notes are in `doc/`, the run records in `runs/`.
+spare cells for metal-only fixes. Release 2.0 clocks the register banks
+through 98 clock gates, which take the workload power from 31.16 mW to
+@POWER@ mW. The specification, interface and integration notes are in
+`doc/`, the run records in `runs/`.
 
-![Core of the release 2.0 baseline: spare-cell islands green, identification cells red, SRAM macros brown, fuse keep-out grey](runs/jfe_chip_2_0.png)
+![Core of release 2.0: chain flip-flops coloured by shift group, bank clock gates black, SRAM macros brown, fuse keep-out grey](runs/jfe_chip_2_0_release.png)
 
 ## Targets and results
 
-The targets of the specification against the head's last measured results
-are given in the following table. The results are those of the baseline
-run of the release 2.0 source, commit `9ed629b`, from its sign-off, own
-checks and hand-off read-back (`runs/baseline_2_0.rst`).
+The targets of the specification against the results of release 2.0 are
+given in the following table. The results come from the release run of
+commit `@COMMIT@`, its own checks and its hand-off read-back
+(`runs/release_2_0.rst`).
 
-| Target | Required | Baseline at the head |
+| Target | Required | Release 2.0 |
 |---|---|---|
-| Core clock, setup at slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.176 ns |
-| Core clock, hold at fast and slow | slack >= 0 | +0.144 ns fast, +0.440 ns slow |
-| Test clock 25 MHz in shift, setup and hold | slack >= 0 | +8.880 ns, hold +0.121 ns fast |
-| Capture mode, setup and hold | slack >= 0 | +12.975 ns, hold +0.115 ns fast |
-| External SRAM port, 4.5 ns out, 5.0 ns in | met | worst port path +0.595 ns |
-| Eight chains within 5%, lockup at crossings | met | 528 to 529 flops (0.19%), 1 lockup latch |
-| Hold buffers | < 8% of cell area | 1.30% |
-| Utilization, core less keep-out | 52% +/- 1 | 52.41% with the spares, 51.82% without |
-| Static IR drop per rail at 1.25 x the higher mode | <= 2% | 0.363% VDD, 0.306% VSS (workload) |
+| Workload power (release goal) | <= 24.90 mW | @POWER@ mW (baseline 31.16 mW) |
+| Core clock, setup at slow, 5% OCV, 0.3 ns uncertainty | slack >= 0, release margin +0.10 ns | @FUNC_SETUP@ ns |
+| Core clock, hold at fast and slow | slack >= 0 | @FUNC_HOLD_FAST@ ns fast, @FUNC_HOLD_SLOW@ ns slow |
+| Clock-gating checks, func and bist | slack >= 0 | 98 checks, setup @GATE_SETUP@ ns at slow, hold @GATE_HOLD@ ns at fast |
+| Test clock 25 MHz in shift, setup and hold | slack >= 0 | @SHIFT_SETUP@ ns, hold @SHIFT_HOLD@ ns fast, no gating check |
+| Capture mode, setup and hold | slack >= 0 | @CAPTURE_SETUP@ ns, hold @CAPTURE_HOLD@ ns fast |
+| External SRAM port, 4.5 ns out, 5.0 ns in | met | worst port path @PORT@ ns |
+| Eight chains within 5%, lockup at crossings | met | 528 to 531 flops (0.56%), 1 lockup latch |
+| Hold buffers | < 8% of cell area | 1.19% |
+| Utilization, core less keep-out | 52% +/- 1 | 51.43% with the spares, 50.84% without |
+| Static IR drop per rail at 1.25 x the higher mode | <= 2% | 0.155% VDD, 0.134% VSS (workload, higher than shift) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 only |
-| Spare of each type near every function cell | <= 150 um | 127.1 um at worst |
+| Spare of each type near every function cell | <= 150 um | @SPARE@ um at worst |
 | Micro-ops per cycle, stall cycles per stack entry, trap cycles | >= 1.0, <= 1.0, <= 7 | 1.0, 0.5, 5 |
-| Cells | about 32,000 | 32,332 synthesized |
-| DRC, LVS, strict antenna deck | clean | clean |
-| Mutants, coverage | 26 of 30, 14 of 20, 90% | main testbench alone 26 of 30 and 19 of 20 (default draw), 100% lines and branches |
+| `CHIP_ID`, die outline | 0x4A46_0400, 2,430 x 2,430 um | 0x4A46_0400, 2,430 x 2,430 um |
+| Cells | about 32,000 | @CELLS@ synthesized |
+| DRC, LVS, strict antenna deck | clean | @DECKS@ |
+| Mutants, coverage | 26 of 30, 14 of 20, 90% | 26 of 30 and 19 of 20, 100% lines and branches |
 
 ## Releases
 
 A release is defined by its row in the following table. Every release ended
-SIGNOFF OPEN, and the one open row of `signoff/pending` was
-`routing:top_layer`, a `tool:` row. That check counts each port's bond pad
+SIGNOFF OPEN, and the one open item was `routing:top_layer`, a `tool:` row
+of the pending list (`tb/pending`). That check counts each port's bond pad
 on TopMetal2 as a signal above Metal5, and `scripts/layout_report.py` stands
 in for it by checking that no signal wire runs above Metal5. The chip is not
 signed off.
@@ -54,18 +59,15 @@ signed off.
 | 1.1 | `d21a547` | SIGNOFF OPEN, 29 checks pass | `runs/release_1_1.rst` |
 | 1.2 | `00562e6` | SIGNOFF OPEN, `jfe_chip` 29 checks pass, ECO configuration 30 | `runs/release_1_2.rst` |
 | 1.3 | `22c16a5` | SIGNOFF OPEN, `jfe_chip` 28 checks pass, the two ECO configurations 29 each | `runs/release_1_3.rst` |
+| 2.0 | `@COMMIT@` | @VERDICT@ | `runs/release_2_0.rst` |
 
 Release 1.2 added the precise stop and resume as an ECO on release 1.1, and
 release 1.3 the identification register, the spare cells and a setup repair
-as an ECO on release 1.2. The head holds the source of release 2.0: release
-1.3's function, with `CHIP_ID` reading 0x4A46_0400 (base-layer revision
-0x04), and the spares and identification cells placed by the flow from the
-RTL. Its baseline layout from RTL is not a release, and its sign-off is
-given in the following table.
-
-| Baseline | Commit | Verdict of `make signoff` | Record |
-|---|---|---|---|
-| Release 2.0 source from RTL | `9ed629b` | SIGNOFF OPEN, 28 checks pass, workload power 31.16 mW | `runs/baseline_2_0.rst` |
+as an ECO on release 1.2. Release 2.0 is laid out from its RTL: release
+1.3's function, with `CHIP_ID` reading 0x4A46_0400, the spares and
+identification cells placed by the flow, and the bank clock gates. The
+baseline of its source before the gates (`runs/baseline_2_0.rst`, commit
+`9ed629b`) is not a release.
 
 ## Building and testing
 
@@ -89,21 +91,24 @@ simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step. `make model` needs the Debian package rumur.
 
-The files of `tb/` and `tests/cases/` are held fixed until release 2.0
-(specification, section 18.9). `.ci/run` installs pytest and runs `make
-ci`; on a clean clone of `12ab7ec` with HOME unset it passed in 857 s.
+The files of `tb/` and `tests/cases/` are held fixed for release 2.0
+(specification, section 18.9), and `tb/pending` is the one list of open
+items. `.ci/run` installs pytest and runs `make ci`; on a clean clone of
+`@CICOMMIT@` with HOME unset, niced beside the release run, it passed in
+@CITIME@ s.
 
 ## Known weaknesses
 
 - Equivalence covers the functional mode, and the test modes rest on the scan shift simulation.
+- The main testbench's runs take @BENCH_AFTER@ s together with the gates against @BENCH_BEFORE@ s before them, measured side by side, past the 40 s that a bench's runs may take; the simulator is slower with every gated clock (specification, section 18.8).
+- Capture hold at fast is +@CAPTURE_HOLD_ABS@ ns on the ring node's write data into the ring agent's gated fields, which only the test modes time; the flow repairs hold in the functional mode alone.
+- Utilization without the spares is 50.84%, under 51%, because the gates replaced the banks' hold multiplexers; nothing was added to raise it.
+- In capture a flip-flop behind a closed gate keeps its shifted bit, so test patterns must model the gates (specification, section 13.3).
+- The BIST last-address mutant survives, since no test at the pins measures how long BIST runs; it joins the survivors listed in the specification, section 18.4: stagger select, macro read-through, fill guard and the fetch queue's predecode bound.
 - The stop testbench's sign-off runs stop each trap only at trap cycles 1 to 3. The whole trap-path windows and `stop_traps` run only in `make stop-sweep` (specification, section 18.6).
-- The stop runs take 40.2 s with the coverage build on a loaded machine, just above the 40 s limit, and 26.4 s without coverage (specification, section 18.8).
 - The stop-window checks depend on the present cycle timing, so a change of timing fails them (specification, section 18.6).
 - The mutant `drained` without `~trap_busy` in the memory stage survives both trap runs, and no pin shows the term (specification, section 18.6).
 - The pins cannot tell handshake phases P4 to P6 apart, so a core reset there during a READ of `CHIP_ID` may be served or dropped (specification, section 18.6).
-- No test at the pins catches the mutant survivors listed in the specification, section 18.4: stagger select, macro read-through, registers without reset, fill guard, the `UOP_STORE` constant, the BIST compare and `await_first`.
 - The spares' reach of 150 um assumes a drive-1 or stronger feeder (specification, section 14.5.2).
-- The spare flip-flops' clock pins cost power: 0.48 mW of the baseline's 31.16 mW (`runs/baseline_2_0.rst`, section 6).
 - The timing views model the functional mode at the pins only (integration notes, section 8.3).
-- The router reports one TopMetal1 marker beside the north VSS pad strap, from the I/O filler's abstract, where the GDS is legal (`runs/antenna_strict.rst`, section 4).
 - The strict antenna check takes about an hour.
