@@ -635,8 +635,8 @@ The views carry the layout and its timing with the limits below.
   (``runs/release_1_2.rst``, section 6). The views of releases 1.2 and 1.3
   were written in the same way by their ECO stage, and read +1.284 ns on
   ``sram_dq[7]`` in release 1.3 against +1.337 ns in flat timing
-  (``runs/release_1_3.rst``, section 9). The record of the baseline layout
-  gives the figures of the head's views.
+  (``runs/release_1_3.rst``, section 9). The record of release 2.0
+  (``runs/release_2_0.rst``) gives the figures of its views.
 - The timing views' voltage map gives IOVDD the core voltage of the corner,
   not the I/O supply.
 - The board's driving cells are left out of the constraints that the timing

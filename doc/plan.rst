@@ -23,9 +23,9 @@ timing across a hierarchy of hardened blocks. Every pin and every
 software-visible register is specified in the interface specification
 (``doc/interface.rst``).
 
-This specification describes the source of release 2.0, which holds the
-function of release 1.3 and the identification of release 2.0's base
-layers. The function has a precise ring stop and a resume over the ring
+This specification describes release 2.0, which holds the function of
+release 1.3, the identification of release 2.0's base layers, and clock
+gates on the register banks that cut the workload power (section 13). The function has a precise ring stop and a resume over the ring
 (section 5.3), so that field devices can stop a running applet to
 reconfigure the device or read its state and then continue it, and a chip
 identification register (section 6.1), so that a host, a tester or a field
@@ -48,9 +48,9 @@ Release  Commit        Function against the one before                Layout
                                                                       release 1.1 database
 1.3      ``22c16a5``   ``CHIP_ID`` (0x4A46_0300), spare cells and a   ECO on the routed release 1.2
                        setup repair                                   database
-2.0      Not released  ``CHIP_ID`` reads 0x4A46_0400 (section 6.1)    From RTL, with the spares and the
-                                                                      identification cells placed by
-                                                                      the flow
+2.0      ``be35189``   ``CHIP_ID`` reads 0x4A46_0400 (section 6.1),   From RTL, with the spares and the
+                       and the register banks are clocked through     identification cells placed by
+                       clock gates (section 13.1)                     the flow
 =======  ============  =============================================  ==================================
 
 Releases 1.1 and 1.2 read 0 at the offset of ``CHIP_ID`` (section 6.1),
