@@ -64,4 +64,9 @@ CI flow at depth 15 (``ff3133c``)    Placement     0.366   0.000  -1.670  --    
 ``release_1_3.rst``, release 1.3     Sign-off      0.138   --     0.088   0         0    --
 ``baseline_2_0.rst``, from RTL       Global route  0.305   --     0.048   0         --   --
 ``baseline_2_0.rst``, baseline       Sign-off      0.176   --     0.144   0         0    --
+``release_2_0.rst``, gate copies     Routed, ECO   0.545   0.000  0.101   0         0    1,543,604
+``release_2_0.rst``, gate copies     Sign-off      0.511   --     0.100   0         0    --
+``release_2_0.rst``, whole banks     Global route  --      --     --      1         --   --
+``release_2_0.rst``, Metal4 at 90%   Routed, ECO   0.558   0.000  0.146   0         0    1,534,125
+``release_2_0.rst``, release 2.0     Sign-off      @FUNC_SETUP@   --     @FUNC_HOLD_FAST@   0         0    --
 ===================================  ============  ======  =====  ======  ========  ===  ==========
