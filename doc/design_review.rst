@@ -425,27 +425,27 @@ covers it.
 ID     Failing case                                  Severity  Fix                                            Covered by
 =====  ============================================  ========  =============================================  ==============================================
 G-1    The scan shift simulation's capture check     High      At each flip-flop behind a gate the check      ``make scan-sim`` and ``make scan-sim-bad`` on
-       expects every flip-flop to take its D at              expects its D where the gate's latch is open   the release 2.0 layout, the bad input with one
-       the capture edge. A flip-flop behind a                at the capture edge and its loaded bit where   gate's latch held open failing
-       closed gate keeps its loaded bit, so the              it is closed (specification, section 13.3).
-       check fails on correct gating.
+       expects every flip-flop to take its D at the            expects its D where the gate's latch is open   the release 2.0 layout, the bad input with one
+       capture edge. A flip-flop behind a closed               at the capture edge and its loaded bit where   gate's latch held open failing
+       gate keeps its loaded bit, so the check                 it is closed (specification, section 13.3).
+       fails on correct gating.
 G-2    ``sg13g2_slgcp_1`` keeps its GATE checks      High      The test enable is ORed ahead of               Sign-off hold in ``shift`` at fast and slow,
-       whatever SCE holds, so enables launched               ``sg13g2_lgcp_1``, so case analysis makes      and the gating report's count of 0 gating
-       on one group and caught at a later group's            every gate input a constant 1 in ``shift``     checks in ``shift``
-       gate fail hold in ``shift`` by up to about            and no enable path is timed there.
-       5 ns at fast.
+       whatever SCE holds, so enables launched on              ``sg13g2_lgcp_1``, so case analysis makes      and ``make gating-checks``, which finds no
+       one group and caught at a later group's gate            every gate input a constant 1 in ``shift``     gating check in ``shift`` and fails its bad
+       fail hold in ``shift`` by up to about 5 ns              and no enable path is timed there.             input with one
+       at fast.
 G-3    Wiring the test enable to every wrapper       High      The macro clock gate's test input is tied to   Sign-off ``shift`` constraints (its output
-       instance opens the macro clock gate in                0, and its own enable stops the macros in      held by case analysis), and the shift IR
-       ``shift`` and clocks the macros with                  ``shift`` as before.                           figure of ``make ir-shift`` against the
-       unstaggered random writes.                                                                           baseline's
-G-4    A gate on the SRAM port's pad-side            High      Those registers stay on the ungated group      Sign-off port budgets and the clock check of
-       registers adds 0.35 to 0.51 ns to their               root (specification, sections 13.1 and         registers on port paths
-       clock and breaks the port budgets and the             14.4).
-       clock check of registers on port paths.
+       instance opens the macro clock gate in                  0, and its own enable stops the macros in      held by case analysis), and the shift power
+       ``shift`` and clocks the macros with                    ``shift`` as before.                           and IR of ``make ir-shift`` against the
+       unstaggered random writes.                                                                             baseline's
+G-4    A gate on the SRAM port's pad-side registers  High      Those registers stay on the ungated group      Sign-off port budgets and the clock check of
+       adds 0.35 to 0.51 ns to their clock and                 root (specification, sections 13.1 and 14.4).  registers on port paths
+       breaks the port budgets and the clock check
+       of registers on port paths.
 G-5    An enable mutant in a bank whose gate         Medium    A survivor there is a missed test, listed in   Mutants of the release sign-off run
-       replaced its hold multiplexer changes the             the pending list with the bar's figure,
-       function, so listing it as power-only                 since the testbench is held fixed. Only an
-       would hide a missed test.                             enable mutant of a bank that keeps its hold
-                                                             multiplexer is listed as power-only
-                                                             (specification, section 18.4).
+       replaced its hold multiplexer changes the               the pending list with the bar's figure, since
+       function, so listing it as power-only would             the testbench is held fixed. Only an enable
+       hide a missed test.                                     mutant of a bank that keeps its hold
+                                                               multiplexer is listed as power-only
+                                                               (specification, section 18.4).
 =====  ============================================  ========  =============================================  ==============================================

@@ -2808,8 +2808,8 @@ at 0                                                         are ideal, and func
                                          (control)           first native instruction in ID after a trap, and no other
                                                              native instruction is in ID between a trap and its
                                                              handler's first instruction.
-BIST last address, ``address ==         Release 2.0         The descending march elements then end after one address.
-10'd0`` inverted                         default             With the ideal macro models BIST still passes, and no
+BIST ``last_address`` compare inverted   Release 2.0         The descending march elements then end after one address.
+                                         default             With the ideal macro models BIST still passes, and no
                                                              test at the pins measures how long BIST runs. The
                                                              testbench is held fixed, so this missed test stays
                                                              listed here.

@@ -68,5 +68,5 @@ CI flow at depth 15 (``ff3133c``)    Placement     0.366   0.000  -1.670  --    
 ``release_2_0.rst``, gate copies     Sign-off      0.511   --     0.100   0         0    --
 ``release_2_0.rst``, whole banks     Global route  --      --     --      1         --   --
 ``release_2_0.rst``, Metal4 at 90%   Routed, ECO   0.558   0.000  0.146   0         0    1,534,125
-``release_2_0.rst``, release 2.0     Sign-off      @FUNC_SETUP@   --     @FUNC_HOLD_FAST@   0         0    --
+``release_2_0.rst``, release 2.0     Sign-off      0.547   --     0.145   0         0    --
 ===================================  ============  ======  =====  ======  ========  ===  ==========

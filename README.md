@@ -11,7 +11,7 @@ memory BIST, eight scan chains in four staggered shift groups, 72 pads, a
 precise ring stop and resume, an identification register (`CHIP_ID`) and
 spare cells for metal-only fixes. Release 2.0 clocks the register banks
 through 98 clock gates, which take the workload power from 31.16 mW to
-@POWER@ mW. The specification, interface and integration notes are in
+16.81 mW. The specification, interface and integration notes are in
 `doc/`, the run records in `runs/`.
 
 ![Core of release 2.0: chain flip-flops coloured by shift group, bank clock gates black, SRAM macros brown, fuse keep-out grey](runs/jfe_chip_2_0_release.png)
@@ -20,28 +20,28 @@ through 98 clock gates, which take the workload power from 31.16 mW to
 
 The targets of the specification against the results of release 2.0 are
 given in the following table. The results come from the release run of
-commit `@COMMIT@`, its own checks and its hand-off read-back
+commit `be35189`, its own checks and its hand-off read-back
 (`runs/release_2_0.rst`).
 
 | Target | Required | Release 2.0 |
 |---|---|---|
-| Workload power (release goal) | <= 24.90 mW | @POWER@ mW (baseline 31.16 mW) |
-| Core clock, setup at slow, 5% OCV, 0.3 ns uncertainty | slack >= 0, release margin +0.10 ns | @FUNC_SETUP@ ns |
-| Core clock, hold at fast and slow | slack >= 0 | @FUNC_HOLD_FAST@ ns fast, @FUNC_HOLD_SLOW@ ns slow |
-| Clock-gating checks, func and bist | slack >= 0 | 98 checks, setup @GATE_SETUP@ ns at slow, hold @GATE_HOLD@ ns at fast |
-| Test clock 25 MHz in shift, setup and hold | slack >= 0 | @SHIFT_SETUP@ ns, hold @SHIFT_HOLD@ ns fast, no gating check |
-| Capture mode, setup and hold | slack >= 0 | @CAPTURE_SETUP@ ns, hold @CAPTURE_HOLD@ ns fast |
-| External SRAM port, 4.5 ns out, 5.0 ns in | met | worst port path @PORT@ ns |
+| Workload power (release goal) | <= 24.90 mW | 16.81 mW (baseline 31.16 mW) |
+| Core clock, setup at slow, 5% OCV, 0.3 ns uncertainty | slack >= 0, release margin +0.10 ns | +0.547 ns |
+| Core clock, hold at fast and slow | slack >= 0 | +0.145 ns fast, +0.441 ns slow |
+| Clock-gating checks, func and bist | slack >= 0 | 98 checks, setup +1.153 ns at slow, hold +0.324 ns at fast |
+| Test clock 25 MHz in shift, setup and hold | slack >= 0 | +8.633 ns, hold +0.077 ns fast, no gating check |
+| Capture mode, setup and hold | slack >= 0 | +12.800 ns, hold +0.007 ns fast |
+| External SRAM port, 4.5 ns out, 5.0 ns in | met | worst port path +0.547 ns (`sram_addr[7]`) |
 | Eight chains within 5%, lockup at crossings | met | 528 to 531 flops (0.56%), 1 lockup latch |
 | Hold buffers | < 8% of cell area | 1.19% |
 | Utilization, core less keep-out | 52% +/- 1 | 51.43% with the spares, 50.84% without |
 | Static IR drop per rail at 1.25 x the higher mode | <= 2% | 0.155% VDD, 0.134% VSS (workload, higher than shift) |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 only |
-| Spare of each type near every function cell | <= 150 um | @SPARE@ um at worst |
+| Spare of each type near every function cell | <= 150 um | 126.9 um at worst |
 | Micro-ops per cycle, stall cycles per stack entry, trap cycles | >= 1.0, <= 1.0, <= 7 | 1.0, 0.5, 5 |
 | `CHIP_ID`, die outline | 0x4A46_0400, 2,430 x 2,430 um | 0x4A46_0400, 2,430 x 2,430 um |
-| Cells | about 32,000 | @CELLS@ synthesized |
-| DRC, LVS, strict antenna deck | clean | @DECKS@ |
+| Cells | about 32,000 | 28,477 synthesized |
+| DRC, LVS, strict antenna deck | clean | clean (DRC 0, LVS clean, 0 antenna markers) |
 | Mutants, coverage | 26 of 30, 14 of 20, 90% | 26 of 30 and 19 of 20, 100% lines and branches |
 
 ## Releases
@@ -59,7 +59,7 @@ signed off.
 | 1.1 | `d21a547` | SIGNOFF OPEN, 29 checks pass | `runs/release_1_1.rst` |
 | 1.2 | `00562e6` | SIGNOFF OPEN, `jfe_chip` 29 checks pass, ECO configuration 30 | `runs/release_1_2.rst` |
 | 1.3 | `22c16a5` | SIGNOFF OPEN, `jfe_chip` 28 checks pass, the two ECO configurations 29 each | `runs/release_1_3.rst` |
-| 2.0 | `@COMMIT@` | @VERDICT@ | `runs/release_2_0.rst` |
+| 2.0 | `be35189` | SIGNOFF OPEN, 28 checks pass, workload power 16.81 mW | `runs/release_2_0.rst` |
 
 Release 1.2 added the precise stop and resume as an ECO on release 1.1, and
 release 1.3 the identification register, the spare cells and a setup repair
@@ -94,14 +94,14 @@ step. `make model` needs the Debian package rumur.
 The files of `tb/` and `tests/cases/` are held fixed for release 2.0
 (specification, section 18.9), and `tb/pending` is the one list of open
 items. `.ci/run` installs pytest and runs `make ci`; on a clean clone of
-`@CICOMMIT@` with HOME unset, niced beside the release run, it passed in
-@CITIME@ s.
+`19e4166` with HOME unset, niced beside the release run, it passed in
+1,183 s.
 
 ## Known weaknesses
 
 - Equivalence covers the functional mode, and the test modes rest on the scan shift simulation.
-- The main testbench's runs take @BENCH_AFTER@ s together with the gates against @BENCH_BEFORE@ s before them, measured side by side, past the 40 s that a bench's runs may take; the simulator is slower with every gated clock (specification, section 18.8).
-- Capture hold at fast is +@CAPTURE_HOLD_ABS@ ns on the ring node's write data into the ring agent's gated fields, which only the test modes time; the flow repairs hold in the functional mode alone.
+- The main testbench's runs take 46.1 s together with the gates against 19.8 s before them, measured side by side, past the 40 s that a bench's runs may take; the simulator is slower with every gated clock (specification, section 18.8).
+- Capture hold at fast is +0.007 ns on the ring node's write data into the ring agent's gated fields, which only the test modes time; the flow repairs hold in the functional mode alone.
 - Utilization without the spares is 50.84%, under 51%, because the gates replaced the banks' hold multiplexers; nothing was added to raise it.
 - In capture a flip-flop behind a closed gate keeps its shifted bit, so test patterns must model the gates (specification, section 13.3).
 - The BIST last-address mutant survives, since no test at the pins measures how long BIST runs; it joins the survivors listed in the specification, section 18.4: stagger select, macro read-through, fill guard and the fetch queue's predecode bound.
