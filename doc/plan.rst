@@ -2716,6 +2716,10 @@ Commit ``9ed629b``, main testbench alone,          26 of 30, 1 proved    19 of 2
 ``--seed 2``                                       equivalent            equivalent
 Release 2.0 RTL with the bank clock gates,         26 of 30, 1 proved    19 of 20, 1 proved
 main testbench alone, default draw                 equivalent            equivalent
+Release 2.0 RTL, main testbench alone,             27 of 30              17 of 20
+``--seed 1``
+Release 2.0 RTL, main testbench alone,             26 of 30              17 of 20
+``--seed 2``
 =================================================  ====================  ====================
 
 The clock gates of release 2.0 rewrote the enables of the register banks,
@@ -2730,8 +2734,11 @@ multiplexer an enable mutant changes the function, so a survivor there
 would be a missed test and would stand in the pending list with the bar's
 figure. An enable mutant of a bank that kept its hold multiplexer only
 wastes power, and the sign-off replaces it where its proof shows that no
-output changes. None survived in this draw. The further draws
-(``--seed 1`` and ``--seed 2``) were not run on the release 2.0 RTL.
+output changes. None survived in this draw. The further draws come from ``signoff run
+signoff/jfe_chip.toml --only design,bench,mutants --seed 1`` and ``--seed
+2`` on the release 2.0 RTL, which set aside 26 mutants by rule in the
+first (idle RAM pins, unused reads and scan mode) and draw others in their
+place. Both draws meet both bars.
 
 The two directed checks of section 18.1 catch two mutants that no case
 reaches. With the second stage of the ring agent's request synchronizer
@@ -2808,6 +2815,21 @@ at 0                                                         are ideal, and func
                                          (control)           first native instruction in ID after a trap, and no other
                                                              native instruction is in ID between a trap and its
                                                              handler's first instruction.
+Stack cache tag bit stuck at 0 on the     Release 2.0         The flush clears the entry's valid bit in the same cycle,
+flush arm (``g_tag[7].entry_tag[3]``)    ``--seed 1``        and a tag is compared only while its entry is valid and
+                                                             is written again whenever the entry becomes valid, so the
+                                                             bit reaches nothing. The proof did not decide it.
+Registers without reset behind a gate:   Release 2.0         As for the registers without reset above. ``bank_read``
+native fetch's ``bank_read``, decode's   ``--seed 1``,       takes ``bank_access`` on the first edge in reset, and the
+``ex_dst_wen``, the memory stage's       ``--seed 2``        two fields sit behind their stage's valid bit, which the
+``w_ring``                               (control)           reset clears, so no unit reads them before a valid load.
+Fetch queue stale clear: the count term  Release 2.0         With the term stuck at 0 a flush with bytes in the queue
+of ``queue_stale`` stuck at 0            ``--seed 2``        and no word on its way leaves those bytes past a zero count
+                                         (control)           for one more cycle. No run reads the window before the next
+                                                             word overwrites them, so no test at the pins shows the
+                                                             missing clear. The queue's gate replaced its load in every
+                                                             cycle, so this is a missed test of a gated bank, and it
+                                                             stays listed here because the testbench is held fixed.
 BIST ``last_address`` compare inverted   Release 2.0         The descending march elements then end after one address.
                                          default             With the ideal macro models BIST still passes, and no
                                                              test at the pins measures how long BIST runs. The
