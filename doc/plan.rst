@@ -2825,9 +2825,9 @@ native fetch's ``bank_read``, decode's   ``--seed 1``,       takes ``bank_access
 ``w_ring``                               (control)           reset clears, so no unit reads them before a valid load.
 Fetch queue stale clear: the count term  Release 2.0         With the term stuck at 0 a flush with bytes in the queue
 of ``queue_stale`` stuck at 0            ``--seed 2``        and no word on its way leaves those bytes past a zero count
-                                         (control)           for one more cycle. No run reads the window before the next
-                                                             word overwrites them, so no test at the pins shows the
-                                                             missing clear. The queue's gate replaced its load in every
+                                         (control)           instead of clearing them. No run of the testbench shows a
+                                                             difference at the pins, and whether any sequence can was
+                                                             not shown. The queue's gate replaced its load in every
                                                              cycle, so this is a missed test of a gated bank, and it
                                                              stays listed here because the testbench is held fixed.
 BIST ``last_address`` compare inverted   Release 2.0         The descending march elements then end after one address.
