@@ -373,8 +373,10 @@ must.
   simulator. The benches are held fixed.
 - Utilization without the spares is 50.84%.
 - The BIST last-address mutant survives the default draw; no test at the
-  pins measures BIST's length. The draws ``--seed 1`` and ``--seed 2`` were
-  not run on the release RTL.
+  pins measures BIST's length. The draws ``--seed 1`` and ``--seed 2``,
+  run after the release on the same RTL, caught 27 and 26 of 30 and 17 of
+  20 each, and the second leaves the fetch queue's stale clear as a missed
+  test of a gated bank (specification, section 18.4).
 - The skew inside a group rose to 0.135 to 0.397 ns at slow, since the tree
   builder balances the gated branches coarsely against the direct ones.
 - Test patterns in capture must model the gates.

@@ -104,7 +104,7 @@ items. `.ci/run` installs pytest and runs `make ci`; on a clean clone of
 - Capture hold at fast is +0.007 ns on the ring node's write data into the ring agent's gated fields, which only the test modes time; the flow repairs hold in the functional mode alone.
 - Utilization without the spares is 50.84%, under 51%, because the gates replaced the banks' hold multiplexers; nothing was added to raise it.
 - In capture a flip-flop behind a closed gate keeps its shifted bit, so test patterns must model the gates (specification, section 13.3).
-- The BIST last-address mutant survives, since no test at the pins measures how long BIST runs; it joins the survivors listed in the specification, section 18.4: stagger select, macro read-through, fill guard and the fetch queue's predecode bound.
+- Mutant survivors that no test at the pins catches are listed in the specification, section 18.4. New with the gates: the BIST last-address compare (default draw) and, in the `--seed 2` draw, the fetch queue's stale clear, a missed test of a gated bank that the held testbench cannot add. All three draws meet both bars.
 - The stop testbench's sign-off runs stop each trap only at trap cycles 1 to 3. The whole trap-path windows and `stop_traps` run only in `make stop-sweep` (specification, section 18.6).
 - The stop-window checks depend on the present cycle timing, so a change of timing fails them (specification, section 18.6).
 - The mutant `drained` without `~trap_busy` in the memory stage survives both trap runs, and no pin shows the term (specification, section 18.6).
