@@ -387,3 +387,7 @@ must.
   ``19e4166`` beside this work (386 s) and rebuilt the routed DEFs of
   releases 1.1, 1.2 and 1.3 bit for bit (``49c9e668…``, ``ff8a1a10…``,
   ``8745f03f…``), without their sign-offs.
+- CI (``.ci/run``, HOME unset, clean clones) passed on ``19e4166`` in
+  1,183 s, niced beside the release run, on ``777b8d5`` in 1,288 s beside
+  two mutant runs, and on ``04ff5e3`` in 1,159 s on an otherwise idle
+  machine, against the 20 minutes it aims at.

@@ -94,8 +94,8 @@ step. `make model` needs the Debian package rumur.
 The files of `tb/` and `tests/cases/` are held fixed for release 2.0
 (specification, section 18.9), and `tb/pending` is the one list of open
 items. `.ci/run` installs pytest and runs `make ci`; on a clean clone of
-`19e4166` with HOME unset, niced beside the release run, it passed in
-1,183 s.
+`04ff5e3` with HOME unset, on an otherwise idle machine, it passed in
+1,159 s (1,183 s for `19e4166`, niced beside the release run).
 
 ## Known weaknesses
 
