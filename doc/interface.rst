@@ -169,7 +169,7 @@ status byte is given in the following table.
 Bit    Name              Meaning
 =====  ================  ===================================================
 0      ``ok``            The access was done. For a READ, ``data`` holds the
-                         word read.
+                         word read. Always set in a STATUS response.
 1      ``dropped``       The READ was not done, because the core was not
                          ready or its reset asserted during the transfer.
                          ``data`` is 0.
@@ -583,7 +583,7 @@ Offset  Name                    Access  Reset        Function
 0x098   ``CNT_TRAPS``           RO      0x0000_0000  Traps taken
 0x09C   ``TRAP_CYCLES``         RO      0x0000_0000  Cycles of the last trap
 0x0A0   ``CNT_INSTRET``         RO      0x0000_0000  Native instructions retired
-0x0FC   ``CNT_CLEAR``           WO      none         Clears every counter
+0x0FC   ``CNT_CLEAR``           WO      none         Clears every counter. Reads 0.
 ======  ======================  ======  ===========  ==================================
 
 5.2 Core control and status
@@ -604,10 +604,11 @@ Bit    Name    Reset   Function
 =====  ======  ======  ================================================================
 0      RUN     0       Reads 1 while the core runs, including while a stop drains. A
                        ring write with RUN = 1 and RESUME = 0 while the core is stopped
-                       starts it in native mode at ``BOOT_PC``. A ring write of 0 while
-                       it runs requests a stop (see below). A native store of 0 stops
-                       the core when it leaves MEM and flushes the younger
-                       instructions. A native write of 1 has no effect.
+                       starts it in native mode at ``BOOT_PC``. A ring write with RUN =
+                       1 while the core runs has no effect. A ring write of 0 while it
+                       runs requests a stop (see below). A native store of 0 stops the
+                       core when it leaves MEM and flushes the younger instructions. A
+                       native write of 1 has no effect.
 1      RESUME  0       A ring write with RUN = 1 and RESUME = 1 while the core is
                        stopped and ``CORE_STATUS`` bit 5 is set restarts the core at the
                        stop point, in the recorded mode. With bit 5 clear the write has
@@ -687,7 +688,8 @@ The host checks that a stop has taken effect by reading ``CORE_STATUS``
 until bit 0 is 0. Bit 5 is then 1 after every stop, and bit 4 is 0.
 
 ``BOOT_PC`` (0x008) is a 32-bit register that resets to 0 and holds the native
-start address. Native code addresses wrap at 8 KB. ``ecall`` and ``fence``
+start address. Native fetch uses PC bits 12:0, so code repeats every 8 KB.
+The PC itself does not wrap. ``ecall`` and ``fence``
 execute as no-operations, and ``ebreak`` stops the core as a native store of
 0 to RUN does and also sets bit 3.
 
@@ -739,7 +741,8 @@ Register            Bits    Function
                             stopped it returns the value last set by ``JAVA_ENTER``,
                             by a trap (the trapped bytecode's address), by a write, by
                             a stop in Java mode (the stop point, equal to
-                            ``STOP_PC``) or by a resume in Java mode.
+                            ``STOP_PC``) or by a resume in Java mode. Bytecode
+                            addresses wrap from 0x1FFF to 0x0000.
 ``JSP``             9:0     Java stack pointer, the number of slots in use (0 to 512).
                             Slot ``JSP`` - 1 is the top of stack. A write spills the
                             whole cached window, then sets ``JSP`` and the window's
@@ -763,7 +766,8 @@ Register            Bits    Function
 ``TRAP_BYTES``      31:0    The four bytes from ``TRAP_PC``: opcode in bits 7:0, the
                             next bytes in bits 15:8, 23:16 and 31:24
 ``TRAP_NEXT_PC``    12:0    ``TRAP_PC`` plus the trapped bytecode's length (1 to 5, 1
-                            for an opcode without a defined length)
+                            for ``tableswitch``, ``lookupswitch``, ``wide`` and an
+                            opcode without a defined length)
 ==================  ======  ==========================================================
 
 The unlisted bits of these registers read 0.
@@ -807,8 +811,8 @@ after it happens. The counters are given in the following table.
 ========================  ====================================================
 Counter                   Counts
 ========================  ====================================================
-``CNT_CYCLES``            Core cycles while the core is running, the drain of
-                          a stop included
+``CNT_CYCLES``            Cycles in which RUN reads 1, the drain of a stop
+                          included
 ``CNT_UOPS``              Micro-ops issued by FD: each folded group, each pass
                           micro-op of a stack bytecode, the micro-ops of
                           ``nop``, ``pop`` and ``pop2``, and ``UOP_LOAD``

@@ -290,9 +290,10 @@ Workload   VSS   14.70     1.16     0.107%  0.244%
 
 Shift draws the same 10.60 mW over the grid as before, so every flip-flop
 still shifts, and the macros stay unclocked in shift (0.46 mW of macro
-leakage and pins, against 0.54 mW). At 1.25 times the workload, the higher
-mode, the drop is 0.155% on VDD and 0.134% on VSS against the
-specification's 2%, and the sign-off's own drop is 0.15% on each rail.
+leakage and pins, against 0.54 mW). Shift now has the higher drop on both
+rails. At 1.25 times each mode's power the drop is 0.180% on VDD and 0.149%
+on VSS in shift, and 0.155% and 0.134% in the workload, against the
+specification's 2%. The sign-off's own drop is 0.15% on each rail.
 
 6 Layout, checks and hand-off
 =============================

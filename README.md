@@ -35,7 +35,7 @@ commit `be35189`, its own checks and its hand-off read-back
 | Eight chains within 5%, lockup at crossings | met | 528 to 531 flops (0.56%), 1 lockup latch |
 | Hold buffers | < 8% of cell area | 1.19% |
 | Utilization, core less keep-out | 52% +/- 1 | 51.43% with the spares, 50.84% without |
-| Static IR drop per rail at 1.25 x the higher mode | <= 2% | 0.155% VDD, 0.134% VSS (workload, higher than shift) |
+| Static IR drop per rail at 1.25 x each mode's power | <= 2% | shift 0.180% VDD, 0.149% VSS; workload 0.155% VDD, 0.134% VSS |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 only |
 | Spare of each type near every function cell | <= 150 um | 126.9 um at worst |
 | Micro-ops per cycle, stall cycles per stack entry, trap cycles | >= 1.0, <= 1.0, <= 7 | 1.0, 0.5, 5 |
