@@ -119,6 +119,18 @@ proc macro_clock_gate {core_mux} {
     error "macro_clock_gate: no clock gate on the core clock"
 }
 
+# The enable pins of the bank clock gates: every clock-gate cell but the
+# macro clock gate
+proc bank_gate_enable_pins {macro_gate} {
+    set pins {}
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+        if {[get_full_name $cell] ne [get_full_name $macro_gate]} {
+            lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+        }
+    }
+    return $pins
+}
+
 # One data pin of every scan flip-flop: D or SCD
 proc scan_flop_pins {pin} {
     set pins {}

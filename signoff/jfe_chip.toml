@@ -80,6 +80,15 @@ sdc  = ["constraints/shift.sdc"]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
+# scan_en in its window, against the staggered and the capture edges
+[[mode]]
+name = "shift_window"
+sdc  = ["constraints/shift_window.sdc"]
+
+[[mode]]
+name = "capture_window"
+sdc  = ["constraints/capture_window.sdc"]
+
 # ------------------------------------------------------------------------------
 # Cell and pad views by corner
 # ------------------------------------------------------------------------------
@@ -151,7 +160,14 @@ uncertainty_ns = [0.05, 0.3]
 # The shift-group clocks are test_clk behind the group roots
 [[timing.clock]]
 name           = "test_clk_g*"
-modes          = ["shift", "capture"]
+modes          = ["shift", "capture", "shift_window", "capture_window"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# The test clock's limits hold while scan_en changes too
+[[timing.clock]]
+name           = "test_clk"
+modes          = ["shift_window", "capture_window"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -190,30 +206,36 @@ reason = "board load of section 16.5, within the pads' delay tables (15 pF at 16
 # Group g's scan-out strobe moves by g stagger steps
 [[timing.port]]
 name      = ["sram_addr[0]", "sram_addr[1]"]
-modes     = ["shift"]
+modes     = ["shift", "shift_window"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name      = ["sram_addr[2]", "sram_addr[3]"]
-modes     = ["shift"]
+modes     = ["shift", "shift_window"]
 output_ns = [0.0, 6.2]
 
 [[timing.port]]
 name      = ["sram_addr[4]", "sram_addr[5]"]
-modes     = ["shift"]
+modes     = ["shift", "shift_window"]
 output_ns = [0.0, 2.4]
 
 [[timing.port]]
 name      = ["sram_addr[6]", "sram_addr[7]"]
-modes     = ["shift"]
+modes     = ["shift", "shift_window"]
 output_ns = [-1.4, -1.4]
 
 # Inputs change at the tester's falling edge, outputs are strobed 10 ns early
 [[timing.port]]
 name      = "*"
-modes     = ["shift", "capture"]
+modes     = ["shift", "capture", "shift_window", "capture_window"]
 input_ns  = [19.0, 21.0]
 output_ns = [0.0, 10.0]
+
+# scan_en moves from 15 ns to 23 ns after the rising edge (interface rule T6)
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift_window", "capture_window"]
+input_ns  = [15.0, 23.0]
 
 # The first and last register of each chain sit on staggered group roots;
 # their list is generated from the stitched chains (signoff/jfe_chip.scan.toml).
