@@ -2004,6 +2004,9 @@ module jfe_tb;
 
     // READ and WRITE while the core is held in reset
     test_ring_in_core_reset();
+
+    // Core reset in every cycle of an external SRAM store
+    test_reset_in_sram_writes();
   endtask
 
   // A stack bytecode runs as a sequence of moves over several cycles. A core
@@ -2040,6 +2043,230 @@ module jfe_tb;
       wait_halted(100, $sformatf("counting loop after a reset in stack bytecodes (phase %0d)", phase));
       expect_word(STACK_BASE, 32'd40, $sformatf("local 0 after a reset in stack bytecodes (phase %0d)", phase));
       expect_word(A_STACK_TOP, 32'd85, $sformatf("STACK_TOP after a reset in stack bytecodes (phase %0d)", phase));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset against external SRAM stores
+  // ---------------------------------------------------------------------------
+  // A store is done completely or not at all, except that a word store cut
+  // between its two transfers keeps its new lower half (interface sections
+  // 2.4 and 7). The pull-up leaves 0xFFFF on an undriven bus, and no written
+  // half-word or byte equals it, so a write cycle whose data drivers are
+  // already off shows as a value that nobody wrote.
+  localparam int  CUT_BYTE  = 0;
+  localparam int  CUT_HALF  = 1;
+  localparam int  CUT_WORD  = 2;
+  localparam int  CUT_RING  = 3;
+  localparam int  CUT_OLD   = 0;
+  localparam int  CUT_NEW   = 1;
+  localparam int  CUT_LOWER = 2;
+  localparam int  CUT_WRONG = 3;
+
+  string       cut_name [0:3]    = '{"native byte store", "native half store", "native word store", "ring WRITE"};
+  logic [31:0] cut_address [0:3] = '{32'h4000_06F1, 32'h4000_06E2, 32'h4000_06D0, 32'h4000_06D0};
+  logic [31:0] cut_old [0:3]     = '{32'h6C1B_9A27, 32'h5A3C_1E69, 32'h3836_C707, 32'h3836_C707};
+  logic [31:0] cut_new [0:3]     = '{32'h6C1B_4E27, 32'h2B4D_1E69, 32'hC7C9_38F8, 32'hC7C9_38F8};
+  real         cut_delta [0:3];
+  int          cut_tally [0:3][0:3];
+
+  function automatic bit cut_is_word(input int kind);
+    return kind >= CUT_WORD;
+  endfunction
+
+  // Half-word address of the store's first transfer
+  function automatic logic [16:0] cut_first_half(input int kind);
+    return cut_is_word(kind) ? {cut_address[kind][17:2], 1'b0} : cut_address[kind][17:1];
+  endfunction
+
+  function automatic int cut_outcome(input int kind, input logic [31:0] value);
+    if (value == cut_old[kind])
+      return CUT_OLD;
+    if (value == cut_new[kind])
+      return CUT_NEW;
+    if (cut_is_word(kind) && value == {cut_old[kind][31:16], cut_new[kind][15:0]})
+      return CUT_LOWER;
+    return CUT_WRONG;
+  endfunction
+
+  function automatic string cut_allowed(input int kind);
+    string text;
+
+    text = $sformatf("old %08h or new %08h", cut_old[kind], cut_new[kind]);
+    if (cut_is_word(kind))
+      text = $sformatf("%s or new lower half %08h", text, {cut_old[kind][31:16], cut_new[kind][15:0]});
+    return text;
+  endfunction
+
+  // Upper immediate that pairs with an addi of the low 12 bits
+  function automatic logic [19:0] upper_immediate(input logic [31:0] value);
+    return 20'((value + 32'h800) >> 12);
+  endfunction
+
+  // Word, half and byte store to the SRAM, a few cycles apart
+  task automatic build_cut_program();
+    logic [31:0] word_data;
+    logic [31:0] half_data;
+
+    word_data = cut_new[CUT_WORD];
+    half_data = {16'h0000, cut_new[CUT_HALF][31:16]};
+    program_words[0]  = rv_lui(5, 20'h40000);
+    program_words[1]  = rv_lui(6, upper_immediate(word_data));
+    program_words[2]  = rv_addi(6, 6, word_data[11:0]);
+    program_words[3]  = rv_lui(7, upper_immediate(half_data));
+    program_words[4]  = rv_addi(7, 7, half_data[11:0]);
+    program_words[5]  = rv_addi(8, 0, {4'h0, cut_new[CUT_BYTE][15:8]});
+    program_words[6]  = rv_store(6, 5, cut_address[CUT_WORD][11:0], F3_WORD);
+    program_words[7]  = rv_addi(0, 0, 12'h000);
+    program_words[8]  = rv_addi(0, 0, 12'h000);
+    program_words[9]  = rv_store(7, 5, cut_address[CUT_HALF][11:0], F3_HALF);
+    program_words[10] = rv_addi(0, 0, 12'h000);
+    program_words[11] = rv_addi(0, 0, 12'h000);
+    program_words[12] = rv_store(8, 5, cut_address[CUT_BYTE][11:0], F3_BYTE);
+    program_words[13] = RV_EBREAK;
+    program_length    = 14;
+  endtask
+
+  // Write cycles of a store on the pins up to a time: the rising clk edge
+  // that starts the first, and the number of transfers
+  task automatic watch_cut_store(input int kind, input real until_ns, output real first_ns,
+                                 output int transfers);
+    first_ns  = -1.0;
+    transfers = 0;
+    while ($realtime < until_ns) begin
+      @(posedge clk);
+      #(period_ns * 0.5);
+      if (sram_ce_n == 1'b0 && sram_we_n == 1'b0 &&
+          (sram_addr == cut_first_half(kind) || (cut_is_word(kind) && sram_addr == cut_first_half(kind) + 1))) begin
+        if (transfers == 0)
+          first_ns = $realtime - period_ns * 0.5;
+        transfers++;
+      end
+    end
+  endtask
+
+  // One store from the ring or from the program, with rst_n falling at an
+  // offset (fraction of a period) into a cycle of the word-write table
+  // (cycle 1 is the first transfer). Without a cut the store's timing is
+  // measured for the trials.
+  task automatic reset_in_sram_write(input int kind, input bit cut, input int cycle, input real offset);
+    logic [16:0] half;
+    logic [31:0] data;
+    logic [31:0] stored;
+    real         start_ns;
+    real         first_ns;
+    int          transfers;
+    int          expected;
+    int          outcome;
+    string       what;
+
+    if (cut)
+      what = $sformatf("core reset %0.1f ns into cycle %0d of a %s to %08h", offset * period_ns, cycle,
+                       cut_name[kind], cut_address[kind]);
+    else
+      what = $sformatf("%s to %08h without a reset", cut_name[kind], cut_address[kind]);
+
+    // Old words in the SRAM
+    for (int k = 0; k < 3; k++) begin
+      half            = cut_first_half(k) & ~17'h1;
+      xsram[half]     = cut_old[k][15:0];
+      xsram[half + 1] = cut_old[k][31:16];
+    end
+
+    // Store, reset and pins
+    fork
+      begin
+        if (kind == CUT_RING)
+          ring_write(cut_address[kind], cut_new[kind]);
+        else
+          ring_write(A_CORE_CTRL, 32'h1);
+      end
+      begin
+        @(last_bit_driven);
+        start_ns = $realtime;
+        if (cut) begin
+          #(cut_delta[kind] + period_ns * (real'(cycle - 1) + offset));
+          core_reset(4.0 * period_ns);
+        end
+      end
+      begin
+        @(last_bit_driven);
+        watch_cut_store(kind, $realtime + (cut ? cut_delta[kind] + 3.5 * period_ns : 3000.0), first_ns, transfers);
+      end
+    join
+
+    // Reset point against the transfers on the pins
+    if (cut) begin
+      expected = (cycle < 0) ? 0 : (cut_is_word(kind) && cycle >= 1) ? 2 : 1;
+      check(transfers == expected,
+            $sformatf("%s: %0d write cycles on the pins, expected %0d", what, transfers, expected));
+      if (cycle >= 0)
+        check(first_ns >= 0.0 && first_ns - start_ns > cut_delta[kind] - 0.01 &&
+              first_ns - start_ns < cut_delta[kind] + 0.01,
+              $sformatf("%s: first transfer %0.1f ns after the last bit, planned %0.1f ns", what,
+                        first_ns - start_ns, cut_delta[kind]));
+    end else begin
+      check(transfers == (cut_is_word(kind) ? 2 : 1), $sformatf("%s: %0d write cycles on the pins", what, transfers));
+      cut_delta[kind] = first_ns - start_ns;
+      $display("%s: first transfer %0.1f ns after the frame's last bit", what, cut_delta[kind]);
+    end
+
+    // Stored word as the host reads it
+    read_word(cut_address[kind] & ~32'h3, data);
+    outcome = cut_outcome(kind, data);
+    check(outcome != CUT_WRONG,
+          $sformatf("%s: READ gave %08h, expected %s", what, data, cut_allowed(kind)));
+    check(cut || outcome == CUT_NEW,
+          $sformatf("%s: READ gave %08h, expected new %08h", what, data, cut_new[kind]));
+    if (cut)
+      cut_tally[kind][outcome]++;
+
+    // Every word of the program in the SRAM
+    for (int k = 0; k < 3; k++) begin
+      half   = cut_first_half(k) & ~17'h1;
+      stored = {xsram[half + 1], xsram[half]};
+      check(cut_outcome(k, stored) != CUT_WRONG,
+            $sformatf("%s: SRAM holds %08h at %08h, expected %s", what, stored, cut_address[k] & ~32'h3,
+                      cut_allowed(k)));
+    end
+
+    // Stopped core from reset again
+    if (!cut) begin
+      core_reset(4.0 * period_ns);
+      wait_core_ready({what, ": core reset after it"});
+    end
+  endtask
+
+  task automatic test_reset_in_sram_writes();
+    real offsets [0:2];
+
+    offsets = '{0.1, 0.45, 0.9};
+    foreach (cut_tally[k, j])
+      cut_tally[k][j] = 0;
+    build_cut_program();
+    load_program(NATIVE_BASE);
+    ring_write(A_BOOT_PC, NATIVE_BASE);
+    core_reset(4.0 * period_ns);
+    wait_core_ready("SRAM store program loaded");
+
+    // Store timing, then rst_n falling early, in the middle and late in
+    // cycles -1 to 2
+    for (int kind = 0; kind < 4; kind++)
+      reset_in_sram_write(kind, 1'b0, 0, 0.0);
+    for (int kind = 0; kind < 4; kind++)
+      for (int cycle = -1; cycle <= 2; cycle++)
+        foreach (offsets[i])
+          reset_in_sram_write(kind, 1'b1, cycle, offsets[i]);
+
+    // Each outcome that the timing allows is reached
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("reset in SRAM stores: %s, %0d old, %0d new, %0d new lower half, %0d wrong", cut_name[kind],
+               cut_tally[kind][CUT_OLD], cut_tally[kind][CUT_NEW], cut_tally[kind][CUT_LOWER],
+               cut_tally[kind][CUT_WRONG]);
+      check(cut_tally[kind][CUT_OLD] > 0 && cut_tally[kind][CUT_NEW] > 0 &&
+            (!cut_is_word(kind) || cut_tally[kind][CUT_LOWER] > 0),
+            $sformatf("reset in SRAM stores: a %s kept %0d old, %0d new and %0d new lower half values, each is needed",
+                      cut_name[kind], cut_tally[kind][CUT_OLD], cut_tally[kind][CUT_NEW], cut_tally[kind][CUT_LOWER]));
     end
   endtask
 
