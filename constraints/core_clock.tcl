@@ -34,13 +34,8 @@ set_input_delay  -clock sram_clk -min 0.0 $xsram_data
 # ------------------------------------------------------------------------------
 # Core reset
 # ------------------------------------------------------------------------------
-# rst_n is asynchronous: a synchronizer releases it into the core, and the raw
-# pad only forces the data-pad enables off. It keeps a bound of one core period
-# and no hold check.
+# rst_n is asynchronous and reaches only the synchronizer, so it keeps a
+# bound of one core period and no hold check.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# The raw reset turns the data-pad drivers off asynchronously. The board's
-# SRAM sees it within two core periods, counted with the port's own delay.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n] -to $xsram_data

@@ -282,8 +282,9 @@ Core                 Stopped, pipeline, stack cache, Java        Keeps running
                      state, counters and control registers
                      cleared
 Macro contents       Kept                                        Kept
-External SRAM bus    Released at once (the ``sram_dq`` drivers   Unchanged
-                     turn off asynchronously), contents kept
+External SRAM bus    Released, and ``sram_ce_n``, ``sram_we_n``   Unchanged
+                     and ``sram_oe_n`` raised, on the edge on
+                     which the reset asserts. Contents kept.
 Ring node            Reports the core not ready, drops a         Cleared, ``ring_tx_data`` and
                      transfer in flight                          ``ring_tx_sync`` 0
 Ring status          ``RING_STATUS`` cleared                     Sticky bits cleared
@@ -291,7 +292,10 @@ BIST                 Stopped                                     Keeps running
 ===================  ==========================================  =========================================
 
 A reset of one domain leaves the other running, and no port accepts a
-transfer while the logic behind it is in reset. The outcome of a reset in
+transfer while the logic behind it is in reset. The external SRAM's pins
+come from pad registers, so from power-up until the core reset first
+asserts, on the second rising edge of ``clk`` with ``rst_n`` low, they are
+unknown and the chip may drive ``sram_dq``. The outcome of a reset in
 each phase of a ring transfer is given in ``doc/interface.rst``, section 2.4.
 
 6 Bring-up

@@ -75,9 +75,13 @@ Pin                                          ``func`` and ``bist``        ``shif
 ``ring_tx_data``, ``ring_tx_sync``           Ring responses               Ring register values
 ===========================================  ===========================  ==================================
 
-The ``sram_dq`` output enables are also forced off asynchronously while
-``rst_n`` is low, so the chip releases the data bus at once when the core is
-reset.
+A core reset releases the data bus and raises ``sram_ce_n``, ``sram_we_n``
+and ``sram_oe_n`` together, on the rising edge of ``clk`` on which the reset
+asserts (section 7), because the data drivers come from pad registers like
+the strobes. A write cycle on the pins at that edge is therefore sampled by
+the SRAM with its data, and no write cycle reaches the SRAM without its
+data. From power-up until the core reset first asserts, these pins are
+unknown.
 
 In ``capture`` every register and every macro runs on ``test_clk``, the ring
 node included, so the chip also works over the ring at the test clock, with
@@ -323,11 +327,13 @@ P3     ``req`` is lowered when the core    Response with ``dropped`` and data
 P4     The core reset asserts on a clock   Response with ``dropped`` and data
        edge, so a macro write or a byte    0. Dropped sticky set.
        or half external write is done
-       completely or not at all. A word
-       write to the external SRAM cut
-       between its two transfers leaves
-       the lower half written. Reported
-       as dropped.
+       completely or not at all. The
+       external SRAM's data and controls
+       leave the bus together on that
+       edge. A word write to the
+       external SRAM cut between its two
+       transfers leaves the lower half
+       written. Reported as dropped.
 P5     Write done. Reported as done if     Response with ``ok`` and the word
        ``ack`` is seen before the core's   read if ``ack`` is seen first (the
        ``alive`` falls, else as dropped.   word is held through the reset),
@@ -1014,9 +1020,10 @@ Core                 Stopped, pipeline, stack cache, Java        Keeps running
                      state, counters and control registers
                      cleared
 Macro contents       Kept                                        Kept
-External SRAM        Bus released at once, contents kept (a      Unchanged
-                     word store cut between its two transfers
-                     keeps only its lower half)
+External SRAM        Bus released and controls raised on the     Unchanged
+                     edge on which the reset asserts, contents
+                     kept (a word store cut between its two
+                     transfers keeps only its lower half)
 Ring node            Reports the core not ready, drops a         Cleared, ``ring_tx_data`` and
                      transfer in flight (section 2.4)            ``ring_tx_sync`` 0
 Ring status          ``RING_STATUS`` cleared                     Sticky bits cleared

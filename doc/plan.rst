@@ -1445,8 +1445,13 @@ core register. An asynchronous assertion can change a macro's address, enable
 or write enable at any time, also inside the 0.85 ns address hold time after
 the macro's clock edge, and corrupt the addressed word. With synchronous
 assertion these inputs change only after a clock edge and are timed like any
-other path. Only the ``sram_dq`` output enables are forced off asynchronously,
-by the raw ``rst_n`` pin, so the chip stops driving the data bus at once.
+other path. The same holds for the external SRAM, which samples its pins on
+``sram_clk``. Its controls and the ``sram_dq`` output enables all come from
+pad registers that the core reset clears, so they leave the bus together on
+the reset's edge. A write cycle on the pins at that edge keeps its data until
+the SRAM has sampled it. Releasing the data drivers alone by the raw pin
+would let such a cycle store an undriven bus, and releasing the controls by
+the raw pin would change them at any time against the SRAM's clock.
 
 Each synchronizer's output reaches the reset pins of its domain through a
 balanced buffer tree, built at placement from the flip-flops' locations and
@@ -1479,7 +1484,8 @@ Control registers   Reset values, counters cleared,        Unchanged
                     ``CHIP_ID`` unchanged
 Stack cache         Emptied, contents of registers lost    Unchanged
 Macro contents      Kept                                   Kept
-External SRAM       Contents kept, bus released at once    Unchanged
+External SRAM       Contents kept, bus released with the   Unchanged
+                    reset
 Ring node           Keeps running, reports the core not    Reset, ``ring_tx`` idle
                     ready, reports a transfer in flight
                     as dropped

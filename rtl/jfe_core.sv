@@ -478,7 +478,6 @@ module jfe_core
     .clk         (core_clk),
     .test_enable (gate_test_enable),
     .rst_n       (core_rst_n),
-    .rst_n_pad   (rst_n),
     .test_mode   (test_mode),
     .xs_req      (xs_req),
     .xs_we       (xs_we),

@@ -6,7 +6,6 @@ module jfe_xsram_ctrl (
   input  logic        clk,
   input  logic        test_enable,
   input  logic        rst_n,
-  input  logic        rst_n_pad,
   input  logic        test_mode,
   input  logic        xs_req,
   input  logic        xs_we,
@@ -152,12 +151,14 @@ module jfe_xsram_ctrl (
     end
   end
 
-  // Test mode and the raw pad reset act after the registers, so shifted data
-  // never turns the scan-in pads into outputs or enables the external SRAM.
+  // Test mode acts after the registers, so shifted data never turns the
+  // scan-in pads into outputs or enables the external SRAM. The data drivers
+  // leave the bus with the strobes, on the core reset's edge, so no write
+  // cycle reaches the SRAM without its data.
   assign sram_ce_n   = ce_n_q | test_mode;
   assign sram_we_n   = we_n_q | test_mode;
   assign sram_oe_n   = oe_n_q | test_mode;
-  assign sram_dq_oe  = dq_oe_q & {16{rst_n_pad & ~test_mode}};
+  assign sram_dq_oe  = dq_oe_q & {16{~test_mode}};
   assign sram_addr   = addr_q;
   assign sram_bw_n   = bw_n_q;
   assign sram_dq_out = dq_out_q;

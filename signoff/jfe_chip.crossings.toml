@@ -25,13 +25,6 @@ reason = "read word held while ack is high; the node loads it into its transmitt
 # Reset pads
 # ------------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_core.u_xsram_ctrl.dq_in_q"]
-modes  = ["func", "bist"]
-reason = "the raw reset turns the data pads' drivers off, which can change what the capture registers beside the pads sample; they are read only during a read transfer, which a core reset ends"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func", "bist"]
