@@ -325,7 +325,7 @@ high during the first bit. A start-up follows the steps below.
    request's last bit. Status bit 0 (``ok``) shows that the access was done.
 5. Read ``CHIP_ID`` (0xF000_004C). With ``ok`` set its bits 31:16 read the
    part number 0x4A46 on release 1.3 and later, and the whole word reads
-   0x4A46_0400 on release 2.0 and 0 on releases 1.1 and 1.2. A READ with
+   0x4A46_0500 on release 2.1 and 0 on releases 1.1 and 1.2. A READ with
    ``dropped`` set reads 0 too and says nothing about the release, so it is
    repeated once ``core_ready`` is 1 (``doc/interface.rst``, section 5.7).
 
@@ -825,7 +825,7 @@ cell's origin and LEF size) and the hand-off netlist (kit cell, and for a
 tie cell the net on its output). Every spare cell and every tie cell of the
 register must be listed once, every island must hold its nine cells, the two
 tie cells of each metal-revision bit must abut in one row with exactly one
-of them on the bit's net, and the tie cells must spell 0x4A46_0400.
+of them on the bit's net, and the tie cells must spell 0x4A46_0500.
 ``make handoff-bad`` shows the read-back failing on a map with one cell
 moved by 5 um and on a tie list with one row left out.
 

@@ -579,7 +579,7 @@ Offset  Name                    Access  Reset        Function
 0x044   ``BIST_STATUS``         RO      0x0000_0000  BIST result
 0x048   ``STOP_PC``             RO      0x0000_0000  Stop point
 0x04C   ``CHIP_ID``             RO      none         Part number and revision,
-                                                     0x4A46_0400 in release 2.0
+                                                     0x4A46_0500 in release 2.1
 0x080   ``CNT_CYCLES``          RO      0x0000_0000  Core cycles while running
 0x084   ``CNT_UOPS``            RO      0x0000_0000  Micro-ops issued
 0x088   ``CNT_ISSUE_CYCLES``    RO      0x0000_0000  Java issue cycles
@@ -889,11 +889,11 @@ with. It is read only and holds the same value from power-up on. Its fields
 are given in the following table.
 
 =====  ==============  ===========  ===================================================
-Bits   Name            Release 2.0  Function
+Bits   Name            Release 2.1  Function
 =====  ==============  ===========  ===================================================
 31:16  part            0x4A46       Part number of Enkhuizen-JFE (ASCII ``JF``)
-15:8   base_revision   0x04         Set of base layers. Releases 1.1, 1.2 and 1.3 each
-                                    have their own, and release 2.0 has the fourth.
+15:8   base_revision   0x05         Set of base layers. Releases 1.1, 1.2, 1.3 and 2.0
+                                    each have their own, and release 2.1 has the fifth.
 7:0    metal_revision  0x00         Metal revision on these base layers
 =====  ==============  ===========  ===================================================
 
@@ -932,8 +932,9 @@ READ of 0xF000_004C                          Conclusion
 ===========================================  ==========================================
 ``ok`` set, bits 31:16 = 0x4A46              Release 1.3 or later. Bits 15:8 and 7:0
                                              name the base layers and the metal
-                                             revision, 0x04 and 0x00 in release 2.0
-                                             (0x03 and 0x00 in release 1.3).
+                                             revision, 0x05 and 0x00 in release 2.1
+                                             (0x04 in release 2.0, 0x03 in release
+                                             1.3, each with metal revision 0x00).
 ``ok`` set, data 0                           Release 1.1 or 1.2
 ``dropped`` set, data 0                      None. The core was not ready or was
                                              reset during the transfer. The host

@@ -1288,8 +1288,8 @@ the 10 ns cycle for logic behind it (section 16.2).
 6.1 Identification register
 ---------------------------
 
-``CHIP_ID`` reads 0x4A46_0400 in release 2.0: part number 0x4A46, base-layer
-revision 0x04 and metal revision 0x00. Its fields, the rule by which later
+``CHIP_ID`` reads 0x4A46_0500 in release 2.1: part number 0x4A46, base-layer
+revision 0x05 and metal revision 0x00. Its fields, the rule by which later
 releases raise the two revisions, and the outcome of a read during a reset
 are specified in the interface specification (section 5.7). Releases 1.1
 and 1.2 read 0 at offset 0x04C. The register adds no flip-flop. Its word is
@@ -3029,7 +3029,7 @@ test, the second test of the main testbench's ``ring,chip_id`` run. It
 covers the following cases.
 
 - Ring READs after power-up, with address bits 1:0 set, and in the region's
-  next copy, each compared with 0x4A46_0400 and with the reference model's
+  next copy, each compared with 0x4A46_0500 and with the reference model's
   value. The ten offsets one bit away from 0x04C must not read the value.
 - Ring WRITE and WRITE_NEXT, and native word and byte stores, leave it
   unchanged. Native word, byte and half-word loads return the whole word.
@@ -3045,7 +3045,7 @@ covers the following cases.
   handshake (interface specification, section 2.4). The phase is taken from
   the time at which the reset asserts, counted from the ring edge that
   samples the frame's last bit. Each trial must end with status 0x01 and
-  0x4A46_0400 or with status 0x02 and 0, the dropped bit of STATUS must
+  0x4A46_0500 or with status 0x02 and 0, the dropped bit of STATUS must
   match, ``RING_STATUS`` must read 2 after a dropped READ and 0 after a
   served one, and the next READ must return the value.
 - 3 ring resets during the READ's response, at about bits 3, 19 and 35.
@@ -3187,7 +3187,7 @@ Memory stage, a Java-mode resume loading        ``stop_resume``: a Java loop sto
                                                 ``CNT_BYTECODES``, ``CNT_TRAPS``, ``TRAP_CYCLES`` and
                                                 ``CNT_INSTRET`` equal those of the run without a stop.
 Ring agent, the word read held through a core   ``chip_id``: core resets in P4 to P6 of a READ of
-reset (register without reset)                  ``CHIP_ID``, each served response carrying 0x4A46_0400
+reset (register without reset)                  ``CHIP_ID``, each served response carrying 0x4A46_0500
 Ring agent, the synchronizer of the ring's      ``chip_id``: core resets of 3 ``clk`` cycles in P3, which
 ``alive`` in reset                              must be dropped
 ==============================================  ==========================================================

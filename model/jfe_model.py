@@ -107,7 +107,7 @@ REG_CNT_CLEAR         = 0x0FC
 # Chip identification of this release: part number, base-layer revision and
 # metal revision. Releases 1.1 and 1.2 read 0 at its offset.
 CHIP_PART           = 0x4A46
-CHIP_BASE_REVISION  = 0x04
+CHIP_BASE_REVISION  = 0x05
 CHIP_METAL_REVISION = 0x00
 CHIP_ID             = (CHIP_PART << 16) | (CHIP_BASE_REVISION << 8) | CHIP_METAL_REVISION
 

@@ -4,7 +4,7 @@
 
 module jfe_chip_id #(
   parameter logic [15:0] PART      = 16'h4A46,
-  parameter logic [7:0]  BASE_REV  = 8'h04,
+  parameter logic [7:0]  BASE_REV  = 8'h05,
   parameter logic [7:0]  METAL_REV = 8'h00
 ) (
   output logic [31:0] id

@@ -7,7 +7,7 @@
 CHIP_ID_BAD_DIR ?= build/chip_id_bad
 
 # Field, wrong value in hex and the word that it gives
-CHIP_ID_BAD_VARIANTS ?= "BASE_REV 03 4a460300" "METAL_REV 01 4a460401"
+CHIP_ID_BAD_VARIANTS ?= "BASE_REV 04 4a460400" "METAL_REV 01 4a460501"
 CHIP_ID_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # ------------------------------------------------------------------------------

@@ -34,9 +34,9 @@ import layout_report  # noqa: E402
 
 TOOL = "handoff_maps_check"
 
-# Specification, section 6.1: part number 0x4A46, base-layer revision 0x04,
+# Specification, section 6.1: part number 0x4A46, base-layer revision 0x05,
 # metal revision 0x00
-CHIP_ID = 0x4A46_0400
+CHIP_ID = 0x4A46_0500
 METAL_BITS = 8
 ISLAND_TYPES = {"nand2", "nor2", "inv", "a22oi", "buf", "dff", "tielo_a", "tielo_b", "tiehi"}
 SPARE_HEADER = ["island", "cell", "type", "master", "x", "y"]

@@ -1241,9 +1241,9 @@ module jfe_tb;
   // ---------------------------------------------------------------------------
   // Run: chip identification
   // ---------------------------------------------------------------------------
-  // CHIP_ID of release 2.0 by the specification: part 0x4A46, base-layer
-  // revision 0x04, metal revision 0x00
-  localparam logic [31:0] CHIP_ID_VALUE = 32'h4A46_0400;
+  // CHIP_ID of release 2.1 by the specification: part 0x4A46, base-layer
+  // revision 0x05, metal revision 0x00
+  localparam logic [31:0] CHIP_ID_VALUE = 32'h4A46_0500;
   localparam logic [31:0] A_CHIP_ID     = CTRL_BASE | 32'h04C;
   localparam logic [31:0] ID_RESULTS    = DATA_BASE | 32'h0000_0100;
 

@@ -353,13 +353,13 @@ def test_chip_id_reads_and_ignores_writes():
         sw   t4, 12(s1)
         ebreak
     """)
-    assert jfe_model.CHIP_ID == 0x4A460400
-    assert word(model, 0x10000000) == 0x4A460400
-    assert word(model, 0x10000004) == 0x4A460400
-    assert word(model, 0x10000008) == 0x4A460400
+    assert jfe_model.CHIP_ID == 0x4A460500
+    assert word(model, 0x10000000) == 0x4A460500
+    assert word(model, 0x10000004) == 0x4A460500
+    assert word(model, 0x10000008) == 0x4A460500
     assert word(model, 0x1000000C) == 0
     model.ring_write(0xF000004C, 0xFFFFFFFF)
-    assert word(model, 0xF000004C) == 0x4A460400
+    assert word(model, 0xF000004C) == 0x4A460500
 
 def test_background_fill_race_is_not_predicted():
     source = BOOT_JAVA.replace("        li   t0, jstart", "".join(
