@@ -1601,15 +1601,49 @@ copies are still high, and give groups 1 to 3 an extra pulse at the switch to
 -----------------------
 
 ``scan_en`` feeds the scan multiplexers of every flip-flop, the stagger
-select and the macro clock gate. It must be stable at every group's rising
-edge and at the falling edge of the most delayed test clock. The group edges
-fall from about 1 ns to 13 ns after the rising edge of ``test_clk`` at its
-pin (group 3 at the slow corner with about 1.5 ns of insertion delay). The
-select's falling edge comes at least 25 ns after it (20 ns plus 5.1 ns at the
-fast corner). The specification's window for ``scan_en`` is therefore 15 ns
-to 23 ns after the rising edge of ``test_clk``. The constraints hold
-``scan_en`` constant in each mode, so the window is checked by the scan shift
-simulation across the mode switch, not by static timing.
+select, the macro clock gate and the test input of every bank gate. It must
+be stable at every group's rising edge and at the falling edge of the most
+delayed test clock. The group edges fall from about 1 ns to 13 ns after the
+rising edge of ``test_clk`` at its pin (group 3 at the slow corner with about
+1.5 ns of insertion delay). The select's falling edge comes at least 25 ns
+after it (20 ns plus 5.1 ns at the fast corner). The specification's window
+for ``scan_en`` is therefore 15 ns to 23 ns after the rising edge of
+``test_clk``.
+
+The sign-off times the window in two modes of its own, with ``test_mode`` at
+1 and ``scan_en`` free, given input delays of 15 ns (hold) and 23 ns (setup)
+against ``test_clk`` at its pin. ``shift_window`` times it at the staggered
+edges of shift and ``capture_window`` at the capture edges. Together they hold
+every ``scan_en`` path to the edge before a change and to the edge after it,
+for the switch in both directions, at every corner. At the fast corner the
+stagger select has about 2.1 ns after the window's end for the pad, its
+request gate and its setup, less 1.2 ns of clock uncertainty. Repair hung
+that gate six levels down the buffer tree of the 4,200 scan-enable pins,
+0.83 ns too late, so the flow gives the select a request gate of its own on
+the pads' nets beside it (``flow/stagger_request.tcl``). The other modes hold
+``scan_en`` constant. The worst slacks of the window in the release run are
+given in the following table.
+
+==============  =====  ==========  ==========  ===============================================
+Mode            Check  Fast        Slow        Worst endpoint
+==============  =====  ==========  ==========  ===============================================
+shift_window    Setup  +0.567 ns   +7.208 ns   Stagger select
+shift_window    Hold   +9.055 ns   +1.337 ns   Scan enable of ``u_stack_cache.bottom_reg_index[0]``
+capture_window  Setup  +0.567 ns   +7.208 ns   Stagger select
+capture_window  Hold   +14.360 ns  +13.594 ns  Scan enable of the same flip-flop
+==============  =====  ==========  ==========  ===============================================
+
+The ``scan_en`` paths to the clock gates keep at least 8.995 ns of setup
+slack, and 6.366 ns of hold slack at the staggered edges. The false paths
+of these two modes, like those of ``shift`` and ``capture``, cut only checks
+of pins that the edges in question do not use. At a staggered edge ``scan_en`` is 1, since the select that
+staggers it sampled 1 and the window keeps ``scan_en`` from changing until
+15 ns after the edge, so every scan flip-flop takes its scan data and every
+bank gate is open. At a capture edge ``scan_en`` is 0 by the same argument,
+so every scan flip-flop takes its functional data. The one exception is the
+first rising edge after ``test_mode`` rises, when the select is still 0. A
+shift there runs unstaggered, and its scan paths lie each inside one group
+on one root, as in ``shift``.
 
 12.4 Shift-mode port delays
 ---------------------------

@@ -62,7 +62,7 @@ $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$< flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/2_floorplan.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/place.tcl flow/port_registers.tcl flow/pad_drive.tcl flow/reset_tree.tcl flow/scan.tcl flow/spares.tcl $(CONSTRAINTS),)
+	$(call stamp,$(FLOW_DIR)/2_floorplan.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/place.tcl flow/port_registers.tcl flow/pad_drive.tcl flow/reset_tree.tcl flow/stagger_request.tcl flow/scan.tcl flow/spares.tcl $(CONSTRAINTS),)
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/3_place.def flow/setup.tcl $(STDCELL_LIBS) flow/checks.tcl flow/cts.tcl flow/spares.tcl $(CONSTRAINTS),)

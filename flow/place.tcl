@@ -52,6 +52,7 @@ report_stage_time reset_tree $step
 set step [stage_clock]
 estimate_parasitics -placement
 repair_design
+source flow/stagger_request.tcl
 detailed_placement
 report_stage_time repair_design $step
 
