@@ -531,8 +531,11 @@ File                                Content                                 How 
                                     lockup latch, clock trees, hold         and corner cells
                                     buffers, pads and bond pads
 ``jfe_chip_MODE.sdc``               Constraints of ``func``, ``bist``,      ``write_sdc`` after reading
-                                    ``shift`` and ``capture``, every        ``constraints/MODE.sdc`` with the
-                                    query resolved                          clock tree built
+                                    ``shift``, ``capture`` and the          ``constraints/MODE.sdc`` with the
+                                    ``scan_en`` window's                    clock tree built
+                                    ``shift_window`` and
+                                    ``capture_window``, every query
+                                    resolved
 ``jfe_chip_CORNER.spef``            Parasitics of the routed nets at        OpenROAD's extraction with the kit's
                                     ``slow_1p08V_125C``,                    rules, capacitance scaled by 1.12 at
                                     ``typ_1p20V_25C`` and                   the slow corner and 0.88 at the fast

@@ -155,7 +155,7 @@ flow-power:
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_WORK     = $(FLOW_DIR)/handoff
 HANDOFF_BAD      = build/handoff_bad
-HANDOFF_MODES    = func bist shift capture
+HANDOFF_MODES    = func bist shift capture shift_window capture_window
 HANDOFF_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_JOBS    ?= 4
 HANDOFF_STA     ?= sta

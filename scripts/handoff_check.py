@@ -14,7 +14,7 @@ import time
 import tomllib
 
 TOP = "jfe_chip"
-MODES = ("func", "bist", "shift", "capture")
+MODES = ("func", "bist", "shift", "capture", "shift_window", "capture_window")
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 MACROS = ("RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
 
@@ -628,9 +628,9 @@ def main():
                                for corner in CORNERS])
         if "sdc" in only:
             lines = ["reader      OpenSTA read_sdc, then report_worst_slack and report_checks",
-                     f"{'mode':<9}{'corner':<17}{'setup':>8}{'hold':>8}{'TNS':>9}{'unconstr.':>11}  clocks"]
+                     f"{'mode':<15}{'corner':<17}{'setup':>8}{'hold':>8}{'TNS':>9}{'unconstr.':>11}  clocks"]
             for result in sorted(timing_results, key=lambda r: (MODES.index(r["mode"]), CORNERS.index(r["corner"]))):
-                lines.append(f"{result['mode']:<9}{result['corner']:<17}{result['setup']:>8.3f}{result['hold']:>8.3f}"
+                lines.append(f"{result['mode']:<15}{result['corner']:<17}{result['setup']:>8.3f}{result['hold']:>8.3f}"
                              f"{result['tns']:>9.3f}{result['unconstrained']:>11}  {result['clocks']}")
             lines.append("slacks in ns, for information: sign-off judges timing, not this read-back")
             blocks["SDC"] = (", ".join(f"{TOP}_{mode}.sdc" for mode in MODES), lines)
