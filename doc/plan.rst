@@ -1604,25 +1604,26 @@ copies are still high, and give groups 1 to 3 an extra pulse at the switch to
 select, the macro clock gate and the test input of every bank gate. It must
 be stable at every group's rising edge and at the falling edge of the most
 delayed test clock. The group edges fall from about 1 ns to 13 ns after the
-rising edge of ``test_clk`` at its pin (group 3 at the slow corner with about
-1.5 ns of insertion delay). The select's falling edge comes at least 25 ns
-after it (20 ns plus 5.1 ns at the fast corner). The specification's window
-for ``scan_en`` is therefore 15 ns to 23 ns after the rising edge of
-``test_clk``.
+rising edge of ``test_clk`` at its pin (group 3 at the slow corner with
+about 1.5 ns of insertion delay). The select's falling edge comes at
+least 25 ns after it (20 ns plus 5.1 ns at the fast corner). The
+specification's window for ``scan_en`` is therefore 15 ns to 23 ns after
+the rising edge of ``test_clk``.
 
-The sign-off times the window in two modes of its own, with ``test_mode`` at
-1 and ``scan_en`` free, given input delays of 15 ns (hold) and 23 ns (setup)
-against ``test_clk`` at its pin. ``shift_window`` times it at the staggered
-edges of shift and ``capture_window`` at the capture edges. Together they hold
-every ``scan_en`` path to the edge before a change and to the edge after it,
-for the switch in both directions, at every corner. At the fast corner the
-stagger select has about 2.1 ns after the window's end for the pad, its
-request gate and its setup, less 1.2 ns of clock uncertainty. Repair hung
-that gate six levels down the buffer tree of the 4,200 scan-enable pins,
-0.83 ns too late, so the flow gives the select a request gate of its own on
-the pads' nets beside it (``flow/stagger_request.tcl``). The other modes hold
-``scan_en`` constant. The worst slacks of the window in the release run are
-given in the following table.
+The sign-off times the window in two modes of its own, with ``test_mode``
+at 1 and ``scan_en`` free, given input delays of 15 ns (hold) and 23 ns
+(setup) against ``test_clk`` at its pin. ``shift_window`` times it at the
+staggered edges of shift and ``capture_window`` at the capture edges.
+Together they hold every ``scan_en`` path to the edge before a change and
+to the edge after it, for the switch in both directions, at every corner.
+At the fast corner the stagger select has about 2.1 ns after the window's
+end for the pad, its request gate and its setup, less 1.2 ns of clock
+uncertainty. Repair hung that gate six levels down the buffer tree of the
+4,200 scan-enable pins, and the select missed by 0.83 ns, so the flow gives
+it a request gate of its own on the pads' nets beside it
+(``flow/stagger_request.tcl``). The other modes hold ``scan_en`` constant.
+The worst slacks of the window in the release run are given in the
+following table.
 
 ==============  =====  ==========  ==========  ===============================================
 Mode            Check  Fast        Slow        Worst endpoint
@@ -1634,16 +1635,17 @@ capture_window  Hold   +14.360 ns  +13.594 ns  Scan enable of the same flip-flop
 ==============  =====  ==========  ==========  ===============================================
 
 The ``scan_en`` paths to the clock gates keep at least 8.995 ns of setup
-slack, and 6.366 ns of hold slack at the staggered edges. The false paths
-of these two modes, like those of ``shift`` and ``capture``, cut only checks
-of pins that the edges in question do not use. At a staggered edge ``scan_en`` is 1, since the select that
-staggers it sampled 1 and the window keeps ``scan_en`` from changing until
-15 ns after the edge, so every scan flip-flop takes its scan data and every
-bank gate is open. At a capture edge ``scan_en`` is 0 by the same argument,
-so every scan flip-flop takes its functional data. The one exception is the
-first rising edge after ``test_mode`` rises, when the select is still 0. A
-shift there runs unstaggered, and its scan paths lie each inside one group
-on one root, as in ``shift``.
+slack, and 6.366 ns of hold slack at the staggered edges. The false paths of
+these two modes, like those of ``shift`` and ``capture``, cut only checks of
+pins that the edges in question do not use. At a staggered edge ``scan_en``
+is 1, since the select that staggers it sampled 1 and the window keeps
+``scan_en`` from changing until 15 ns after the edge, so every scan
+flip-flop takes its scan data and every bank gate is open. At a capture edge
+``scan_en`` is 0 by the same argument, so every scan flip-flop takes its
+functional data. The one exception is the first rising edge after
+``test_mode`` rises, when the select is still 0. A shift there runs
+unstaggered, and its scan paths lie each inside one group on one root, as in
+``shift``.
 
 12.4 Shift-mode port delays
 ---------------------------
@@ -2620,8 +2622,9 @@ Run (``+test=``)                   Case folders                        Content
                                                                        of a WRITE and a READ handshake, short core resets,
                                                                        a ring reset while the core runs, a core reset in
                                                                        the middle of stack bytecodes, READ and WRITE while
-                                                                       the core is held in reset, and the first frame
-                                                                       after each reset ends
+                                                                       the core is held in reset, the first frame
+                                                                       after each reset ends, and core resets in the
+                                                                       cycles of external SRAM stores (below)
 ``bist,collisions,stop_resume``    none                                Test ``bist``: BIST twice over the ring, every macro
                                                                        after it, a start while the core runs. Then tests
                                                                        ``collisions`` and ``stop_resume``, the enables and
@@ -2643,6 +2646,22 @@ kind, to start on the fifth rising edge of ``clk`` after ``req`` rises
 coincide. The bench counts the ``clk`` edges from the second rising edge of
 ``ring_clk`` after the frame's last bit is driven, which is the edge that
 raises ``req``.
+
+The ``resets`` run also resets the core in external SRAM stores: a ring
+WRITE of a word, and native word, half and byte stores. ``rst_n`` falls at
+0.1, 0.45 and 0.9 of the period into cycles -1 to 2 of the write table of
+the interface specification (section 3.3), 48 trials in all. The testbench
+first measures each store's first write cycle on the pins without a reset,
+and in every trial it checks the number and time of the write cycles that
+reach the pins, so each reset falls where it was placed. After each reset a
+READ in the first frame, and the SRAM model, must show the old word, the new
+word or, for a word store, the new lower half under the old upper half. The
+written halves differ from the pull-up's idle 0xFFFF, and every allowed
+outcome must occur at least once. On the release 2.0 RTL, which turned the
+data drivers off with the raw ``rst_n`` pin, 30 trials stored 0xFFFF in a
+written half (0x3836_FFFF after a reset in cycle 0 of a word store). Only one
+byte lane and the upper half-word of a word are stored, and the pull-up is
+the only idle bus value tried.
 
 In the RTL the scan chains do not exist yet, because they are stitched in the
 layout (section 12.1), and their ends are tied to 0. The scan-out pins
@@ -3287,11 +3306,17 @@ stands as a weakness. ``stop_traps`` and the whole windows of
 18.9 Testbench held fixed
 -------------------------
 
-From this source on, the testbench files ``tb/jfe_tb.sv`` and
-``tb/jfe_stop_tb.sv`` and every case folder in ``tests/cases/`` are final
-for release 2.0, and no file of ``tb/`` or ``tests/cases/`` changes until
-release 2.0 is released. The power work then rewrites the register banks'
-enables against tests that cannot be weakened, and its mutants are drawn
-again against the same runs. A run that fails after a change of the RTL
-shows a change of function or of cycle timing, which the power work must
-not make.
+The stop testbench ``tb/jfe_stop_tb.sv`` and every case folder in
+``tests/cases/`` are held fixed as they were for release 2.0, so that a
+change of the RTL is judged against tests that cannot be weakened. The main
+testbench ``tb/jfe_tb.sv`` takes new tests, for release 2.1 the core resets
+in external SRAM stores of section 18.1.
+
+The case folders give release 2.0's ``CHIP_ID``, 0x4A46_0400, among the
+expected control registers of every case, where release 2.1 reads
+0x4A46_0500 (section 6.1). Every run that reads a case back therefore fails
+on that one word, which the pending list carries with this cause: nine of
+the main testbench's twelve runs, the stop testbench's runs, and the
+sign-off checks that need every run to pass. ``make cases-check`` fails on
+the same word in every case. The model tests and ``make depths`` hold every
+other word and count that one apart.
