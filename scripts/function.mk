@@ -68,9 +68,10 @@ export CHIP_ID_CELLS
 # Wrong revisions
 # ------------------------------------------------------------------------------
 # Each copy of jfe_chip_id.sv changes one field's default: the base-layer
-# revision of release 1.3 (0x03), and metal revision 0x01. The chip_id test
-# must fail on each, with the wrong word in its messages. The target passes
-# only when both fail that way.
+# revision of release 2.0 (0x04), and metal revision 0x01. The chip_id test
+# must fail on each, with the wrong word read from the chip in its messages.
+# The target passes only when both fail that way. The held cases give the
+# model's word as 0x4A46_0400, so only a read of the wrong word counts.
 chip-id-bad:
 	@set -uo pipefail; \
 	mkdir -p $(CHIP_ID_BAD_DIR); \
@@ -99,10 +100,10 @@ chip-id-bad:
 	  $$work/obj/sim +test=chip_id +period_ns=10 > $$work/run.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$work/run.log | tail -1); \
 	  misses=$$(grep -c "BENCH FAIL at" $$work/run.log); \
-	  named=$$(grep "BENCH FAIL at" $$work/run.log | grep -ci "$$word"); \
+	  named=$$(grep "BENCH FAIL at" $$work/run.log | grep -ci "gave $$word"); \
 	  if [ "$$verdict" = "BENCH FAIL" ] && [ "$$named" -gt 0 ]; then \
-	    echo "chip-id-bad: $$field = $$value fails the chip_id test as it must, $$misses failures, $$named with CHIP_ID = $$word:"; \
-	    grep "BENCH FAIL at" $$work/run.log | grep -i "$$word" | head -3 | sed 's/^/  /'; \
+	    echo "chip-id-bad: $$field = $$value fails the chip_id test as it must, $$misses failures, $$named reading CHIP_ID = $$word:"; \
+	    grep "BENCH FAIL at" $$work/run.log | grep -i "gave $$word" | head -3 | sed 's/^/  /'; \
 	  else \
 	    echo "chip-id-bad: FAIL, $$field = $$value gave '$$verdict' with $$named failures naming $$word (see $$work/run.log)"; \
 	    failed=1; \
