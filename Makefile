@@ -50,7 +50,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 model-test:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_bench_verdict.py
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff_bench
