@@ -449,3 +449,25 @@ G-5    An enable mutant in a bank whose gate         Medium    A survivor there 
                                                                multiplexer is listed as power-only
                                                                (specification, section 18.4).
 =====  ============================================  ========  =============================================  ==============================================
+
+8 Faults found in release 2.0
+=============================
+
+The faults below were found in release 2.0 after its release, each with the
+failing case given. Release 2.1 fixes both, and the run or check in the last
+column covers each.
+
+=====  ============================================  ========  =============================================  ==============================================
+ID     Failing case                                  Severity  Fix                                            Covered by
+=====  ============================================  ========  =============================================  ==============================================
+U-1    ``rst_n`` falls 3 ns before the ``clk`` edge  High      The ``sram_dq`` drivers come from their pad    ``resets`` run (48 stores cut by a core reset
+       that loads a word store's first transfer.               registers alone and leave the bus with the     in cycles -1 to 2, 30 of them failing on the
+       The raw pin turns the ``sram_dq`` drivers               strobes on the core reset's edge (interface    release 2.0 RTL)
+       off, but the write cycle still reaches the              specification, sections 1.2, 2.4 and 7;
+       SRAM, which stores the undriven bus.                    specification, section 10.1).
+U-2    ``scan_en`` is held by case analysis in       High      Two sign-off modes time ``scan_en`` in its     Sign-off slack of ``shift_window`` and
+       every mode, so nothing times it against                 window at the staggered and at the capture     ``capture_window`` at every corner
+       its 15 ns to 23 ns window. Timed, the                   edges. The stagger select takes ``scan_en``
+       stagger select misses setup at fast by                  through a gate of its own on the pads' nets
+       0.83 ns from a leaf of the repair tree.                 (specification, section 12.3).
+=====  ============================================  ========  =============================================  ==============================================
