@@ -23,9 +23,11 @@ timing across a hierarchy of hardened blocks. Every pin and every
 software-visible register is specified in the interface specification
 (``doc/interface.rst``).
 
-This specification describes release 2.0, which holds the function of
-release 1.3, the identification of release 2.0's base layers, and clock
-gates on the register banks that cut the workload power (section 13). The function has a precise ring stop and a resume over the ring
+This specification describes release 2.1, which holds the function of
+release 1.3, clock gates on the register banks that cut the workload power
+(section 13), the external SRAM port's release of its bus on the core
+reset's edge (section 10.1) and the identification of release 2.1's base
+layers. The function has a precise ring stop and a resume over the ring
 (section 5.3), so that field devices can stop a running applet to
 reconfigure the device or read its state and then continue it, and a chip
 identification register (section 6.1), so that a host, a tester or a field
@@ -51,6 +53,10 @@ Release  Commit        Function against the one before                Layout
 2.0      ``be35189``   ``CHIP_ID`` reads 0x4A46_0400 (section 6.1),   From RTL, with the spares and the
                        and the register banks are clocked through     identification cells placed by
                        clock gates (section 13.1)                     the flow
+2.1      ``984c306``   ``CHIP_ID`` reads 0x4A46_0500, a core reset    From RTL
+                       releases the external SRAM's data with its
+                       strobes (section 10.1), and ``scan_en`` is
+                       timed in its window (section 12.3)
 =======  ============  =============================================  ==================================
 
 Releases 1.1 and 1.2 read 0 at the offset of ``CHIP_ID`` (section 6.1),
@@ -1305,10 +1311,10 @@ RTL, and a keep attribute on each carries it through synthesis. The cells
 are given in the following table, with ``I`` counting from 0.
 
 ==================  ==================================================  ===============================
-Bits                Instances                                           Cells in release 2.0
+Bits                Instances                                           Cells in release 2.1
 ==================  ==================================================  ===============================
-31:8 (bit ``I`` +   ``g_fixed[I].g_high.u_tie`` for a 1,                7 ``sg13g2_tiehi``,
-8)                  ``g_fixed[I].g_low.u_tie`` for a 0, ``I`` = 0 to    17 ``sg13g2_tielo``
+31:8 (bit ``I`` +   ``g_fixed[I].g_high.u_tie`` for a 1,                8 ``sg13g2_tiehi``,
+8)                  ``g_fixed[I].g_low.u_tie`` for a 0, ``I`` = 0 to    16 ``sg13g2_tielo``
                     23
 7:0 (bit ``I``)     ``g_metal[I].u_tie_high`` and                       8 ``sg13g2_tiehi``,
                     ``g_metal[I].u_tie_low``, ``I`` = 0 to 7            8 ``sg13g2_tielo``
@@ -2779,6 +2785,9 @@ Release 2.0 RTL, main testbench alone,             27 of 30              17 of 2
 ``--seed 1``
 Release 2.0 RTL, main testbench alone,             26 of 30              17 of 20
 ``--seed 2``
+Release 2.1 RTL with release 2.0's ``CHIP_ID``     26 of 30              19 of 20
+(commit ``6b7b5c3``), default draw, stop
+testbench counted
 =================================================  ====================  ====================
 
 The clock gates of release 2.0 rewrote the enables of the register banks,
@@ -2798,6 +2807,17 @@ signoff/jfe_chip.toml --only design,bench,mutants --seed 1`` and ``--seed
 2`` on the release 2.0 RTL, which set aside 26 mutants by rule in the
 first (idle RAM pins, unused reads and scan mode) and draw others in their
 place. Both draws meet both bars.
+
+The release 2.1 sign-off draws no mutant, because the held cases fail every
+run that reads them back on the ``CHIP_ID`` word (section 18.9). Its RTL
+was drawn one commit earlier, at ``6b7b5c3``, which differs from it only in
+the base-layer revision and the testbench's ``CHIP_ID`` constant, with
+``signoff run signoff/jfe_chip.toml --only
+lock,design,bench,coverage,mutants``. Its survivors are those of release
+2.0's default draw in the table below: the fetch queue's predecode bit, an
+input of the stagger delay lines, the BIST ``last_address`` compare and the
+read-through of ``u_applet0``, and in control logic the fill guard on a
+register read in ID (``id_read_valid[0]`` stuck at 0).
 
 The two directed checks of section 18.1 catch two mutants that no case
 reaches. With the second stage of the ring agent's request synchronizer
@@ -3296,10 +3316,14 @@ Run                                         Before, coverage  After, coverage
 Together                                    25.6 s            53.4 s
 ==========================================  ================  ================
 
+Release 2.1 adds the stores cut by a core reset to the ``resets`` run,
+0.95 ms of simulated time on its 5.47 ms (17% more), so that run takes
+about 8.0 s in the plain build by the table's measure.
+
 The gated clocks make the simulator about 2.2 times slower, since each gate
 adds a clock that it evaluates apart. Both benches now take more than the
-40 s, in the plain build and with coverage. The benches are held fixed for
-release 2.0 (section 18.9), so no run can move or shrink, and the time
+40 s, in the plain build and with coverage. The stop testbench and the cases
+are held fixed (section 18.9), so no run can move or shrink, and the time
 stands as a weakness. ``stop_traps`` and the whole windows of
 ``stop_trap_path`` run only in ``make stop-sweep``.
 

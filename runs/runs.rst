@@ -69,4 +69,6 @@ CI flow at depth 15 (``ff3133c``)    Placement     0.366   0.000  -1.670  --    
 ``release_2_0.rst``, whole banks     Global route  --      --     --      1         --   --
 ``release_2_0.rst``, Metal4 at 90%   Routed, ECO   0.558   0.000  0.146   0         0    1,534,125
 ``release_2_0.rst``, release 2.0     Sign-off      0.547   --     0.145   0         0    --
+``release_2_1.rst``, release 2.1     Routed, ECO   0.770   0.000  0.141   0         0    1,541,352
+``release_2_1.rst``, release 2.1     Sign-off      0.764   --     0.141   0         0    --
 ===================================  ============  ======  =====  ======  ========  ===  ==========

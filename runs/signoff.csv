@@ -1,24 +1,16 @@
 name,figure,value
-jfe_chip,bench_cycles,2597
-jfe_chip,bench_cycles_per_stack_entry,0.5
-jfe_chip,bench_trap_cycles,5
-jfe_chip,bench_uops_per_cycle,1
-jfe_chip,bench_uops_per_cycle_seven_byte_groups,0.5926
-jfe_chip,bench_workload_end_ns,1.04345e+06
-jfe_chip,bench_workload_start_ns,995000
-jfe_chip,cell_area_um2,585182
+jfe_chip,cell_area_um2,592409
 jfe_chip,core_area_um2,3.07287e+06
 jfe_chip,die_area_um2,5.9049e+06
-jfe_chip,excepted_endpoints,17223
-jfe_chip,exceptions,27
-jfe_chip,hold_slack_ns,0.00724
-jfe_chip,max_delays_ns,130
+jfe_chip,excepted_endpoints,25340
+jfe_chip,exceptions,32
+jfe_chip,hold_slack_ns,0.039052
+jfe_chip,max_delays_ns,110
 jfe_chip,period_ns,10
-jfe_chip,power_mw,16.8054
-jfe_chip,setup_slack_ns,0.54705
-jfe_chip,synth_cells,28477
-jfe_chip,timed_endpoints,28225
-jfe_chip,wire_length_um,3.23402e+06
+jfe_chip,setup_slack_ns,0.567013
+jfe_chip,synth_cells,28504
+jfe_chip,timed_endpoints,46184
+jfe_chip,wire_length_um,3.20518e+06
 jfe_chip_eco,bench_cycles,2597
 jfe_chip_eco,bench_cycles_per_stack_entry,0.5
 jfe_chip_eco,bench_trap_cycles,5

@@ -11,47 +11,51 @@ memory BIST, eight scan chains in four staggered shift groups, 72 pads, a
 precise ring stop and resume, an identification register (`CHIP_ID`) and
 spare cells for metal-only fixes. Release 2.0 clocks the register banks
 through 98 clock gates, which take the workload power from 31.16 mW to
-16.81 mW. The specification, interface and integration notes are in
-`doc/`, the run records in `runs/`.
+16.81 mW. Release 2.1 releases the external SRAM's data bus together with
+its strobes on a core reset, times `scan_en` in its tester window, and
+reads `CHIP_ID` 0x4A46_0500. The specification, interface and integration
+notes are in `doc/`, the run records in `runs/`.
 
-![Core of release 2.0: chain flip-flops coloured by shift group, bank clock gates black, SRAM macros brown, fuse keep-out grey](runs/jfe_chip_2_0_release.png)
+![Core of release 2.1: chain flip-flops coloured by shift group, bank clock gates black, SRAM macros brown, fuse keep-out grey](runs/jfe_chip_2_1.png)
 
 ## Targets and results
 
-The targets of the specification against the results of release 2.0 are
+The targets of the specification against the results of release 2.1 are
 given in the following table. The results come from the release run of
-commit `be35189`, its own checks and its hand-off read-back
-(`runs/release_2_0.rst`).
+commit `984c306`, its own checks and its hand-off read-back
+(`runs/release_2_1.rst`). The figures that the held cases keep from that
+run (see Releases) come from a run of the same source with release 2.0's
+`CHIP_ID` word, named in the row.
 
-| Target | Required | Release 2.0 |
+| Target | Required | Release 2.1 |
 |---|---|---|
-| Workload power (release goal) | <= 24.90 mW | 16.81 mW (baseline 31.16 mW) |
-| Core clock, setup at slow, 5% OCV, 0.3 ns uncertainty | slack >= 0, release margin +0.10 ns | +0.547 ns |
-| Core clock, hold at fast and slow | slack >= 0 | +0.145 ns fast, +0.441 ns slow |
-| Clock-gating checks, func and bist | slack >= 0 | 98 checks, setup +1.153 ns at slow, hold +0.324 ns at fast |
-| Test clock 25 MHz in shift, setup and hold | slack >= 0 | +8.633 ns, hold +0.077 ns fast, no gating check |
-| Capture mode, setup and hold | slack >= 0 | +12.800 ns, hold +0.007 ns fast |
-| External SRAM port, 4.5 ns out, 5.0 ns in | met | worst port path +0.547 ns (`sram_addr[7]`) |
+| Workload power (release 2.0 goal) | <= 24.90 mW | 16.72 mW, on the layout with release 2.0's `CHIP_ID` (baseline 31.16 mW) |
+| Core clock, setup at slow, 5% OCV, 0.3 ns uncertainty | slack >= 0, release margin +0.10 ns | +0.764 ns |
+| Core clock, hold at fast and slow | slack >= 0 | +0.141 ns fast, +0.421 ns slow |
+| Clock-gating checks, func and bist | slack >= 0 | 98 checks, setup +1.311 ns at slow, hold +0.285 ns at fast |
+| Test clock 25 MHz in shift, setup and hold | slack >= 0 | +8.557 ns, hold +0.079 ns fast |
+| Capture mode, setup and hold | slack >= 0 | +13.108 ns, hold +0.039 ns fast |
+| `scan_en` window, 15 ns to 23 ns after `test_clk` | slack >= 0 | setup +0.567 ns at fast (stagger select), hold +1.337 ns at slow |
+| External SRAM port, 4.5 ns out, 5.0 ns in | met | worst port path +0.800 ns (`sram_dq[12]` out) |
 | Eight chains within 5%, lockup at crossings | met | 528 to 531 flops (0.56%), 1 lockup latch |
-| Hold buffers | < 8% of cell area | 1.19% |
-| Utilization, core less keep-out | 52% +/- 1 | 51.43% with the spares, 50.84% without |
-| Static IR drop per rail at 1.25 x each mode's power | <= 2% | shift 0.180% VDD, 0.149% VSS; workload 0.155% VDD, 0.134% VSS |
+| Hold buffers | < 8% of cell area | 1.46% |
+| Utilization, core less keep-out | 52% +/- 1 | 51.67%, the spares included |
+| Static IR drop per rail at 1.25 x each mode's power | <= 2% | shift 0.178% VDD, 0.151% VSS; workload 0.148% VDD, 0.135% VSS |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 only |
-| Spare of each type near every function cell | <= 150 um | 126.9 um at worst |
-| Micro-ops per cycle, stall cycles per stack entry, trap cycles | >= 1.0, <= 1.0, <= 7 | 1.0, 0.5, 5 |
-| `CHIP_ID`, die outline | 0x4A46_0400, 2,430 x 2,430 um | 0x4A46_0400, 2,430 x 2,430 um |
-| Cells | about 32,000 | 28,477 synthesized |
+| Spare of each type near every function cell | <= 150 um | 127.1 um at worst |
+| Micro-ops per cycle, stall cycles per stack entry, trap cycles | >= 1.0, <= 1.0, <= 7 | 1.0, 0.5, 5, on the RTL with release 2.0's `CHIP_ID` |
+| `CHIP_ID`, die outline | 0x4A46_0500, 2,430 x 2,430 um | 0x4A46_0500, 2,430 x 2,430 um |
+| Cells | about 32,000 (at most 48,000 synthesized) | 28,504 synthesized |
 | DRC, LVS, strict antenna deck | clean | clean (DRC 0, LVS clean, 0 antenna markers) |
-| Mutants, coverage | 26 of 30, 14 of 20, 90% | 26 of 30 and 19 of 20, 100% lines and branches |
+| Mutants, coverage | 26 of 30, 14 of 20, 90% | 26 of 30 and 19 of 20, 100% lines and branches, on the RTL with release 2.0's `CHIP_ID` |
 
 ## Releases
 
 A release is defined by its row in the following table. Every release ended
-SIGNOFF OPEN, and the one open item was `routing:top_layer`, a `tool:` row
-of the pending list (`tb/pending`). That check counts each port's bond pad
-on TopMetal2 as a signal above Metal5, and `scripts/layout_report.py` stands
-in for it by checking that no signal wire runs above Metal5. The chip is not
-signed off.
+SIGNOFF OPEN, with `routing:top_layer` open as a `tool:` row of the pending
+list (`tb/pending`). That check counts each port's bond pad on TopMetal2 as
+a signal above Metal5, and `scripts/layout_report.py` stands in for it by
+checking that no signal wire runs above Metal5. The chip is not signed off.
 
 | Release | Commit | Verdict of `make signoff` | Record |
 |---|---|---|---|
@@ -60,6 +64,7 @@ signed off.
 | 1.2 | `00562e6` | SIGNOFF OPEN, `jfe_chip` 29 checks pass, ECO configuration 30 | `runs/release_1_2.rst` |
 | 1.3 | `22c16a5` | SIGNOFF OPEN, `jfe_chip` 28 checks pass, the two ECO configurations 29 each | `runs/release_1_3.rst` |
 | 2.0 | `be35189` | SIGNOFF OPEN, 28 checks pass, workload power 16.81 mW | `runs/release_2_0.rst` |
+| 2.1 | `984c306` | SIGNOFF OPEN, 21 checks pass, 8 open | `runs/release_2_1.rst` |
 
 Release 1.2 added the precise stop and resume as an ECO on release 1.1, and
 release 1.3 the identification register, the spare cells and a setup repair
@@ -69,11 +74,27 @@ identification cells placed by the flow, and the bank clock gates. The
 baseline of its source before the gates (`runs/baseline_2_0.rst`, commit
 `9ed629b`) is not a release.
 
+Release 2.1 is laid out from its RTL. A core reset now releases the external
+SRAM's data drivers with its strobes, on the reset's clock edge, so a store
+that the reset cuts never writes the undriven bus. `scan_en` is timed in its
+tester window by two modes of the sign-off, and the stagger select takes it
+through a gate of its own. New base layers give `CHIP_ID` 0x4A46_0500. The
+case folders of `tests/cases` are held fixed with release 2.0's word
+0x4A46_0400 among their expected registers, so every run that reads a case
+back fails on that one word: nine of the main testbench's twelve runs, and
+with them coverage, mutants, gate-level simulation, power, IR and four goals.
+These are the other seven open items, each in `tb/pending` with that cause,
+and each of their 658 failure lines in the release run names that word. The
+same source with release 2.0's word (commit `6b7b5c3` for the RTL, and the
+release commit with that word for the layout) passes bench, coverage,
+mutants, gate-level simulation, power, IR and the throughput and power goals
+(`runs/release_2_1.rst`).
+
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs through `.ci/run`: library revision, generated cases against the model, model tests, lock, design, bench, coverage and mutants, `make chip-id-bad`, the stack depths, the flow through placement with its floorplan, scan and spare checks, equivalence and the early sign-off |
+| `make ci` | The test command that CI runs through `.ci/run`: library revision, model tests (the cases against the model, but for the held `CHIP_ID` word), lock, design, bench, coverage and mutants, `make chip-id-bad`, the stack depths, the flow through placement with its floorplan, scan and spare checks, equivalence and the early sign-off |
 | `make signoff` | Builds the head from RTL to the sealed, filled GDS and runs the sign-off of `signoff/jfe_chip.toml`, the own checks and the strict antenna check |
 | `make handoff` | Writes the hand-off views, the spare-cell map and the tie list, and reads each one back (`make handoff-bad` shows the read-back failing) |
 | `make gate-activity` | Simulates the workload on the routed netlist and holds each clock gate's duty to the specification's table, section 13.1 (`make gate-activity-bad` ties one enable on and must fail) |
@@ -91,20 +112,32 @@ simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step. `make model` needs the Debian package rumur.
 
-The files of `tb/` and `tests/cases/` are held fixed for release 2.0
-(specification, section 18.9), and `tb/pending` is the one list of open
-items. `.ci/run` installs pytest and runs `make ci`; on a clean clone of
-`04ff5e3` with HOME unset, on an otherwise idle machine, it passed in
-1,159 s (1,183 s for `19e4166`, niced beside the release run).
+The stop testbench and the case folders of `tests/cases/` are held fixed,
+and the main testbench takes new tests (specification, section 18.9).
+`tb/pending` is the one list of open items. `make cases-check` compares every
+word of the cases with the model and fails on the held `CHIP_ID` word, so CI
+leaves it out. `.ci/run` installs pytest and runs `make ci`; on a clean clone
+of `984c306` with HOME unset it passed in 2,071 s, niced beside the release
+run (1,159 s for `04ff5e3` on an otherwise idle machine).
+
+`eco/` keeps the metal-only ECO stage (`make eco-layout`), outside `make
+signoff` and CI. Release 2.1 is laid out from RTL and uses none of it; the
+stage runs at this commit.
 
 ## Known weaknesses
 
+- Not signed off: besides the `tool:` row, seven checks stay open because the held cases expect release 2.0's `CHIP_ID`; the release's own sign-off therefore has no power, IR, mutant, coverage or gate-level figure, and those come from the same source with the old word.
 - Equivalence covers the functional mode, and the test modes rest on the scan shift simulation.
-- The main testbench's runs take 46.1 s together with the gates against 19.8 s before them, measured side by side, past the 40 s that a bench's runs may take; the simulator is slower with every gated clock (specification, section 18.8).
-- Capture hold at fast is +0.007 ns on the ring node's write data into the ring agent's gated fields, which only the test modes time; the flow repairs hold in the functional mode alone.
-- Utilization without the spares is 50.84%, under 51%, because the gates replaced the banks' hold multiplexers; nothing was added to raise it.
+- The main testbench's runs take over 46 s together, past the 40 s that a bench's runs may take, and release 2.1's stores cut by a core reset add 17% to the `resets` run (specification, section 18.8).
+- The new test of stores cut by a core reset stores one byte lane and the upper half-word of a word only, and tries no idle bus value but the pull-up.
+- From power-up until the core reset first asserts, the external SRAM's pins are unknown and the chip may drive `sram_dq`, since its drivers no longer follow the raw `rst_n` pin (integration notes, section 5).
+- The stagger select's `scan_en` setup at fast is +0.567 ns behind 1.2 ns of clock uncertainty; the flow's own timing covers the functional mode only, so only the sign-off sees the window.
+- The last shift edge, staggered, to the first capture edge, not staggered, is timed by no mode; a path launched in group 3 has up to 11.4 ns less than in `capture`, against capture's worst setup slack of +13.108 ns at slow.
+- Capture hold at fast is +0.039 ns, from the BIST engine's enable of the handler table into that macro, which only the test modes time; the flow repairs hold in the functional mode alone.
+- The own IR check holds the mode of higher power (the workload) at 1.25 times, while shift has the higher drop; both stay under 0.18%.
+- `make gating-checks` reports the four original modes; the clock-gate checks of the two window modes are judged by the sign-off's slack alone.
 - In capture a flip-flop behind a closed gate keeps its shifted bit, so test patterns must model the gates (specification, section 13.3).
-- Mutant survivors that no test at the pins catches are listed in the specification, section 18.4. New with the gates: the BIST last-address compare (default draw) and, in the `--seed 2` draw, the fetch queue's stale clear, a missed test of a gated bank that the held testbench cannot add. All three draws meet both bars.
+- Mutant survivors that no test at the pins catches are listed in the specification, section 18.4.
 - The stop testbench's sign-off runs stop each trap only at trap cycles 1 to 3. The whole trap-path windows and `stop_traps` run only in `make stop-sweep` (specification, section 18.6).
 - The stop-window checks depend on the present cycle timing, so a change of timing fails them (specification, section 18.6).
 - The mutant `drained` without `~trap_busy` in the memory stage survives both trap runs, and no pin shows the term (specification, section 18.6).
