@@ -31,7 +31,11 @@ The run ended with the following verdict.
       mutants, gatesim, routing, power, ir, goals; not applicable: frozen,
       rebuilt, levels, faults, record
 
-``routing:top_layer`` is the ``tool:`` row, as in every release. The other
+``routing:top_layer`` is the ``tool:`` row, as in every release. It was
+run again with signoff 1.6d on the release layout, rebuilt from ``2c78fda``
+with ``make flow-gds FLOW_THREADS=8`` to the same routed DEF, by ``signoff
+run signoff/jfe_chip.toml --only routing -j 4`` (586 s), and failed as
+before on the 50 bond-pad port nets on TopMetal2. The other
 seven open checks fail for one cause. The case folders of ``tests/cases``
 are held fixed with release 2.0's ``CHIP_ID``, 0x4A46_0400, among every
 case's expected control registers, and release 2.1 reads 0x4A46_0500 as the

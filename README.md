@@ -117,8 +117,8 @@ and the main testbench takes new tests (specification, section 18.9).
 `tb/pending` is the one list of open items. `make cases-check` compares every
 word of the cases with the model and fails on the held `CHIP_ID` word, so CI
 leaves it out. `.ci/run` installs pytest and runs `make ci`; on a clean clone
-of `984c306` with HOME unset it passed in 2,071 s, niced beside the release
-run (1,159 s for `04ff5e3` on an otherwise idle machine).
+of `2c78fda` with HOME unset it passed in 577 s, niced beside a layout run
+(2,071 s for `984c306` beside the release run).
 
 `eco/` keeps the metal-only ECO stage (`make eco-layout`), outside `make
 signoff` and CI. Release 2.1 is laid out from RTL and uses none of it; the
