@@ -503,9 +503,8 @@ rising edge of ``test_clk`` at its pin.
 5. Set ``scan_en`` to 1 inside its window and shift the response out while
    the next pattern is shifted in.
 
-The window of ``scan_en`` is checked by the scan shift simulation across the
-switch between shift and capture, not by static timing, since the
-constraints hold ``scan_en`` constant in each mode.
+The sign-off times this window in the modes ``shift_window`` and
+``capture_window`` (specification, section 12.3).
 
 8 Hand-off views
 ================
