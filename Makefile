@@ -28,7 +28,7 @@ gds: flow-gds flow-routed-picture
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci: libraries libraries-bad model-test function chip-id-bad depths flow-place check-floorplan spare-check-placed equiv early
+ci: libraries libraries-bad cases-check model-test function chip-id-bad depths flow-place check-floorplan spare-check-placed equiv early
 	@echo "ci: all steps passed"
 
 # ------------------------------------------------------------------------------
@@ -44,13 +44,11 @@ libraries-bad:
 # ------------------------------------------------------------------------------
 # Function
 # ------------------------------------------------------------------------------
-# The case folders hold release 2.0's CHIP_ID, so this whole comparison fails
-# on that word in every case; make model-test holds every other word
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
 model-test:
-	$(PYTHON) -m pytest -q tests/test_model.py tests/test_bench_verdict.py
+	$(PYTHON) -m pytest -q tests/test_model.py
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff_bench

@@ -70,8 +70,7 @@ export CHIP_ID_CELLS
 # Each copy of jfe_chip_id.sv changes one field's default: the base-layer
 # revision of release 2.0 (0x04), and metal revision 0x01. The chip_id test
 # must fail on each, with the wrong word read from the chip in its messages.
-# The target passes only when both fail that way. The held cases give the
-# model's word as 0x4A46_0400, so only a read of the wrong word counts.
+# The target passes only when both fail that way.
 chip-id-bad:
 	@set -uo pipefail; \
 	mkdir -p $(CHIP_ID_BAD_DIR); \

@@ -128,9 +128,8 @@ def simulate_workload(args, saif, require_pass=True):
     # The whole run must pass; it gives the window of the sustained workload
     plusargs = ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed}", *WORKLOAD_ARGS]
     code, log, run_seconds = sim.run_binary(binary, plusargs, os.path.join(args.build, "sim.log"), args.timeout)
-    passed, note = sim.bench_verdict(code, log)
-    if note:
-        sim.banner(TOOL, f"the workload run {note}")
+    lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
+    passed = code == 0 and "BENCH FAIL" not in log and lines and "BENCH PASS" in lines[-1]
     if not passed and require_pass:
         raise sim.SimulationError(f"the workload run failed (exit {code}, log {args.build}/sim.log)")
     if not passed:

@@ -320,11 +320,10 @@ FIGURE = re.compile(r"^FIGURE (workload_start_ns|workload_end_ns) ([0-9.eE+-]+)$
 def run_workload(binary, out, name, extra):
     log = os.path.join(out, f"{name}.log")
     code, text, seconds = sim.run_binary(binary, ["+test=workload", *extra, "+period_ns=10"], log, 600)
-    passed, note = sim.bench_verdict(code, text)
-    if not passed:
+    lines = text.splitlines()
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    if code != 0 or not verdicts or verdicts[-1] != "BENCH PASS" or any(l.startswith("BENCH FAIL") for l in lines):
         raise sim.SimulationError(f"workload run {name} did not pass (see {log})")
-    if note:
-        print(f"macro_activity: workload run {name} {note}")
     figures = dict(FIGURE.findall(text))
     if len(figures) != 2:
         raise sim.SimulationError(f"workload run {name} printed no workload window (see {log})")

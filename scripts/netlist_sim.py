@@ -207,28 +207,6 @@ def run_binary(binary, plusargs, log, timeout):
     return result.returncode, open(log).read(), time.time() - start
 
 
-# The held case folders give release 2.0's CHIP_ID among their expected
-# words, where the chip reads release 2.1's. A run whose only misses are that
-# word, one a case, is that listed miss and no other.
-HELD_CHIP_ID_MISS = re.compile(r"^BENCH FAIL at \S+ ns \([^)]*\): case \S+: f000004c = 4a460500, model expects 4a460400$")
-
-
-def bench_verdict(code, log):
-    """(passed, note) of a testbench run, the held cases' CHIP_ID word apart"""
-    lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
-    if code == 0 and "BENCH FAIL" not in log and lines and "BENCH PASS" in lines[-1]:
-        return True, ""
-    misses = [line for line in log.splitlines() if line.startswith("BENCH FAIL at")]
-    summary = re.search(r"^checks \d+, failures (\d+)$", log, re.M)
-    cases = set(re.findall(r"^BENCH FAIL at \S+ ns \([^)]*\): case (\S+): f000004c", log, re.M))
-    verdicts = re.findall(r"^BENCH (PASS|FAIL)$", log, re.M)
-    if (code == 0 and verdicts == ["FAIL"] and misses and summary
-            and int(summary.group(1)) == len(misses) == len(cases)
-            and all(HELD_CHIP_ID_MISS.match(line) for line in misses)):
-        return True, f"passed but for the held cases' CHIP_ID word ({len(misses)} case(s))"
-    return False, ""
-
-
 def banner(tool, text):
     print(f"{tool}: {text}")
     sys.stdout.flush()

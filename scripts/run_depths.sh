@@ -13,8 +13,6 @@ cd "$(dirname "$0")/.."
 depths=("$@")
 [ ${#depths[@]} -gt 0 ] || depths=(8 13 16 24)
 build=build/depths
-held_chip_id_miss=': f000004c = 4a460500, model expects 4a460400$'
-
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$build"
 
@@ -135,18 +133,8 @@ for depth in "${depths[@]}"; do
 
   "$work/obj/sim" +test=cases +cases="$cases" +watchdog_us=30000 +period_ns=10 > "$work/run.log" 2>&1 || true
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' "$work/run.log" | tail -1 || true)
-
-  # The case folders hold release 2.0's CHIP_ID in their expected words. A run
-  # whose only misses are that word, one a case, is counted apart as that
-  # listed miss; any other miss fails.
-  misses=$(grep -c 'BENCH FAIL at' "$work/run.log" || true)
-  chip_id_misses=$(grep 'BENCH FAIL at' "$work/run.log" | grep -c "$held_chip_id_miss" || true)
-  case_count=$(echo "$cases" | tr ',' '\n' | wc -l)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$work/run.log"; then
     echo "depth $depth: PASS ($cases)"
-  elif [ "$verdict" = "BENCH FAIL" ] && grep -Eq "^checks [0-9]+, failures ${misses}\$" "$work/run.log" \
-       && [ "$misses" -eq "$chip_id_misses" ] && [ "$misses" -eq "$case_count" ]; then
-    echo "depth $depth: PASS apart from the held cases' CHIP_ID word, $misses cases ($cases)"
   else
     echo "depth $depth: FAIL ($cases, see $work/run.log)"
     grep 'BENCH FAIL at' "$work/run.log" | head -5 || true

@@ -380,77 +380,10 @@ def test_background_fill_race_is_not_predicted():
 # Case generator
 # ------------------------------------------------------------------------------
 
-# The case folders are held fixed with release 2.0's CHIP_ID in their expected
-# control registers, so the whole comparison is a listed miss and the one below
-# holds every other word.
-@pytest.mark.xfail(strict=True, reason="tests/cases hold release 2.0's CHIP_ID 0x4A46_0400")
 def test_generated_cases_match(tmp_path):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--check"],
                             capture_output=True, text=True)
     assert result.returncode == 0, result.stdout
-
-
-RELEASE_2_0_CHIP_ID = 0x4A460400
-
-
-def case_differences(committed, generated):
-    """Differences between two case folders, except the CHIP_ID word of 2.0"""
-    differences = []
-    chip_id_words = 0
-    for name in sorted(os.listdir(generated)):
-        for file_name in sorted(os.listdir(os.path.join(generated, name))):
-            new_path = os.path.join(generated, name, file_name)
-            old_path = os.path.join(committed, name, file_name)
-            if not os.path.exists(old_path):
-                differences.append("missing: %s/%s" % (name, file_name))
-                continue
-            new_lines = open(new_path).read().split()
-            old_lines = open(old_path).read().split()
-            if new_lines == old_lines:
-                continue
-            if file_name != "expect.hex" or len(new_lines) != len(old_lines):
-                differences.append("differs: %s/%s" % (name, file_name))
-                continue
-            for index in range(0, len(new_lines) - 1, 2):
-                address = int(new_lines[index], 16)
-                new_value = int(new_lines[index + 1], 16)
-                old_value = int(old_lines[index + 1], 16)
-                if int(old_lines[index], 16) != address:
-                    differences.append("%s/%s: address %08X" % (name, file_name, address))
-                elif new_value == old_value:
-                    continue
-                elif (address == 0xF0000000 | jfe_model.REG_CHIP_ID and old_value == RELEASE_2_0_CHIP_ID
-                      and new_value == jfe_model.CHIP_ID):
-                    chip_id_words += 1
-                else:
-                    differences.append("%s/%s: %08X = %08X, model gives %08X"
-                                       % (name, file_name, address, old_value, new_value))
-    return differences, chip_id_words
-
-
-def generate_cases(folder):
-    result = subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--out", str(folder)],
-                            capture_output=True, text=True)
-    assert result.returncode == 0, result.stdout
-
-
-def test_generated_cases_differ_only_in_chip_id(tmp_path):
-    generate_cases(tmp_path / "cases")
-    differences, chip_id_words = case_differences(os.path.join(ROOT, "tests", "cases"), tmp_path / "cases")
-    assert differences == []
-    assert chip_id_words == len(os.listdir(tmp_path / "cases"))
-
-
-def test_case_differences_detect_another_word(tmp_path):
-    generate_cases(tmp_path / "cases")
-    copy = tmp_path / "committed"
-    shutil.copytree(os.path.join(ROOT, "tests", "cases"), copy)
-    expect = copy / "native" / "expect.hex"
-    lines = expect.read_text().split()
-    lines[1] = "%08X" % (int(lines[1], 16) ^ 1)
-    expect.write_text("\n".join(lines) + "\n")
-    differences, chip_id_words = case_differences(copy, tmp_path / "cases")
-    assert len(differences) == 1 and differences[0].startswith("native/expect.hex")
 
 
 def test_check_detects_a_changed_case(tmp_path):
