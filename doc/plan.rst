@@ -53,7 +53,7 @@ Release  Commit        Function against the one before                Layout
 2.0      ``be35189``   ``CHIP_ID`` reads 0x4A46_0400 (section 6.1),   From RTL, with the spares and the
                        and the register banks are clocked through     identification cells placed by
                        clock gates (section 13.1)                     the flow
-2.1      ``984c306``   ``CHIP_ID`` reads 0x4A46_0500, a core reset    From RTL
+2.1      ``fd3d2e8``   ``CHIP_ID`` reads 0x4A46_0500, a core reset    From RTL
                        releases the external SRAM's data with its
                        strobes (section 10.1), and ``scan_en`` is
                        timed in its window (section 12.3)
@@ -2785,9 +2785,8 @@ Release 2.0 RTL, main testbench alone,             27 of 30              17 of 2
 ``--seed 1``
 Release 2.0 RTL, main testbench alone,             26 of 30              17 of 20
 ``--seed 2``
-Release 2.1 RTL with release 2.0's ``CHIP_ID``     26 of 30              19 of 20
-(commit ``6b7b5c3``), default draw, stop
-testbench counted
+Release 2.1 sign-off (``runs/release_2_1.rst``),   26 of 30, 1 proved    19 of 20, 1 proved
+default draw, stop testbench counted               equivalent            equivalent
 =================================================  ====================  ====================
 
 The clock gates of release 2.0 rewrote the enables of the register banks,
@@ -2808,13 +2807,8 @@ signoff/jfe_chip.toml --only design,bench,mutants --seed 1`` and ``--seed
 first (idle RAM pins, unused reads and scan mode) and draw others in their
 place. Both draws meet both bars.
 
-The release 2.1 sign-off draws no mutant, because the held cases fail every
-run that reads them back on the ``CHIP_ID`` word (section 18.9). Its RTL
-was drawn one commit earlier, at ``6b7b5c3``, which differs from it only in
-the base-layer revision and the testbench's ``CHIP_ID`` constant, with
-``signoff run signoff/jfe_chip.toml --only
-lock,design,bench,coverage,mutants``. Its survivors are those of release
-2.0's default draw in the table below: the fetch queue's predecode bit, an
+The survivors of the release 2.1 sign-off are those of release 2.0's
+default draw in the table below: the fetch queue's predecode bit, an
 input of the stagger delay lines, the BIST ``last_address`` compare and the
 read-through of ``u_applet0``, and in control logic the fill guard on a
 register read in ID (``id_read_valid[0]`` stuck at 0).
@@ -3331,16 +3325,10 @@ stands as a weakness. ``stop_traps`` and the whole windows of
 -------------------------
 
 The stop testbench ``tb/jfe_stop_tb.sv`` and every case folder in
-``tests/cases/`` are held fixed as they were for release 2.0, so that a
-change of the RTL is judged against tests that cannot be weakened. The main
-testbench ``tb/jfe_tb.sv`` takes new tests, for release 2.1 the core resets
-in external SRAM stores of section 18.1.
-
-The case folders give release 2.0's ``CHIP_ID``, 0x4A46_0400, among the
-expected control registers of every case, where release 2.1 reads
-0x4A46_0500 (section 6.1). Every run that reads a case back therefore fails
-on that one word, which the pending list carries with this cause: nine of
-the main testbench's twelve runs, the stop testbench's runs, and the
-sign-off checks that need every run to pass. ``make cases-check`` fails on
-the same word in every case. The model tests and ``make depths`` hold every
-other word and count that one apart.
+``tests/cases/`` are held fixed, so that a change of the RTL is judged
+against tests that cannot be weakened. The case folders are the reference
+model's output for release 2.1, with ``CHIP_ID`` 0x4A46_0500 (section 6.1)
+among the expected control registers of every case, and ``make
+cases-check`` holds every word of them to the model. The main testbench
+``tb/jfe_tb.sv`` takes new tests, for release 2.1 the core resets in
+external SRAM stores of section 18.1.

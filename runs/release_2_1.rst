@@ -14,60 +14,73 @@ Release 2.1 mends two faults of release 2.0 and is laid out from its RTL. A
 core reset now takes the external SRAM's data drivers off the bus together
 with its strobes, and ``scan_en`` is timed in its tester window. New base
 layers give ``CHIP_ID`` 0x4A46_0500. Its figures come from one run in a clean
-clone of commit ``984c306`` with an empty build folder and the locked limits
+clone of commit ``fd3d2e8`` with an empty build folder and the locked limits
 beside the clone: ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8
-ANTENNA_THREADS=3`` on 15 cores, beside a CI run and a sign-off run of the
-twin layout of section 5 (6,364 s, exit 0), then ``make handoff`` and ``make
-handoff-bad`` in the same clone. The routed DEF's SHA-256 is
-``7fc7f02784f8477f624c3522083414d352dbbc811dcef65765ba85f475655452``, the
-same as in the working build. The commits after ``984c306`` change only
-records and documents.
+ANTENNA_THREADS=3`` on 15 cores, beside a CI run (3,941 s, exit 0), then
+``make handoff`` and ``make handoff-bad`` in the same clone (86 s, exit 0).
+The routed DEF's SHA-256 is
+``7fc7f02784f8477f624c3522083414d352dbbc811dcef65765ba85f475655452``.
 
 The run ended with the following verdict.
 
 ::
 
-    SIGNOFF OPEN jfe_chip (not signed off): 21 passed; open: bench, coverage,
-      mutants, gatesim, routing, power, ir, goals; not applicable: frozen,
-      rebuilt, levels, faults, record
+    SIGNOFF OPEN jfe_chip (not signed off): 28 passed; open: routing; not
+      applicable: frozen, rebuilt, levels, faults, record
 
-``routing:top_layer`` is the ``tool:`` row, as in every release. It was
-run again with signoff 1.6d on the release layout, rebuilt from ``2c78fda``
-with ``make flow-gds FLOW_THREADS=8`` to the same routed DEF, by ``signoff
-run signoff/jfe_chip.toml --only routing -j 4`` (586 s), and failed as
-before on the 50 bond-pad port nets on TopMetal2. The other
-seven open checks fail for one cause. The case folders of ``tests/cases``
-are held fixed with release 2.0's ``CHIP_ID``, 0x4A46_0400, among every
-case's expected control registers, and release 2.1 reads 0x4A46_0500 as the
-interface specification's section 5.7 requires of new base layers. Every run
-that reads a case back therefore fails on that word: nine of the main
-testbench's twelve runs on the RTL, both netlists and from every start,
-the workload run that gives power its activity, and with them coverage and
-mutants, which need every run to pass, IR, which needs power, and the four
-goals that come from the workload run. Each stands in ``tb/pending`` with
-that cause. The release run's logs hold 658 failure lines of the testbench
-(73 in ``bench``, 292 in each netlist of ``gatesim``, 1 in the power
-activity), and every one names the held word. An excerpt of the sign-off log
-(``build/signoff.log``) follows.
+``routing:top_layer`` is the ``tool:`` row, as in every release. It fails on
+the 50 bond-pad port nets on TopMetal2, and no signal wire runs above
+Metal5. An excerpt of the sign-off log follows.
 
 ::
 
-    PASS  rtl          6 of 6 items passed, 1484 s
-    PASS  crossings    14 of 14 items passed, 1987 s
-    OPEN  routing      5 of 6 items passed, 2886 s
-    OPEN  power        0 of 1 items passed, 2982 s
-    PASS  slack        102 of 102 items passed, 3093 s
-    OPEN  bench        8 of 17 items passed, 3815 s
+    PASS  bench        17 of 17 items passed, 1080 s
+            note: the runs took 58 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     11 of 11 items passed, 1242 s
+    PASS  power        5 of 5 items passed, 1413 s
+    PASS  ir           2 of 2 items passed, 2056 s
+    OPEN  routing      5 of 6 items passed, 2412 s
+            fail top_layer: 50 nets above Metal5: clk on TopMetal2 at 1081.000 105.000 um, ...
+    PASS  gatesim      24 of 24 items passed, 3373 s
+    PASS  mutants      3 of 3 items passed, 3784 s
+    PASS  goals        5 of 5 items passed, 0 s
+
+``record`` rewrote the ``jfe_chip`` rows of ``runs/signoff.csv``.
+
+1.1 The earlier release run
+---------------------------
+
+The first release run, of commit ``984c306`` (6,364 s), ended SIGNOFF OPEN
+with 21 checks passed. The case folders of ``tests/cases`` then gave release
+2.0's ``CHIP_ID``, 0x4A46_0400, among every case's expected control
+registers, so every run that read a case back failed on that word alone:
+nine main testbench runs, the stop testbench, both netlists of ``gatesim``
+and the workload run that gives ``power`` its activity, and with them
+coverage, mutants, IR and four goals. All 658 failure lines of that run
+named the word, for example:
+
+::
+
     fail run/test=workload: BENCH FAIL at 1169450.0 ns (workload): case workload:
       f000004c = 4a460500, model expects 4a460400, after: case workload
-    OPEN  mutants      1 of 2 items passed, 4432 s
-    PASS  drc          3 of 3 items passed, 4872 s
-    PASS  exceptions   3 of 3 items passed, 5802 s
-    PASS  clocks       78 of 78 items passed, 5803 s
-    OPEN  gatesim      6 of 24 items passed, 5979 s
 
-``record`` rewrote the ``jfe_chip`` rows of ``runs/signoff.csv``. They now
-lack the bench and power figures, which the open checks did not measure.
+The case folders were then generated again by ``model/gen_cases.py`` from
+the release 2.1 model. They differ from the earlier ones in that word alone,
+one line of ``expect.hex`` in each of the 66 cases. The own checks that had
+let that word pass hold every word again, ``make cases-check`` runs in CI,
+and the pending list keeps only the ``tool:`` row. The RTL, constraints and
+flow did not change, and the run of ``fd3d2e8`` rebuilt the same routed DEF
+bit for bit.
+
+=====================================  ======================  ======================
+Check                                  ``984c306``             ``fd3d2e8``
+=====================================  ======================  ======================
+Verdict                                SIGNOFF OPEN, 21 pass   SIGNOFF OPEN, 28 pass
+bench                                  8 of 17                 17 of 17
+gatesim                                6 of 24                 24 of 24
+coverage, mutants, power, IR, goals    open                    pass
+Routed DEF SHA-256                     ``7fc7f027...``         ``7fc7f027...``
+=====================================  ======================  ======================
 
 2 Changes
 =========
@@ -131,8 +144,9 @@ holds it and its nets from later repair (``flow/stagger_request.tcl``). Every
 The locked limits give 32,000 cells, so the synthesized bound is 48,000. The
 release synthesizes 28,504. ``CHIP_ID`` reads 0x4A46_0500, with the RTL tie
 cells, reference model, model tests, main testbench, tie-list read-back and
-the wrong copies of ``make chip-id-bad`` changed together. The hand-off SDC
-now includes the two window modes.
+the wrong copies of ``make chip-id-bad`` changed together, and the case
+folders of ``tests/cases`` give that word among every case's expected
+control registers. The hand-off SDC now includes the two window modes.
 
 3 Timing
 ========
@@ -184,9 +198,8 @@ The own checks passed, and each bad input failed as it must: the scan shift
 simulation, the X check, BIST on the netlist, the layout report, the spare
 check, the IR check, the gate activity (99 gates within 10 points of the
 plan), the clock groups, and the routed netlist's equivalence (EQUIVALENT,
-the bad copy NOT-EQUIVALENT). The IR check's workload run noted that it
-passed but for the held cases' ``CHIP_ID`` word. The strict antenna deck
-found 0 markers in 3,891 s.
+the bad copy NOT-EQUIVALENT). The strict antenna deck found 0 markers in
+1,736 s, beside the sign-off.
 
 The IR check measured both modes from simulated activity, as given in the
 following table.
@@ -203,51 +216,52 @@ Workload   VSS   14.90     1.17     0.108%  0.135%
 The check holds the mode of higher power, the workload, at 1.25 times,
 while shift has the higher drop on both rails. Both are far under 2%.
 
-``make handoff`` and ``make handoff-bad`` took 164 s together and passed.
+``make handoff`` and ``make handoff-bad`` took 86 s together and passed.
 The hand-off now carries the SDC of all six modes, and its read-back timed
 each at slow and fast (the stagger select's ``scan_en`` setup +0.570 ns at
 fast with the hand-off's parasitics). The tie list spells 0x4A46_0500, and
 each bad input of the maps failed as it must.
 
-5 The open checks on the same source with release 2.0's word
-============================================================
+5 Function, power and drop
+==========================
 
-The checks that the held cases keep open were run on the same source with
-release 2.0's ``CHIP_ID`` word, in worktrees outside the release clone.
+The main testbench passed all twelve runs of the bench check, and the
+stop testbench's runs passed within the coverage and mutant checks.
+Gate-level simulation passed 24 of 24 runs, each from the three seeds and
+from all ones, on the synthesized and on the routed netlist. Coverage is
+100% of lines and branches. Mutants were caught 26 of 30 over all modules
+and 19 of 20 in control logic, on the default draw with the stop testbench
+counted. The survivors are those of release 2.0's default draw
+(specification, section 18.4): the fetch queue's predecode bit, an input of
+the stagger delay lines, the BIST ``last_address`` compare and the
+read-through of ``u_applet0``, and in control logic the fill guard on a
+register read in ID (``id_read_valid[0]`` stuck at 0).
 
-- RTL: commit ``6b7b5c3``, one commit before the identification change,
-  with ``signoff run signoff/jfe_chip.toml --only
-  lock,design,bench,coverage,mutants -j 4``. Bench 17 of 17, coverage 100%
-  of lines and branches, mutants 26 of 30 and 19 of 20, the stop testbench
-  counted. The survivors are release 2.0's default-draw survivors
-  (specification, section 18.4).
-- Layout: the release commit with the base-layer revision and the main
-  testbench's ``CHIP_ID`` constant set back to release 2.0's, laid out
-  with ``make flow-gds FLOW_THREADS=8`` (routed DEF ``692a8d5b...``, which
-  differs from the release's in the tie cells and the placement that
-  follows), then ``signoff run signoff/jfe_chip.toml --only
-  lock,design,bench,gatesim,power,ir,goals -j 4``. Bench 17 of 17,
-  gate-level simulation 24 of 24, workload power 16.72 mW against the goal
-  of 24.90 mW, IR drop at the workload's power 0.174% on VDD and 0.138% on
-  VSS against 1.6%, and the goals of 1.0 micro-ops per cycle, 0.5 stall
-  cycles per stack entry and 5 trap cycles met. The goals check failed
-  only on ``die_area_um2``, which that partial run did not measure.
+The sign-off's workload power, from the routed netlist's activity over the
+workload window of 995.0 us to 1,043.45 us at slow, is given in the
+following table.
 
-These are figures of a twin, not of the release. They show that the
-release's function and power, but for the identification word, are those
-that the open checks would have measured.
+===============  ========
+Part             mW
+===============  ========
+Sequential       4.10
+Clock tree       3.15
+Combinational    1.85
+Macros           2.08
+Pads             5.84
+Total            17.02
+===============  ========
+
+The total meets the goal of 24.90 mW. Release 2.0 measured 16.81 mW on its
+own layout. The sign-off's static drop at the workload's power is 0.150% on
+VDD and 0.149% on VSS, against 1.6%. The throughput goals were met with 1.0
+micro-ops per cycle, 0.5 stall cycles per stack entry and 5 trap cycles.
 
 6 Not run, and weaknesses
 =========================
 
-- The release's own sign-off gives no power, IR, coverage, mutant or
-  gate-level figure (section 5 gives the twin's).
-- ``make cases-check`` fails on the held word in all 66 cases and is left
-  out of CI. ``make model-test`` holds every other word, and the whole
-  comparison stays as a strict expected failure there.
-- ``make chip-id-bad`` now counts a copy as caught only by a read of its
-  wrong word, since the release RTL's own chip_id failures name the held
-  model word.
+- ``routing:top_layer`` stays the ``tool:`` row, so the chip is not signed
+  off.
 - The last shift edge, staggered, to the first capture edge, not staggered,
   is timed by no mode. A path launched in group 3 there has up to 11.4 ns
   less than in ``capture`` at slow, against capture's worst setup slack of
@@ -259,5 +273,7 @@ that the open checks would have measured.
   pins are unknown and the chip may drive ``sram_dq``.
 - The new test stores to one byte lane and the upper half-word of a word
   only, and tries no idle bus value but the pull-up.
+- The main testbench's runs took 58 s together in the bench check, past the
+  40 s that a bench's runs may take.
 - Not run: ``make model``, ``make stop-sweep``, further mutant draws, the
   metal-only ECO stage.

@@ -1,4 +1,11 @@
 name,figure,value
+jfe_chip,bench_cycles,2597
+jfe_chip,bench_cycles_per_stack_entry,0.5
+jfe_chip,bench_trap_cycles,5
+jfe_chip,bench_uops_per_cycle,1
+jfe_chip,bench_uops_per_cycle_seven_byte_groups,0.5926
+jfe_chip,bench_workload_end_ns,1.04345e+06
+jfe_chip,bench_workload_start_ns,995000
 jfe_chip,cell_area_um2,592409
 jfe_chip,core_area_um2,3.07287e+06
 jfe_chip,die_area_um2,5.9049e+06
@@ -7,6 +14,7 @@ jfe_chip,exceptions,32
 jfe_chip,hold_slack_ns,0.039052
 jfe_chip,max_delays_ns,110
 jfe_chip,period_ns,10
+jfe_chip,power_mw,17.0211
 jfe_chip,setup_slack_ns,0.567013
 jfe_chip,synth_cells,28504
 jfe_chip,timed_endpoints,46184

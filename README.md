@@ -22,14 +22,12 @@ notes are in `doc/`, the run records in `runs/`.
 
 The targets of the specification against the results of release 2.1 are
 given in the following table. The results come from the release run of
-commit `984c306`, its own checks and its hand-off read-back
-(`runs/release_2_1.rst`). The figures that the held cases keep from that
-run (see Releases) come from a run of the same source with release 2.0's
-`CHIP_ID` word, named in the row.
+commit `fd3d2e8`, its own checks and its hand-off read-back
+(`runs/release_2_1.rst`).
 
 | Target | Required | Release 2.1 |
 |---|---|---|
-| Workload power (release 2.0 goal) | <= 24.90 mW | 16.72 mW, on the layout with release 2.0's `CHIP_ID` (baseline 31.16 mW) |
+| Workload power (release 2.0 goal) | <= 24.90 mW | 17.02 mW (baseline 31.16 mW) |
 | Core clock, setup at slow, 5% OCV, 0.3 ns uncertainty | slack >= 0, release margin +0.10 ns | +0.764 ns |
 | Core clock, hold at fast and slow | slack >= 0 | +0.141 ns fast, +0.421 ns slow |
 | Clock-gating checks, func and bist | slack >= 0 | 98 checks, setup +1.311 ns at slow, hold +0.285 ns at fast |
@@ -40,14 +38,14 @@ run (see Releases) come from a run of the same source with release 2.0's
 | Eight chains within 5%, lockup at crossings | met | 528 to 531 flops (0.56%), 1 lockup latch |
 | Hold buffers | < 8% of cell area | 1.46% |
 | Utilization, core less keep-out | 52% +/- 1 | 51.67%, the spares included |
-| Static IR drop per rail at 1.25 x each mode's power | <= 2% | shift 0.178% VDD, 0.151% VSS; workload 0.148% VDD, 0.135% VSS |
+| Static IR drop per rail at 1.25 x each mode's power | <= 2% | shift 0.178% VDD, 0.151% VSS; workload 0.148% VDD, 0.135% VSS (own check); sign-off at the workload's power 0.150% VDD, 0.149% VSS |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 only |
 | Spare of each type near every function cell | <= 150 um | 127.1 um at worst |
-| Micro-ops per cycle, stall cycles per stack entry, trap cycles | >= 1.0, <= 1.0, <= 7 | 1.0, 0.5, 5, on the RTL with release 2.0's `CHIP_ID` |
+| Micro-ops per cycle, stall cycles per stack entry, trap cycles | >= 1.0, <= 1.0, <= 7 | 1.0, 0.5, 5 |
 | `CHIP_ID`, die outline | 0x4A46_0500, 2,430 x 2,430 um | 0x4A46_0500, 2,430 x 2,430 um |
 | Cells | about 32,000 (at most 48,000 synthesized) | 28,504 synthesized |
 | DRC, LVS, strict antenna deck | clean | clean (DRC 0, LVS clean, 0 antenna markers) |
-| Mutants, coverage | 26 of 30, 14 of 20, 90% | 26 of 30 and 19 of 20, 100% lines and branches, on the RTL with release 2.0's `CHIP_ID` |
+| Mutants, coverage | 26 of 30, 14 of 20, 90% | 26 of 30 and 19 of 20, 100% lines and branches |
 
 ## Releases
 
@@ -64,7 +62,7 @@ checking that no signal wire runs above Metal5. The chip is not signed off.
 | 1.2 | `00562e6` | SIGNOFF OPEN, `jfe_chip` 29 checks pass, ECO configuration 30 | `runs/release_1_2.rst` |
 | 1.3 | `22c16a5` | SIGNOFF OPEN, `jfe_chip` 28 checks pass, the two ECO configurations 29 each | `runs/release_1_3.rst` |
 | 2.0 | `be35189` | SIGNOFF OPEN, 28 checks pass, workload power 16.81 mW | `runs/release_2_0.rst` |
-| 2.1 | `984c306` | SIGNOFF OPEN, 21 checks pass, 8 open | `runs/release_2_1.rst` |
+| 2.1 | `fd3d2e8` | SIGNOFF OPEN, 28 checks pass, workload power 17.02 mW | `runs/release_2_1.rst` |
 
 Release 1.2 added the precise stop and resume as an ECO on release 1.1, and
 release 1.3 the identification register, the spare cells and a setup repair
@@ -78,23 +76,13 @@ Release 2.1 is laid out from its RTL. A core reset now releases the external
 SRAM's data drivers with its strobes, on the reset's clock edge, so a store
 that the reset cuts never writes the undriven bus. `scan_en` is timed in its
 tester window by two modes of the sign-off, and the stagger select takes it
-through a gate of its own. New base layers give `CHIP_ID` 0x4A46_0500. The
-case folders of `tests/cases` are held fixed with release 2.0's word
-0x4A46_0400 among their expected registers, so every run that reads a case
-back fails on that one word: nine of the main testbench's twelve runs, and
-with them coverage, mutants, gate-level simulation, power, IR and four goals.
-These are the other seven open items, each in `tb/pending` with that cause,
-and each of their 658 failure lines in the release run names that word. The
-same source with release 2.0's word (commit `6b7b5c3` for the RTL, and the
-release commit with that word for the layout) passes bench, coverage,
-mutants, gate-level simulation, power, IR and the throughput and power goals
-(`runs/release_2_1.rst`).
+through a gate of its own. New base layers give `CHIP_ID` 0x4A46_0500.
 
 ## Building and testing
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs through `.ci/run`: library revision, model tests (the cases against the model, but for the held `CHIP_ID` word), lock, design, bench, coverage and mutants, `make chip-id-bad`, the stack depths, the flow through placement with its floorplan, scan and spare checks, equivalence and the early sign-off |
+| `make ci` | The test command that CI runs through `.ci/run`: library revision, the cases against the model, model tests, lock, design, bench, coverage and mutants, `make chip-id-bad`, the stack depths, the flow through placement with its floorplan, scan and spare checks, equivalence and the early sign-off |
 | `make signoff` | Builds the head from RTL to the sealed, filled GDS and runs the sign-off of `signoff/jfe_chip.toml`, the own checks and the strict antenna check |
 | `make handoff` | Writes the hand-off views, the spare-cell map and the tie list, and reads each one back (`make handoff-bad` shows the read-back failing) |
 | `make gate-activity` | Simulates the workload on the routed netlist and holds each clock gate's duty to the specification's table, section 13.1 (`make gate-activity-bad` ties one enable on and must fail) |
@@ -115,10 +103,9 @@ step. `make model` needs the Debian package rumur.
 The stop testbench and the case folders of `tests/cases/` are held fixed,
 and the main testbench takes new tests (specification, section 18.9).
 `tb/pending` is the one list of open items. `make cases-check` compares every
-word of the cases with the model and fails on the held `CHIP_ID` word, so CI
-leaves it out. `.ci/run` installs pytest and runs `make ci`; on a clean clone
-of `2c78fda` with HOME unset it passed in 577 s, niced beside a layout run
-(2,071 s for `984c306` beside the release run).
+word of the cases with the model. `.ci/run` installs pytest and runs `make
+ci`; on a clean clone of `fd3d2e8` with HOME unset it passed in 1,289 s,
+niced beside the release run.
 
 `eco/` keeps the metal-only ECO stage (`make eco-layout`), outside `make
 signoff` and CI. Release 2.1 is laid out from RTL and uses none of it; the
@@ -126,9 +113,8 @@ stage runs at this commit.
 
 ## Known weaknesses
 
-- Not signed off: besides the `tool:` row, seven checks stay open because the held cases expect release 2.0's `CHIP_ID`; the release's own sign-off therefore has no power, IR, mutant, coverage or gate-level figure, and those come from the same source with the old word.
 - Equivalence covers the functional mode, and the test modes rest on the scan shift simulation.
-- The main testbench's runs take over 46 s together, past the 40 s that a bench's runs may take, and release 2.1's stores cut by a core reset add 17% to the `resets` run (specification, section 18.8).
+- The main testbench's runs took 58 s together in the release run's bench check, past the 40 s that a bench's runs may take, and release 2.1's stores cut by a core reset add 17% to the `resets` run (specification, section 18.8).
 - The new test of stores cut by a core reset stores one byte lane and the upper half-word of a word only, and tries no idle bus value but the pull-up.
 - From power-up until the core reset first asserts, the external SRAM's pins are unknown and the chip may drive `sram_dq`, since its drivers no longer follow the raw `rst_n` pin (integration notes, section 5).
 - The stagger select's `scan_en` setup at fast is +0.567 ns behind 1.2 ns of clock uncertainty; the flow's own timing covers the functional mode only, so only the sign-off sees the window.
